@@ -1,0 +1,56 @@
+Ashburton-MIMO design review
+============================
+
+The plan was reviewed against the requirements before design work began, in
+three independent passes by reviewers who had no part in it. Each pass worked
+concrete cases through the plan and reported only faults that it could show.
+The table keeps every finding, the fix that the specification now carries, and
+the test or run that covers it. Benchmark runs are named by their plusargs
+(``+test=...``) in the testbench, and layout runs by their record in
+``runs/``.
+
+===  ==========  ===============================================================  ===============================================================  =====================================================
+Id   Severity    Failing case                                                     Fix                                                              Covered by
+===  ==========  ===============================================================  ===============================================================  =====================================================
+R1   serious     A gap of three cycles in ``sample_valid`` after a pair.          Only the FIR delay line waits for valid pairs. Every later       ``+test=gaps``: gaps of 1 to 40 cycles during DD
+                 With the FIR and window stalled, the pair's accumulator write    stage runs every cycle with a valid bit, an invalid window       tracking, compared bit for bit with the model.
+                 moves from edge 26 to 29, over the 28-cycle loop limit, and      slot adds zero, the held history word is loaded from valid
+                 the fixed-offset history read returns the gap entry.             words only, and gradients are applied for valid pairs only.
+R2   serious     X and Y symbols a(1+j) at zero carrier phase. The window sum     The estimate is a quarter of the argument of the negated         ``+test=phases``: noiseless constellation at fixed
+                 is negative real, its argument is pi, and the estimate lands     window sum, so the derotated constellation sits on the           phases, soft I and Q of equal magnitude with the
+                 on the wrap boundary, so derotation puts symbols on the axes.    diagonals.                                                       transmitted signs.
+R3   serious     The configuration registers and accumulators are clock-gated     Every clock gate is enabled while its domain's reset is          ``+test=taps`` (restore and core reset with freeze
+                 by write and adaptation enable. At power-up no write comes, so   active, and the accumulator gate also opens in a restore         set), and the four-state power-up simulation.
+                 the gated registers never see the reset. A reset or restore      cycle.
+                 with freeze set never reaches the accumulators.
+R4   serious     A management reset cuts a packet after its third byte. The       A packet is exactly eight bytes on consecutive cycles with       ``+test=mgmt_reset``: a reset at each byte position,
+                 next tile holds a fragment and later takes a data byte as a      ``mgmt_in_last`` on the eighth. Any other sequence is            a packet in the first cycle after release, and
+                 hop count or opcode.                                             discarded. A tile stores a whole packet before forwarding it.    sequences of seven and nine bytes.
+R5   serious     The management domain is reset alone after a configuration       A transfer in flight completes with its starting values, and     ``+test=mgmt_reset``: a write followed by a reset in
+                 write. The core keeps the old settings while readback shows      the whole configuration is sent again when either reset ends.    the next management cycle, readback of the defaults
+                 defaults, or captures a mix of old and default bits.                                                                              and an output check against the model.
+R6   serious     After power-up the delay line, window and unwrap state hold      The unwrap state and the accumulators are reset, and every       ``+test=core_reset``: a reset in mid-traffic with an
+                 unknown values that reach the accumulators and outputs. After    delay-line and window slot has a reset valid bit, so a clear     input in the first cycle after release, and the
+                 a core reset, symbols from before the reset reach the outputs.   slot contributes zero.                                           four-state power-up simulation.
+R7   serious     The ECO moves the bus flops 40 um while their leaf buffers may   The bus flops have their own leaf buffers midway between the     The base run's port-register arrival report, and the
+                 not move, adding 12 to 19 ps at SS, and a flop at 35 ps from     base and ECO bands, and are held within 25 ps of the mean        ECO run's clock and frozen clock-tree checks.
+                 the mean arrival then fails.                                     arrival in the base.
+R8   serious     The die's grid adds its own drop above the tile, so the drop     Not changed. The tile has one level, so the 2.5% per rail is     The base run's static drop check at 2.5%, and the
+     as raised   at the cells could exceed 2.5%.                                  its own limit, measured from its power pins. The integration     integration notes.
+                                                                                  notes give the rail currents and pin pattern.
+R9   minor       The PDK's models of two macro types OR each write into the       The project's own models of all four macro types write the       ``+test=capture``: two captures and a readback of the
+                 old word, so a second capture reads back as the OR of both.      whole word.                                                      second.
+R10  minor       ASAP7's only asynchronous-reset flop has no scan twin, so an     ``reset_sync`` is two scan flops with synchronous assert and     The reset runs of the testbench and the scan shift
+                 asynchronous reset synchronizer cannot be fully scanned.         release, ``test_mode`` holds its output inactive, and a reset    simulation.
+                                                                                  lasts at least three cycles.
+R11  minor       At ``TAPS`` = 3 the 64 spare bits of a tap set do not divide     A tap set keeps 10 bits of each accumulator at ``TAPS`` = 3,     ``+test=taps``: store, readback and restore of a tap
+                 among 24 accumulators.                                           8 at 4 and 16 at 2.                                              set.
+R12  minor       ``u_trace`` at the south end of the west edge is far from the    ``u_trace`` moves to the east edge, and each capture pair        The first placement run's layout picture and
+                 phase and error sources, and its write bus crosses the Y         stands side by side with a 5 um pin channel.                     congestion map.
+                 multipliers.
+R13  minor       The ECO moves 512 bus port buffers and their hold buffers with   The ECO budget and the reserved bands count flops, port          The ECO run's added, moved and resized cells.
+                 the pins, about 1,300 instances rather than 512.                 buffers and hold buffers.
+R14  minor       Hold repair after the tree adds about 12% of instances, which    The routed count is projected with scan, tree and hold growth,   The first routed run's instance count against
+                 the first count leaves out, so the wrong ``TAPS`` can be         and the first routed run confirms ``TAPS``.                      52,000.
+                 chosen.
+===  ==========  ===============================================================  ===============================================================  =====================================================

@@ -1,0 +1,482 @@
+Ashburton-MIMO specification
+============================
+
+Ashburton-MIMO is one tile of a subcarrier coherent receiver. It separates the
+two polarizations of one DP-QPSK subcarrier with a 2x2 butterfly FIR, recovers
+the carrier phase with one estimator shared by both polarizations, and sends
+soft decisions to the FEC. The tile runs at 1.125 GHz on ASAP7 and takes two
+symbols of each polarization in every cycle (2.25 GBd). Thirty-two tiles stand
+in a row on the die. A 256-bit bus that belongs to the FEC and framer of other
+tiles passes through the tile from north to south with two register stages.
+
+The design is one flat level, ``ashburton_mimo``, with eight SRAM macros. The
+ECO revision of the same layout is the configuration ``ashburton_mimo_eco``.
+The ports, packets and registers are specified in the interface
+specification (Ashburton-MIMO interface). This document gives the function,
+the numeric formats, the pipeline, the memories, the clocking and the
+floorplan.
+
+Units
+-----
+
+===================  ======================  ==============================================================
+Unit                 Module                  Function
+===================  ======================  ==============================================================
+input stage          ``sample_input``        pin registers, one fan-out register for each FIR half
+butterfly FIR        ``butterfly_fir``       filters xx, xy, yx and yy of ``TAPS`` taps, two symbols a cycle
+tap update           ``tap_update``          CMA or DD-LMS error, gradient products, 16-bit accumulators
+phase estimator      ``phase_estimator``     fourth powers, X+Y sum, nine-symbol window, argument, unwrap
+derotator, slicer    ``derotator``           derotation of both polarizations, soft decisions, DD error
+management           ``mgmt_handler``        packet parser, configuration registers, readback mirrors
+capture control      ``capture_control``     capture and trace of 256 symbol pairs
+through-bus          ``bus_pipeline``        two register stages of 256 bits
+wrappers             ``sram_*``              the eight SRAM macros
+wrappers             ``clock_gate``          ``ICGx1_ASAP7_75t_R`` with test enable
+wrappers             ``sync_2ff``            two-flop synchronizer
+wrappers             ``reset_sync``          reset synchronizer of two scan flops
+===================  ======================  ==============================================================
+
+``TAPS`` is a parameter of the top level in the range 2 to 4. Its value is set
+from the routed instance count (see Sizing).
+
+Symbols and slots
+-----------------
+
+A symbol pair enters in every cycle in which ``sample_valid`` is high. Its
+earlier symbol is in bits [23:0] of ``sample_data`` and its later symbol in
+bits [47:24]. Every stage after the FIR delay line runs in every cycle and
+carries the valid bit of the pair that it holds, so each cycle offers two
+symbol slots, the earlier one first. A slot is valid when its pair is valid.
+
+The FIR delay line holds valid symbols only, so the FIR of a pair uses that
+pair and the symbols of the last valid pairs before it. The phase window and
+the unwrap count slots, so a gap in the input shortens a window instead of
+delaying it. With this split every latency is fixed in clock cycles.
+
+Numeric formats
+---------------
+
+All values are two's complement integers unless marked unsigned. ``sat_n(v)``
+clamps ``v`` to the range of an ``n``-bit signed integer. ``>>`` is an
+arithmetic shift to the right, which rounds towards minus infinity.
+``round(v)`` is ``floor(v + 0.5)``.
+
+====================  ==============  ==============================================
+Boundary              Format          Value
+====================  ==============  ==============================================
+input symbol          6 + 6 bits      I and Q as received
+tap                   8 + 8 bits      accumulator bits [15:8], 64 is 1.0
+FIR output            8 + 8 bits      ``sat_8((S + 32) >> 6)``
+unit vector           6 + 6 bits      31 times the cosine and sine of the fourth power
+window sum            15 + 15 bits    weighted sum of X+Y unit vectors
+phase                 10 bits         unsigned, 1024 steps a turn
+derotated symbol      8 + 8 bits      ``sat_8`` of the rotated FIR output
+soft decision         6 + 6 bits      ``sat_6`` of the derotated symbol
+quantized error       4 + 4 bits      range -8 to 7
+accumulator           16 + 16 bits    saturating
+====================  ==============  ==============================================
+
+Butterfly FIR
+-------------
+
+For each output symbol ``n`` the X output is
+
+``S_x[n] = sum over k of (h_xx[k] * x[n-k] + h_xy[k] * y[n-k])``
+
+and the Y output is
+
+``S_y[n] = sum over k of (h_yx[k] * x[n-k] + h_yy[k] * y[n-k])``
+
+with ``k`` from 0 to ``TAPS`` - 1, complex products, ``x`` and ``y`` the input
+symbols of the two polarizations and ``h`` the taps. Symbol ``n-k`` is counted
+in valid symbols. A delay-line slot that has not been loaded with a valid pair
+since the last core reset holds zero. Each component of the output is
+``sat_8((S + 32) >> 6)``.
+
+A pair is filtered with the taps that the accumulators hold just after the
+edge at which the pin register captures that pair. The FIR delay line keeps
+``ceil((TAPS - 1) / 2)`` previous pairs.
+
+Every tap fans out to both symbol lanes. Its Booth recoding is done once beside
+the accumulator, and the recoded tap is registered before it fans out.
+
+Phase estimator
+---------------
+
+The estimator follows Noé et al., "Realtime Digital Polarization and Carrier
+Recovery in a Polarization-Multiplexed Optical QPSK Transmission", section II,
+equations (2) and (3), with p = 0 and N = 4. Both polarizations share the
+lasers, so their fourth-power terms are summed into one window.
+
+Angle of a vector
+~~~~~~~~~~~~~~~~~
+
+The angle of a vector ``(I, Q)`` of any width is found in three steps.
+
+1. Quadrant. ``(I, Q)`` is turned by a multiple of 90 degrees into the first
+   quadrant, giving the quadrant ``q`` and the components ``a`` and ``b``, both
+   non-negative.
+
+   ====================  ===  ==========
+   Condition             q    (a, b)
+   ====================  ===  ==========
+   I > 0 and Q >= 0      0    (I, Q)
+   I <= 0 and Q > 0      1    (Q, -I)
+   I < 0 and Q <= 0      2    (-I, -Q)
+   I >= 0 and Q < 0      3    (-Q, I)
+   I = 0 and Q = 0       0    (0, 0)
+   ====================  ===  ==========
+
+2. Normalization. With ``m = max(a, b)`` and ``L`` the bit length of ``m``
+   (0 for zero), both ``a`` and ``b`` are shifted right by ``max(0, L - 5)``,
+   giving ``a'`` and ``b'`` in the range 0 to 31.
+
+3. Table. ``t = TQ[a'][b']`` with ``TQ[a][b] = round(atan2(b, a) * 512 / pi)``
+   and ``TQ[0][0] = 0``. ``t`` lies in the range 0 to 256.
+
+The full angle is ``(256 * q + t) mod 1024``, in 1024 steps a turn.
+
+Fourth power and unit vector
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each FIR output symbol the angle of its fourth power, in 256 steps a turn,
+is ``f = t mod 256``, with ``t`` from the angle of the symbol. Its unit vector is
+``(UC[f], US[f])`` with ``UC[f] = round(31 * cos(2 * pi * f / 256))`` and
+``US[f] = round(31 * sin(2 * pi * f / 256))``.
+
+X+Y sum and window
+~~~~~~~~~~~~~~~~~~
+
+For each slot ``s`` the sum ``v[s]`` is the unit vector of X plus that of Y,
+seven bits for each component. The window sum of slot ``s`` is
+
+``W[s] = sum over i from -4 to 4 of g[|i|] * v[s+i]``
+
+where a slot that is not valid adds zero. ``g[0]`` to ``g[4]`` are the window
+weights, four bits unsigned each, from configuration. They are meant to satisfy
+``g[0] >= g[1] >= ... >= g[4] > 0``, and the hardware accepts any value. The
+window of the slots of one pair reaches two pairs ahead, so the window waits
+two cycles for them.
+
+Argument and unwrap
+~~~~~~~~~~~~~~~~~~~
+
+The fourth power of every QPSK point on the diagonals is -1, so the estimate
+is a quarter of the argument of the negated window sum. With ``A`` the angle of
+``(-W_I, -W_Q)`` in 1024 steps a turn, the estimate is
+``e = ((A + 2) >> 2) mod 256``, in 1024 steps a turn and in the range 0 to 255
+(0 to 90 degrees).
+
+The unwrap keeps the phase ``p`` (10 bits, 1024 steps a turn) continuous. It
+takes the slots in order, the earlier slot of a cycle first. For a valid slot,
+``d = (e - p) mod 256``, less 256 when ``d >= 128``, and ``p`` becomes
+``(p + d) mod 1024``. An invalid slot leaves ``p`` unchanged. A core reset
+clears ``p`` to 0. The phase of a slot is the value of ``p`` after that slot.
+
+Derotator and decision
+----------------------
+
+Each FIR output symbol ``y`` is turned by minus the phase of its slot:
+
+``r_I = sat_8((y_I * C[p] + y_Q * S[p] + 64) >> 7)``
+
+``r_Q = sat_8((y_Q * C[p] - y_I * S[p] + 64) >> 7)``
+
+with ``C[p] = round(127 * cos(2 * pi * p / 1024))`` and
+``S[p] = round(127 * sin(2 * pi * p / 1024))``. The derotated constellation
+sits on the diagonals, where the sign of ``r_I`` and of ``r_Q`` is the hard
+decision. The soft decision is ``sat_6`` of each component of ``r``.
+
+Tap update
+----------
+
+Errors
+~~~~~~
+
+The decision-directed (DD) error is found in the derotated frame and turned
+back by the phase of its slot:
+
+``d_I = +D`` when ``r_I >= 0``, else ``-D``, and alike for ``d_Q``, with ``D``
+the DD amplitude from configuration
+
+``u = d - r``
+
+``e_I = (u_I * C[p] - u_Q * S[p] + 64) >> 7``
+
+``e_Q = (u_Q * C[p] + u_I * S[p] + 64) >> 7``
+
+The quantized DD error is ``clamp(e, -8, 7)`` for each component.
+
+The constant-modulus (CMA) error is found from the FIR output ``y`` with the
+radius ``R`` from configuration:
+
+``P = y_I * y_I + y_Q * y_Q``
+
+quantized CMA error ``= clamp((y * (R - P)) >> 10, -8, 7)`` for each component
+
+The CMA error is delayed to the latency of the DD error, so the input history
+is read at one offset in both modes.
+
+Mode
+~~~~
+
+The core counts valid pairs at the point where the error is selected, in a
+16-bit counter that saturates and that a core reset clears. A pair takes the DD
+error when ``force_dd`` is set or when the count before that pair is at least
+``switch_count``, and the CMA error otherwise. Both slots of a pair take the
+same mode. The current mode is shown in the status register.
+
+Gradient and accumulators
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For the filter from input polarization ``g`` to output polarization ``f`` and
+tap ``k`` the gradient of a valid pair is
+
+``G = sum over the two slots n of q_f[n] * conj(g[n-k])``
+
+with ``q_f`` the quantized error of output ``f``. The inputs ``g[n-k]`` are the
+ones that the FIR used for that pair. Each accumulator component becomes
+``sat_16(acc + (G << mu))`` with ``mu`` the step shift from configuration. The
+tap is bits [15:8] of the accumulator.
+
+No gradient is applied for an invalid pair, while ``freeze`` is set, or in a
+cycle in which a restore loads the accumulators. The gradient of that cycle is
+then lost. A core reset returns each accumulator to its reset value: 16384
+(tap 1.0) for the real part of the centre tap of xx and yy, and 0 for every
+other component. The centre tap is ``(TAPS - 1) / 2``, rounded down.
+
+Input history
+~~~~~~~~~~~~~
+
+``u_hist_x`` and ``u_hist_y`` keep the input symbols of each polarization until
+their error returns. In every cycle the fan-out stage writes one word, and the
+gradient stage reads the word written a fixed number of cycles before. A word
+holds the two symbols of a pair, its valid bit and its frame marker in bits
+[25:0]; bits [45:26] are written as zero. One or two registers hold the
+previous valid words for the older taps. They are loaded only from valid words,
+so they match the FIR delay line. The valid bit read back is qualified by the
+pipeline's own valid bit of that slot, so a word written before a core reset or
+never written is not used.
+
+Decision-directed loop
+----------------------
+
+The loop is at most 28 cycles, counted from the edge at which the pin register
+captures a pair to the edge at which the accumulator that its error updates is
+written. The design uses 25 cycles (26 register stages).
+
+======  ========================================================  ==========
+Stages  Step                                                      Edge
+======  ========================================================  ==========
+2       pin register, fan-out register                            e, e+1
+4       FIR products (two stages), sum, rounding and saturation   e+2 to e+5
+3       angle, fourth power, unit vector                          e+6 to e+8
+4       X+Y sum and window (two cycles of look-ahead)             e+9 to e+12
+3       argument and division by four                             e+13 to e+15
+1       unwrap                                                    e+16
+2       derotation                                                e+17, e+18
+2       decision and error in the derotated frame                 e+19, e+20
+2       error turned back and quantized                           e+21, e+22
+2       gradient products and sum over the two slots              e+23, e+24
+1       accumulate                                                e+25
+======  ========================================================  ==========
+
+A pair captured at edge ``e`` updates the accumulators at edge ``e + 25``. A
+pair captured at edge ``e + 25`` or later is filtered with that update.
+
+The soft decisions of a pair captured at edge ``e`` are loaded into the output
+registers at edge ``e + 19``.
+
+Memories
+--------
+
+==============================  ========================  ============  ===============================
+Instance                        Macro                     Words x bits  Use
+==============================  ========================  ============  ===============================
+``u_hist_x``, ``u_hist_y``      ``fakeregfile_32x46``     32 x 46       input history of X and Y
+``u_tap_store``                 ``fakeram7_64x256``       64 x 256      64 tap sets
+``u_cap_pre_x``, ``_y``         ``fakeram7_256x32``       256 x 32      FIR output of X and Y
+``u_cap_post_x``, ``_y``        ``fakeram7_256x32``       256 x 32      derotated symbols of X and Y
+``u_trace``                     ``fakeram_256x64``        256 x 64      phase and quantized errors
+==============================  ========================  ============  ===============================
+
+Every macro is reached through its ``sram_*`` wrapper. The macros have a
+typical view only, so every figure that depends on their timing is an
+estimate. The PDK's behavioral models are not used, because
+``fakeram7_64x256`` has none, ``fakeregfile_32x46`` has other ports, and the
+others OR each write into the old word. The project's models in ``macros/``
+have the macros' pin names, write the whole word, and give read data after the
+clock edge.
+
+Tap sets
+~~~~~~~~
+
+A tap set holds the upper ``W`` bits of every accumulator: 16 at ``TAPS`` = 2,
+10 at ``TAPS`` = 3 and 8 at ``TAPS`` = 4. Accumulator ``a = 2 * (TAPS * f + k) +
+c`` (``f`` from 0 to 3 for xx, xy, yx and yy, tap ``k``, ``c`` 0 for the real
+and 1 for the imaginary part) takes bits ``[W * a + W - 1 : W * a]``. At
+``TAPS`` = 3 bits [255:240] are zero. A store writes the values that the
+accumulators hold before the store cycle, as one word in one cycle. A restore
+loads every accumulator with its stored bits followed by zeros, in one cycle.
+
+Captures and trace
+~~~~~~~~~~~~~~~~~~
+
+A capture records 256 consecutive valid pairs, from the trigger pair on. The
+four capture memories and the trace memory record the same pairs, at word 0
+to 255.
+
+=============================  ====================================================
+Memory                         Word
+=============================  ====================================================
+``u_cap_pre_x``, ``_y``        FIR output: [7:0] earlier I, [15:8] earlier Q,
+                               [23:16] later I, [31:24] later Q
+``u_cap_post_x``, ``_y``       derotated symbols, in the same layout
+``u_trace``                    [9:0] phase of the earlier slot, [19:10] phase of
+                               the later slot, [35:20] quantized errors of the
+                               earlier slot, [51:36] those of the later slot,
+                               [52] DD mode, [53] frame marker, [63:54] zero
+=============================  ====================================================
+
+The quantized errors of a slot are packed as X I in the lowest four bits, then
+X Q, Y I and Y Q.
+
+Clocks and resets
+-----------------
+
+==========  ==========  ===================  ============  ==========================
+Clock       Port        Functional period    Shift period  Uncertainty (hold, setup)
+==========  ==========  ===================  ============  ==========================
+core_clk    core_clk    0.889 ns             10 ns         8 ps, 25 ps
+mgmt_clk    mgmt_clk    3.2 ns               10 ns         8 ps, 100 ps
+==========  ==========  ===================  ============  ==========================
+
+The two clocks are asynchronous. Every crossing goes through ``sync_2ff`` or
+``reset_sync``, or carries data that is held while a synchronized request
+moves it. Each crossing is bounded in the SDC by a maximum delay of one core
+period that ignores clock latency, with no hold check. No clock group or full
+false path is used.
+
+Each domain has an active-low reset (``core_rst_n``, ``mgmt_rst_n``). ASAP7
+has no scan flop with an asynchronous reset, so ``reset_sync`` is two scan
+flops that assert and release the reset synchronously. Its output drives
+synchronous resets inside its domain and changes at the second rising edge
+after the pin changes. A reset pulse must last at least three cycles of its
+clock with the clock running. The reset ends at the second rising edge after
+the pin rises, and a port accepts a transfer from the cycle that begins at that
+edge. Registers in the datapath have no reset. Every delay-line and window slot
+carries a valid bit that is reset, and a slot whose bit is clear contributes
+zero, so no unknown value from power-up or from before a reset reaches an
+output or an accumulator. What a reset of each domain alone does is given in
+the interface specification.
+
+Every clock gate is enabled while its domain's reset is active, so synchronous
+resets reach the gated registers. The accumulator gate also opens in a restore
+cycle. The gates sit on the tap accumulators (adaptation enable), the capture
+and trace pipelines (capture running) and the configuration registers (write).
+
+Modes
+-----
+
+In ``func`` mode ``test_mode`` and ``scan_en`` are held at 0. In ``shift`` mode
+both are 1, both clocks run at 100 MHz, every clock gate is open through its
+test enable, and ``test_mode`` holds the outputs of ``reset_sync`` inactive.
+The scan chains are stitched by location for each clock domain after
+placement, at most 500 flops a chain, and no chain ends on the first stage of a
+synchronizer. ``scan_in`` and ``scan_out`` have 32 bits, one a chain.
+
+Sizing
+------
+
+The routed instance count (placed cells without fill, decap or taps) is
+projected from the synthesized count with the growth from scan, the clock tree
+and hold repair, which alone can add about 12% (about five buffers for each
+SRAM input, and some for scan). ``TAPS`` is the value whose projected count
+comes nearest 52,000, and the first routed run confirms it. The counts behind
+the choice are kept with the runs.
+
+Utilization is the synthesized cell area with scan flops plus the macro area,
+over the core area, and the outline is fixed at 46% utilization with the core
+twice as tall (north to south) as it is wide.
+
+============================  ==================
+Macro                         Area (um2)
+============================  ==================
+2 x ``fakeregfile_32x46``     2 x 102.1
+1 x ``fakeram7_64x256``       1556.1
+4 x ``fakeram7_256x32``       4 x 351.1
+1 x ``fakeram_256x64``        702.2
+total                         3867.1
+============================  ==================
+
+With about 7,000 um2 of standard cells with scan, the core is
+``(7000 + 3867) / 0.46 = 23,624`` um2, so about 109 um east to west by 218 um
+north to south. The measured figures replace these estimates at RTL freeze.
+
+Floorplan
+---------
+
+The samples enter at the middle of the west edge and the soft decisions leave
+at the middle of the east edge, so the datapath runs across the short side.
+The butterfly splits by output. The X-output filters (xx, xy) and their tap
+update fill the north half, and the Y-output filters (yx, yy) and theirs fill
+the south half. The input stage sits at the west end of the middle band and
+feeds both halves. The phase estimator, derotator and output registers sit in
+the middle band towards the east edge, where the two halves meet.
+
+=================================  ==================================================  ====================
+Macro                              Place                                               Orientation
+=================================  ==================================================  ====================
+``u_hist_x``, ``u_hist_y``         west edge, just north and just south of the         mirrored, pins east
+                                   sample pins
+``u_tap_store``                    west edge, north end, below the bus register band   mirrored, pins east
+``u_cap_pre_x``, ``u_cap_post_x``  east edge, north of the output pins, side by side   R0, pins west
+``u_cap_pre_y``, ``u_cap_post_y``  east edge, south of the output pins, side by side   R0, pins west
+``u_trace``                        east edge, south of the Y capture pair, above the   R0, pins west
+                                   bus register band
+=================================  ==================================================  ====================
+
+The macros of a capture pair stand 5 um apart, and the outer macro's pins
+leave through that channel on M5. Macros keep a channel of at least 5 um to
+each other and to the core edge where pins pass, and soft blockages keep logic
+out of the channels.
+
+The through-bus pins are on M5 at a pitch of 0.144 um, a band of 37 um on each
+edge, which ends 12 um from the east edge in the base. The first register stage
+is placed in a band of rows along the north edge under its pins, and the second
+in a band along the south edge. The stage-to-stage wires cross the multiplier
+field on M7 with no via down in between. The ECO moves both pin bands 40 um
+west. The base reserves those 40 um by a placement blockage in the register
+bands and by a lower global-routing capacity of M7 over the new columns, so the
+ECO moves the bus cells (flops, port buffers and hold buffers) and no other
+cells. The bus flops have their own leaf buffers, placed midway between the
+base and the ECO bands, so both revisions see the same leaf wire, and in the
+base they are held within 25 ps of the mean clock arrival.
+
+Power grid
+----------
+
+M1 and M2 carry the rails. Straps run on M5 and M6, on M7, and on M8, whose
+straps are the tile's power pins for the die's grid above. Straps are denser
+over the FIR. Every macro is joined by M5 straps over its M4 supply pins. The
+project has one level, so the whole 2.5% static drop per rail is the tile's
+own limit. The drop is computed with 3 mW for each 64x256 and 256x64 macro,
+2 mW for each 256x32 and 1 mW for each 32x46.
+
+Clock tree
+----------
+
+There is one tree for each clock, built from its west-edge pin. The SRAM clock
+pins are taken off the macro tree before the tree is built and hung on the
+register tree after it, so the macros are clocked with the flops. The skew on
+``core_clk`` is held within 80 ps, and the port registers within 5% of the
+period of the mean arrival. Tree wires are estimated on M5.
+
+Timing and cells
+----------------
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV
+on cells and nets. LVT is the first threshold (flops and clock buffers), then
+RVT and SLVT, with SLVT at most 35% of the cells. Synthesis keeps the
+hierarchy and has ``DFFHQx4`` in the don't-use list, so every flop has a scan
+twin.

@@ -1,0 +1,25 @@
+# floorplan
+# the outline follows from the synthesized area with scan flops until it is frozen with CORE_AREA and DIE_AREA
+export OUTLINE_UTILIZATION = 46
+export OUTLINE_ASPECT      = 2
+export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/outline.tcl
+export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_replace.tcl
+
+# macros, keep-outs and bands
+export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/blockages.tcl
+export MACRO_ROWS_HALO_X    = 1
+export MACRO_ROWS_HALO_Y    = 1
+
+# power grid
+export PDN_TCL = $(FLOW_SCRIPTS)/power_grid.tcl
+
+# through-bus pin bands and the columns that the ECO moves them to
+export BUS_PIN_PITCH     = 0.144
+export BUS_PIN_EAST_GAP  = 12
+export BUS_ECO_SHIFT     = 40
+export BUS_BAND_ROWS     = 30
+
+# channels between macros and to the core edge
+export MACRO_CHANNEL = 5

@@ -236,8 +236,14 @@ tap ``k`` the gradient of a valid pair is
 
 with ``q_f`` the quantized error of output ``f``. The inputs ``g[n-k]`` are the
 ones that the FIR used for that pair. Each accumulator component becomes
-``sat_16(acc + (G << mu))`` with ``mu`` the step shift from configuration. The
-tap is bits [15:8] of the accumulator.
+
+``sat_16(acc + (((G << mu) + 8) >> 4))``
+
+with ``mu`` the step shift from configuration. The tap is bits [15:8] of the
+accumulator. The step is divided by 16 because the loop closes 25 cycles after
+the pin register. A centre tap corrects about ``2^mu / 256`` of its error for
+each pair, against a stability limit of about 0.064 for a delay of 24 pairs,
+so every ``mu`` up to 3 converges.
 
 No gradient is applied for an invalid pair, while ``freeze`` is set, or in a
 cycle in which a restore loads the accumulators. The gradient of that cycle is

@@ -2,7 +2,7 @@ export DESIGN_NAME     = ashburton_mimo
 export DESIGN_NICKNAME = ashburton_mimo
 export PLATFORM        = asap7
 
-FLOW_SCRIPTS := $(patsubst %/,%,$(dir $(abspath $(DESIGN_CONFIG))))
+export FLOW_SCRIPTS := $(patsubst %/,%,$(dir $(abspath $(DESIGN_CONFIG))))
 PROJECT_ROOT := $(abspath $(FLOW_SCRIPTS)/..)
 ASAP7_DIR    := $(FLOW_HOME)/platforms/asap7
 

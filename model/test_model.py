@@ -1,0 +1,248 @@
+#!/usr/bin/env python3
+"""Properties of the model that the specification states.
+
+MODEL_FAULT=latency, saturation or packing plants a fault in the model, and the
+matching test must then fail.
+"""
+
+import cmath
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from core import (Core, from_field, pack_pair, pack_tap_set, reset_accumulators, sat,
+                  tap_width, unpack_tap_set)
+from mgmt import DONE, READ, WRITE, Mgmt, packet
+
+QPSK = (1 + 1j, -1 + 1j, -1 - 1j, 1 - 1j)
+
+
+def control(force_dd=0, freeze=0, mu=0):
+    return force_dd | (freeze << 1) | (mu << 2)
+
+
+def point(symbol, phase=0.0, amplitude=16):
+    value = amplitude * symbol * cmath.exp(1j * phase)
+    return sat(math.floor(value.real + 0.5), 6), sat(math.floor(value.imag + 0.5), 6)
+
+
+def run(core, pairs):
+    """Drives one pair a cycle (None for an idle cycle) and returns the outputs by cycle."""
+    outputs = [(0, 0, 0)]
+    for pair in pairs:
+        if pair is None:
+            outputs.append(core.step(1, 0, 0, 0))
+        else:
+            outputs.append(core.step(1, 1, 0, pair))
+    return outputs
+
+
+def soft_values(data):
+    return [from_field(data >> (6 * index), 6) for index in range(8)]
+
+
+def qpsk_pairs(rng, count, phase=lambda n: 0.0):
+    pairs = []
+    sent = []
+    for n in range(count):
+        symbols = [rng.choice(QPSK) for _ in range(4)]
+        x = [point(symbols[0], phase(2 * n)), point(symbols[2], phase(2 * n + 1))]
+        y = [point(symbols[1], phase(2 * n)), point(symbols[3], phase(2 * n + 1))]
+        pairs.append(pack_pair(x, y))
+        sent.append(symbols)
+    return pairs, sent
+
+
+def test_identity_diagonals():
+    rng = random.Random(1)
+    core = Core(3, {"control": control(force_dd=1, freeze=1)})
+    pairs, sent = qpsk_pairs(rng, 200)
+    outputs = run(core, pairs + [None] * 24)
+    for n in range(10, 200):
+        valid, _, data = outputs[n + 20]
+        assert valid
+        values = soft_values(data)
+        # centre tap 1 delays the filter output by one symbol
+        order = [sent[n - 1][2], sent[n - 1][3], sent[n][0], sent[n][1]]
+        for index in range(4):
+            i, q = values[2 * index], values[2 * index + 1]
+            assert abs(i) == abs(q) and i != 0, (n, values)
+            assert (i < 0) == (order[index].real < 0) and (q < 0) == (order[index].imag < 0)
+
+
+def test_unwrap_follows_ramp():
+    rng = random.Random(2)
+    core = Core(2, {"control": control(force_dd=1, freeze=1)})
+    step = 2 * math.pi / 4000
+    pairs, sent = qpsk_pairs(rng, 3000, lambda n: 0.3 + step * n)
+    phases = []
+    for pair in pairs:
+        core.step(1, 1, 0, pair)
+        estimate = core.find(core.edge - 2)
+        if estimate is not None:
+            phases.append((estimate.edge, estimate.phase[1], estimate.rotated))
+    travelled = 0
+    previous = phases[0][1]
+    for edge, phase, rotated in phases[20:]:
+        true = (0.3 + step * (2 * edge + 1)) * 1024 / (2 * math.pi)
+        error = (phase - true + 512) % 1024 - 512
+        assert abs(error) < 6, (edge, phase, true)
+        travelled += (phase - previous + 512) % 1024 - 512
+        previous = phase
+        symbol = sent[edge][3]
+        r = rotated[1][1]
+        assert (r[0] < 0) == (symbol.real < 0) and (r[1] < 0) == (symbol.imag < 0)
+    assert travelled > 1024
+
+
+def test_accumulator_saturation():
+    rng = random.Random(3)
+    core = Core(3, {"control": control(force_dd=1, mu=7), "dd_amplitude": 63})
+    pairs, _ = qpsk_pairs(rng, 300)
+    seen = set()
+    for pair in pairs:
+        core.step(1, 1, 0, pair)
+        for f in core.acc:
+            for tap in f:
+                for value in tap:
+                    assert -32768 <= value <= 32767
+                    seen.add(value)
+    assert 32767 in seen or -32768 in seen
+    assert sat(40000, 16) == 32767 and sat(-40000, 16) == -32768
+
+
+def test_loop_latency():
+    # one pair with a large error, then pairs that the filter maps to zero
+    core = Core(3, {"control": control(force_dd=1, mu=7), "dd_amplitude": 63})
+    start = pack_pair([(31, 31), (31, 31)], [(31, 31), (31, 31)])
+    quiet = 0
+    snapshots = []
+    for cycle in range(40):
+        core.step(1, 1, 0, start if cycle == 0 else quiet)
+        snapshots.append([[list(c) for c in f] for f in core.acc])
+    reset = reset_accumulators(3)
+    for cycle in range(25):
+        assert snapshots[cycle] == reset, cycle
+    assert snapshots[25] != reset
+
+
+def test_output_latency():
+    core = Core(3, {"control": control(force_dd=1, freeze=1)})
+    pairs = [None] * 5 + [pack_pair([(16, 16), (16, -16)], [(-16, 16), (-16, -16)])] + [None] * 30
+    outputs = run(core, pairs)
+    valid = [cycle for cycle, out in enumerate(outputs) if out[0]]
+    assert valid == [25]
+
+
+def test_gaps_keep_filter_inputs():
+    rng = random.Random(4)
+    pairs, _ = qpsk_pairs(rng, 100)
+    spaced = []
+    for pair in pairs:
+        spaced += [pair] + [None] * rng.randint(0, 3)
+    outputs = []
+    for stream in (pairs, spaced):
+        core = Core(3, {"control": control(freeze=1)})
+        fir = []
+        for pair in stream:
+            core.step(1, pair is not None, 0, pair or rng.getrandbits(48))
+            if pair is not None:
+                fir.append(core.flight[-1].fir)
+        outputs.append(fir)
+    assert outputs[0] == outputs[1]
+
+
+def test_core_reset_synchronizer():
+    core = Core(3, {"control": control(force_dd=1, freeze=1)})
+    pair = pack_pair([(16, 16), (16, 16)], [(16, 16), (16, 16)])
+    pins = [1] * 10 + [0] * 3 + [1] * 40
+    captured = []
+    for cycle, pin in enumerate(pins):
+        core.step(pin, 1, 0, pair)
+        if core.flight and core.flight[-1].edge == cycle:
+            captured.append(cycle)
+    # pin low in cycles 10 to 12, reset at the edges ending cycles 12 to 14
+    assert 11 in captured and 12 not in captured and 14 not in captured and 15 in captured
+
+
+def test_tap_set_packing():
+    rng = random.Random(5)
+    for taps in (2, 3, 4):
+        width = tap_width(taps)
+        assert 8 * taps * width <= 256
+        acc = [[[rng.randint(-32768, 32767) for _ in range(2)] for _ in range(taps)] for _ in range(4)]
+        word = pack_tap_set(acc, taps)
+        assert word < 1 << 256
+        if taps == 3:
+            assert word >> 240 == 0
+        for f in range(4):
+            for k in range(taps):
+                for c in range(2):
+                    a = 2 * (taps * f + k) + c
+                    bits = (word >> (width * a)) & ((1 << width) - 1)
+                    assert bits == (acc[f][k][c] & 0xFFFF) >> (16 - width), (taps, f, k, c)
+        restored = unpack_tap_set(word, taps)
+        for f in range(4):
+            for k in range(taps):
+                for c in range(2):
+                    step = 1 << (16 - width)
+                    assert restored[f][k][c] == (acc[f][k][c] // step) * step
+        assert pack_tap_set(restored, taps) == word
+
+
+def test_restore_replaces_gradient():
+    core = Core(3, {"control": control(force_dd=1, freeze=1)})
+    acc = reset_accumulators(3)
+    acc[1][0] = [-1024, 4096]
+    word = pack_tap_set(acc, 3)
+    core.restore(word)
+    core.step(1, 0, 0, 0)
+    assert core.acc == unpack_tap_set(word, 3)
+    assert core.store() == word
+
+
+def management(stream):
+    mgmt = Mgmt(3)
+    out = []
+    for valid, last, data in stream + [(0, 0, 0)] * 20:
+        out.append(mgmt.step(valid, last, data))
+    return mgmt, out
+
+
+def frame(content, gap=2, last_at=7):
+    return [(1, int(i == last_at), value) for i, value in enumerate(content)] + [(0, 0, 0)] * gap
+
+
+def test_management():
+    write = packet(0, WRITE, 0x04, 0x15)
+    mgmt, out = management(frame(write))
+    assert [o for o in out[:10] if o[0]] == []
+    assert [o[2] for o in out[10:18]] == [0xFF, WRITE | DONE, 0, 4, 0, 0, 0, 0x15]
+    assert out[17][1] == 1 and mgmt.registers["control"] == 0x15
+
+    stream = frame(packet(0, READ, 0), gap=0) + frame(packet(3, WRITE, 0x04, 1))
+    mgmt, out = management(stream)
+    assert [o[2] for o in out[10:18]] == [0xFF, READ | DONE, 0, 0, 0x41, 0x53, 0x01, 0x03]
+    assert out[18][2] == 2 and out[19][2] == WRITE and mgmt.registers["control"] == 8
+
+    seven = frame(write[:7], last_at=6)
+    nine = frame(write + [0], last_at=8)
+    gap = frame(write[:3], gap=1, last_at=9) + frame(write[3:], last_at=4)
+    for stream in (seven, nine, gap):
+        mgmt, out = management(stream)
+        assert not any(o[0] for o in out) and mgmt.registers["control"] == 8
+
+
+def main():
+    tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
+    for test in tests:
+        test()
+        print("pass", test.__name__)
+    print(f"{len(tests)} tests passed")
+
+
+if __name__ == "__main__":
+    main()

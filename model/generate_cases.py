@@ -366,7 +366,7 @@ def management_packets(folder, taps):
 
     # one accepted command of each kind
     stream.write("tap_command", 0xFFFFFF15)
-    stream.write("mem_request", 0xFF5A3C00)
+    stream.write("mem_request", 0xFF5A0500)
     stream.read("tap_command")
     stream.read("mem_request")
 

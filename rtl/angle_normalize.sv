@@ -10,30 +10,39 @@ module angle_normalize #(
   // The larger of a and b has the same bit length as a | b.
   localparam int SHIFTS = WIDTH - 4;
 
-  logic [WIDTH-1:0] either;
+  logic [WIDTH-1:5] either;
   logic [SHIFTS-1:0] fits;
-  logic [WIDTH-1:0] a_shifted;
-  logic [WIDTH-1:0] b_shifted;
+  logic [SHIFTS-1:0] chosen;
+  logic [5*SHIFTS-1:0] a_choices;
+  logic [5*SHIFTS-1:0] b_choices;
 
-  assign either = a | b;
+  assign either = a[WIDTH-1:5] | b[WIDTH-1:5];
 
   // fits[s] is set when a shift right by s leaves both below 32
-  for (genvar shift = 0; shift < SHIFTS; shift++) begin : gen_fits
-    assign fits[shift] = either[WIDTH-1:shift+5] == '0;
+  for (genvar shift = 0; shift < SHIFTS; shift++) begin : gen_shift
+    if (shift == SHIFTS - 1) begin : gen_last
+      assign fits[shift] = 1'b1;
+    end else begin : gen_test
+      assign fits[shift] = either[WIDTH-1:shift+5] == '0;
+    end
+
+    if (shift == 0) begin : gen_first
+      assign chosen[shift] = fits[shift];
+    end else begin : gen_next
+      assign chosen[shift] = fits[shift] & ~fits[shift-1];
+    end
+
+    assign a_choices[5*shift +: 5] = chosen[shift] ? a[shift +: 5] : 5'd0;
+    assign b_choices[5*shift +: 5] = chosen[shift] ? b[shift +: 5] : 5'd0;
   end
 
   always_comb begin
-    a_shifted = a;
-    b_shifted = b;
-    for (int shift = SHIFTS - 1; shift >= 0; shift--) begin
-      if (fits[shift]) begin
-        a_shifted = a >> shift;
-        b_shifted = b >> shift;
-      end
+    a_short = '0;
+    b_short = '0;
+    for (int shift = 0; shift < SHIFTS; shift++) begin
+      a_short = a_short | a_choices[5*shift +: 5];
+      b_short = b_short | b_choices[5*shift +: 5];
     end
   end
-
-  assign a_short = a_shifted[4:0];
-  assign b_short = b_shifted[4:0];
 
 endmodule

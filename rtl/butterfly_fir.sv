@@ -28,7 +28,7 @@ module butterfly_fir #(
     if (rst) begin
       line_valid <= '0;
     end else if (in_valid) begin
-      line_valid <= {line_valid[PAIRS-1:0], 1'b1} >> 0;
+      line_valid <= PAIRS'({line_valid, 1'b1});
     end
   end
 
@@ -81,7 +81,10 @@ module butterfly_fir #(
       logic [FIRST_ROWS*WIDTH-1:0] first_stage;
       logic [2*WIDTH-1:0] second;
       logic [2*WIDTH-1:0] second_stage;
+      // the bits below the rounding point only carry into the kept ones
+      /* verilator lint_off UNUSEDSIGNAL */
       logic [WIDTH-1:0] total;
+      /* verilator lint_on UNUSEDSIGNAL */
       logic [WIDTH-7:0] scaled_stage;
       logic [7:0] limited;
 

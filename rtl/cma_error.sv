@@ -78,7 +78,9 @@ module cma_error (
       logic [6*26-1:0] rows;
       logic [2*26-1:0] pair;
       logic [2*26-1:0] pair_stage;
+      /* verilator lint_off UNUSEDSIGNAL */
       logic [25:0] product;
+      /* verilator lint_on UNUSEDSIGNAL */
       logic [15:0] scaled;
       logic [3:0] clamped;
 

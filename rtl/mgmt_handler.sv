@@ -104,30 +104,43 @@ module mgmt_handler #(
   assign mapped = (address[15:6] == 10'd0) & (address[1:0] == 2'd0) & (index <= INDEX_STATUS);
 
   // core reset seen from the management side
+  // core_reset_seen follows the core reset itself, and core_hold_seen also
+  // covers the hold that follows it
+  logic core_in_reset;
   logic core_hold;
   logic core_blocked;
   logic core_reset_seen;
-  logic core_reset_seen_before;
-  logic core_reset_rise;
+  logic core_hold_seen;
+  logic core_hold_seen_before;
+  logic core_hold_rise;
+
+  sync_2ff #(
+    .RESET_VALUE (1'b0)
+  ) u_core_reset_seen_sync (
+    .clk (mgmt_clk),
+    .rst (mgmt_rst),
+    .d   (core_in_reset),
+    .q   (core_reset_seen)
+  );
 
   sync_2ff #(
     .RESET_VALUE (1'b1)
-  ) u_core_reset_sync (
+  ) u_core_hold_seen_sync (
     .clk (mgmt_clk),
     .rst (mgmt_rst),
     .d   (core_hold),
-    .q   (core_reset_seen)
+    .q   (core_hold_seen)
   );
 
   always_ff @(posedge mgmt_clk) begin
     if (mgmt_rst) begin
-      core_reset_seen_before <= 1'b1;
+      core_hold_seen_before <= 1'b1;
     end else begin
-      core_reset_seen_before <= core_reset_seen;
+      core_hold_seen_before <= core_hold_seen;
     end
   end
 
-  assign core_reset_rise = core_reset_seen & ~core_reset_seen_before;
+  assign core_hold_rise = core_hold_seen & ~core_hold_seen_before;
 
   // status mirror
   logic [18:0] status_mirror;
@@ -279,6 +292,7 @@ module mgmt_handler #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic        config_complete;
   logic        config_abort;
+  logic        config_in_flight;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        config_load;
   logic [63:0] config_hold;
@@ -291,7 +305,7 @@ module mgmt_handler #(
     if (mgmt_rst) begin
       config_dirty <= 1'b1;
     end else begin
-      config_dirty <= (config_dirty & ~config_start) | config_write | core_reset_seen;
+      config_dirty <= (config_dirty & ~config_start) | config_write | core_hold_seen;
     end
   end
 
@@ -306,9 +320,10 @@ module mgmt_handler #(
   request_crossing u_config_crossing (
     .mgmt_clk        (mgmt_clk),
     .mgmt_rst        (mgmt_rst),
-    .core_reset_seen (core_reset_seen),
+    .core_hold_seen  (core_hold_seen),
     .start           (config_start),
     .ready           (config_ready),
+    .in_flight       (config_in_flight),
     .complete        (config_complete),
     .abort           (config_abort),
     .core_clk        (core_clk),
@@ -324,8 +339,11 @@ module mgmt_handler #(
   logic arm_complete;
   logic arm_abort;
   logic arm_fire;
+  logic arm_in_flight;
+  logic arm_drop;
 
-  assign arm_start = arm_busy & arm_ready;
+  assign arm_start = arm_busy & arm_ready & ~core_reset_seen;
+  assign arm_drop  = arm_busy & ~arm_in_flight & core_reset_seen;
 
   always_ff @(posedge mgmt_clk) begin
     if (mgmt_rst) begin
@@ -334,10 +352,10 @@ module mgmt_handler #(
     end else begin
       if (arm_write) begin
         arm_busy <= 1'b1;
-      end else if (arm_complete | arm_abort) begin
+      end else if (arm_complete | arm_abort | arm_drop) begin
         arm_busy <= 1'b0;
       end
-      if (arm_complete | arm_abort) begin
+      if (arm_complete | arm_abort | arm_drop) begin
         arm_settle <= 2'd2;
       end else if (status_loaded & (arm_settle != 2'd0)) begin
         arm_settle <= arm_settle - 2'd1;
@@ -348,9 +366,10 @@ module mgmt_handler #(
   request_crossing u_arm_crossing (
     .mgmt_clk        (mgmt_clk),
     .mgmt_rst        (mgmt_rst),
-    .core_reset_seen (core_reset_seen),
+    .core_hold_seen  (core_hold_seen),
     .start           (arm_start),
     .ready           (arm_ready),
+    .in_flight       (arm_in_flight),
     .complete        (arm_complete),
     .abort           (arm_abort),
     .core_clk        (core_clk),
@@ -366,9 +385,12 @@ module mgmt_handler #(
   logic       tap_complete;
   logic       tap_abort;
   logic       tap_fire;
+  logic       tap_in_flight;
+  logic       tap_drop;
   logic [7:0] tap_hold;
 
-  assign tap_start = command_busy & tap_ready;
+  assign tap_start = command_busy & tap_ready & ~core_reset_seen;
+  assign tap_drop  = command_busy & ~tap_in_flight & core_reset_seen;
 
   always_ff @(posedge mgmt_clk) begin
     if (mgmt_rst) begin
@@ -378,7 +400,7 @@ module mgmt_handler #(
       if (tap_write) begin
         tap_command  <= write_data[7:0];
         command_busy <= 1'b1;
-      end else if (tap_complete | tap_abort) begin
+      end else if (tap_complete | tap_abort | tap_drop) begin
         command_busy <= 1'b0;
       end
     end
@@ -393,9 +415,10 @@ module mgmt_handler #(
   request_crossing u_tap_crossing (
     .mgmt_clk        (mgmt_clk),
     .mgmt_rst        (mgmt_rst),
-    .core_reset_seen (core_reset_seen),
+    .core_hold_seen  (core_hold_seen),
     .start           (tap_start),
     .ready           (tap_ready),
+    .in_flight       (tap_in_flight),
     .complete        (tap_complete),
     .abort           (tap_abort),
     .core_clk        (core_clk),
@@ -411,11 +434,14 @@ module mgmt_handler #(
   logic        read_complete;
   logic        read_abort;
   logic        read_fire;
+  logic        read_in_flight;
+  logic        read_drop;
   logic [13:0] read_hold;
   logic [31:0] response_data;
   logic        response_refused;
 
-  assign read_start = read_busy & read_ready;
+  assign read_start = read_busy & read_ready & ~core_reset_seen;
+  assign read_drop  = read_busy & ~read_in_flight & core_reset_seen;
 
   always_ff @(posedge mgmt_clk) begin
     if (mgmt_rst) begin
@@ -431,10 +457,10 @@ module mgmt_handler #(
         request_lane   <= lane_field;
         request_memory <= memory_field;
         read_busy      <= 1'b1;
-      end else if (read_complete | read_abort) begin
+      end else if (read_complete | read_abort | read_drop) begin
         read_busy <= 1'b0;
       end
-      if (read_abort) begin
+      if (read_abort | read_drop) begin
         read_refused_flag <= 1'b1;
       end else if (read_complete) begin
         read_refused_flag <= response_refused;
@@ -454,9 +480,10 @@ module mgmt_handler #(
   request_crossing u_read_crossing (
     .mgmt_clk        (mgmt_clk),
     .mgmt_rst        (mgmt_rst),
-    .core_reset_seen (core_reset_seen),
+    .core_hold_seen  (core_hold_seen),
     .start           (read_start),
     .ready           (read_ready),
+    .in_flight       (read_in_flight),
     .complete        (read_complete),
     .abort           (read_abort),
     .core_clk        (core_clk),
@@ -472,7 +499,7 @@ module mgmt_handler #(
   ) u_status_crossing (
     .mgmt_clk (mgmt_clk),
     .mgmt_rst (mgmt_rst),
-    .clear    (core_reset_rise),
+    .clear    (core_hold_rise),
     .mirror   (status_mirror),
     .loaded   (status_loaded),
     .core_clk (core_clk),
@@ -486,6 +513,10 @@ module mgmt_handler #(
   // requests stay blocked for 32 cycles after the core reset, long enough
   // for the management side to see the reset and withdraw what it had sent
   logic [4:0] hold_count;
+
+  always_ff @(posedge core_clk) begin
+    core_in_reset <= core_rst;
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin

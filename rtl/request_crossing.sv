@@ -1,9 +1,10 @@
 module request_crossing (
   input  logic mgmt_clk,
   input  logic mgmt_rst,
-  input  logic core_reset_seen,
+  input  logic core_hold_seen,
   input  logic start,
   output logic ready,
+  output logic in_flight,
   output logic complete,
   output logic abort,
 
@@ -32,9 +33,10 @@ module request_crossing (
     .q   (acknowledge_seen)
   );
 
-  assign ready    = ~request & ~acknowledge_seen & ~core_reset_seen;
-  assign complete = request & acknowledge_seen;
-  assign abort    = request & ~acknowledge_seen & core_reset_seen;
+  assign ready     = ~request & ~acknowledge_seen & ~core_hold_seen;
+  assign in_flight = request;
+  assign complete  = request & acknowledge_seen;
+  assign abort     = request & ~acknowledge_seen & core_hold_seen;
 
   always_ff @(posedge mgmt_clk) begin
     if (mgmt_rst) begin

@@ -5,8 +5,8 @@ module reset_sync (
   output logic rst_out
 );
 
-  // both stages are plain scan flops, so the reset asserts and releases on
-  // the clock; the pulse at the pin must therefore span three clock cycles
+  // both stages are scan flops without an asynchronous reset, so a reset
+  // pulse at the pin must last three clock cycles with the clock running
   logic stage1;
   logic stage2;
 

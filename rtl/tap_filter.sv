@@ -30,6 +30,12 @@ module tap_filter #(
     .gated_clk(gated_clk)
   );
 
+  // The step is ((G << mu) + 8) >> 4. For mu up to 3 the rounding term is
+  // added to G before the shift, and above that it falls below the kept bits.
+  logic [WIDTH-1:0] rounding;
+
+  assign rounding = WIDTH'({mu == 3'd0, mu == 3'd1, mu == 3'd2, mu == 3'd3});
+
   // Booth codes of the errors, {Q later, I later, Q earlier, I earlier}
   logic [23:0] error_code;
 
@@ -49,9 +55,9 @@ module tap_filter #(
       logic [2*WIDTH-1:0] pair;
       logic [2*WIDTH-1:0] pair_stage;
       logic [WIDTH-1:0] gradient;
-      logic [18:0] step;
-      logic [18:0] step_stage;
-      logic [19:0] sum;
+      logic [14:0] step;
+      logic [14:0] step_stage;
+      logic [16:0] sum;
       logic [15:0] limited;
       logic [15:0] accumulator;
 
@@ -80,11 +86,11 @@ module tap_filter #(
       );
 
       carry_save_tree #(
-        .INPUTS(ROWS),
+        .INPUTS(ROWS + 1),
         .WIDTH(WIDTH),
         .OUTPUTS(2)
       ) u_tree (
-        .rows_in(rows),
+        .rows_in({rounding, rows}),
         .rows_out(pair)
       );
 
@@ -94,15 +100,22 @@ module tap_filter #(
 
       // sum over both slots and step shift, edge e+24
       assign gradient = pair_stage[WIDTH-1:0] + pair_stage[2*WIDTH-1:WIDTH];
-      assign step = {{7{gradient[WIDTH-1]}}, gradient} << mu;
+
+      // the rounding term is already in G, so the four low bits are dropped
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [18:0] shifted;
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      assign shifted = {{7{gradient[WIDTH-1]}}, gradient} << mu;
+      assign step = shifted[18:4];
 
       always_ff @(posedge clk) begin
         step_stage <= step;
       end
 
       // saturating accumulator, edge e+25
-      assign sum = {{4{accumulator[15]}}, accumulator} + {step_stage[18], step_stage};
-      assign limited = (sum[19:15] == {5{sum[15]}}) ? sum[15:0] : {sum[19], {15{~sum[19]}}};
+      assign sum = {accumulator[15], accumulator} + {{2{step_stage[14]}}, step_stage};
+      assign limited = (sum[16] == sum[15]) ? sum[15:0] : {sum[16], {15{~sum[16]}}};
 
       always_ff @(posedge gated_clk) begin
         if (rst) begin

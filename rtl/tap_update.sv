@@ -35,7 +35,10 @@ module tap_update #(
   input  logic [5:0]          cmd_tap_slot,
   input  logic                cmd_read,
   input  logic [2:0]          cmd_read_memory,
+  // the tap store has 64 words, so the word number is taken modulo 64
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]          cmd_read_word,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [2:0]          cmd_read_lane,
   output logic                tap_done,
   output logic                read_done,
@@ -50,8 +53,11 @@ module tap_update #(
 
   // input history, written at edge e+2 and read at edge e+21
   logic [4:0] write_address;
+  // the frame marker of a word is kept but not needed on the way back
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [25:0] history_read_x;
   logic [25:0] history_read_y;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -266,34 +272,48 @@ module tap_update #(
     end
   end
 
+  logic [5:0] store_address;
+
+  assign store_address = read_grant ? read_word : tap_slot;
+
   sram_tap_store u_tap_store (
     .clk(clk),
     .ce(restore_grant | store_grant | read_grant),
     .we(store_grant),
-    .addr(read_grant ? read_word : tap_slot),
+    .addr(store_address),
     .wdata(store_word),
     .rdata(stored_word)
   );
 
   // accumulators of xx, xy, yx and yy
   logic gate_enable;
-  logic [32*TAPS-1:0] accumulators [4];
-  logic [32*TAPS-1:0] restore_value [4];
-  logic [24*TAPS-1:0] filter_code [4];
 
   assign gate_enable = rst | restore_load | (gradient_apply & ~cfg_freeze);
 
   for (genvar filter = 0; filter < 4; filter++) begin : gen_filter
     localparam int OUTPUT = filter / 2;
     logic [15:0] filter_error;
+    logic [12*SYMBOLS-1:0] filter_symbols;
+    // a tap set keeps only the upper bits of each accumulator
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [32*TAPS-1:0] accumulators;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [32*TAPS-1:0] restore_value;
+    logic [24*TAPS-1:0] filter_code;
 
     assign filter_error = {error_value[16+8*OUTPUT +: 8], error_value[8*OUTPUT +: 8]};
+
+    if (filter % 2 == 0) begin : gen_from_x
+      assign filter_symbols = symbols_x;
+    end else begin : gen_from_y
+      assign filter_symbols = symbols_y;
+    end
 
     for (genvar tap = 0; tap < TAPS; tap++) begin : gen_tap
       for (genvar part = 0; part < 2; part++) begin : gen_part
         localparam int SLOT = 2 * (TAPS * filter + tap) + part;
-        assign store_word[TAP_BITS*SLOT +: TAP_BITS] = accumulators[filter][32*tap+16*part+16-TAP_BITS +: TAP_BITS];
-        assign restore_value[filter][32*tap+16*part +: 16] = 16'(stored_word[TAP_BITS*SLOT +: TAP_BITS]) << (16 - TAP_BITS);
+        assign store_word[TAP_BITS*SLOT +: TAP_BITS] = accumulators[32*tap+16*part+16-TAP_BITS +: TAP_BITS];
+        assign restore_value[32*tap+16*part +: 16] = 16'(stored_word[TAP_BITS*SLOT +: TAP_BITS]) << (16 - TAP_BITS);
       end
     end
 
@@ -306,12 +326,12 @@ module tap_update #(
       .test_mode(test_mode),
       .enable(gate_enable),
       .load(restore_load),
-      .load_value(restore_value[filter]),
+      .load_value(restore_value),
       .mu(cfg_mu),
       .error(filter_error),
-      .symbols(filter % 2 == 0 ? symbols_x : symbols_y),
-      .accumulators(accumulators[filter]),
-      .tap_code(filter_code[filter])
+      .symbols(filter_symbols),
+      .accumulators(accumulators),
+      .tap_code(filter_code)
     );
   end
 
@@ -319,7 +339,7 @@ module tap_update #(
     assign store_word[255:8*TAPS*TAP_BITS] = '0;
   end
 
-  assign tap_code_x = {filter_code[1], filter_code[0]};
-  assign tap_code_y = {filter_code[3], filter_code[2]};
+  assign tap_code_x = {gen_filter[1].filter_code, gen_filter[0].filter_code};
+  assign tap_code_y = {gen_filter[3].filter_code, gen_filter[2].filter_code};
 
 endmodule

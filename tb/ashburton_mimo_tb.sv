@@ -242,7 +242,7 @@ module ashburton_mimo_tb;
     mask = '1;
     expected[63:56] = packet[63:56] - 8'd1;
     if (executed == 1) begin
-      expected[55] = 1'b1;
+      expected[55:48] = packet[55:48] | OP_DONE;
       if (is_read) begin
         expected[31:0] = read_value;
         if (!data_known)
@@ -349,7 +349,7 @@ module ashburton_mimo_tb;
     bit done;
     logic [31:0] result;
     mgmt_access(8'h00, opcode, address, data, 0, done, result);
-    if (done)
+    if (done && !opcode[7])
       fail($sformatf("%s: opcode %h to %h was executed", what, opcode, address));
   endtask
 
@@ -803,8 +803,6 @@ module ashburton_mimo_tb;
   endtask
 
   // capture memories through MEM_REQUEST and MEM_DATA
-  localparam int READ_STRIDE = 1;
-
   function automatic int line_memory(int line);
     return line / CAPTURE_WORDS < 4 ? line / CAPTURE_WORDS : MEMORY_TRACE;
   endfunction
@@ -816,21 +814,14 @@ module ashburton_mimo_tb;
   // each word is a request, a STATUS read and a MEM_DATA read back to back, and a
   // word whose request was refused or still busy at the STATUS read is read again
   task automatic read_capture_back();
-    int lines [$];
     int unsigned starts [3];
     int unsigned previous [3];
     int wrong;
     int retried;
-    for (int line = 0; line < 6 * CAPTURE_WORDS; line++)
-      if (READ_STRIDE == 1 || line % READ_STRIDE == (line / CAPTURE_WORDS) % READ_STRIDE
-          || line % CAPTURE_WORDS == 0 || line % CAPTURE_WORDS == CAPTURE_WORDS - 1)
-        lines.push_back(line);
     wrong = 0;
     retried = 0;
-    for (int index = 0; index <= lines.size(); index++) begin
-      if (index < lines.size()) begin
-        int line;
-        line = lines[index];
+    for (int line = 0; line <= 6 * CAPTURE_WORDS; line++) begin
+      if (line < 6 * CAPTURE_WORDS) begin
         mgmt_send(packet_of(8'h00, OP_WRITE, REG_MEM_REQUEST,
                             memory_request(line_memory(line), line_lane(line), line % CAPTURE_WORDS)),
                   2, 1'b0, '0, starts[0]);
@@ -842,39 +833,39 @@ module ashburton_mimo_tb;
         mgmt_idle(1);
         mgmt_collect(previous[2], done, data);
       end
-      if (index > 0) begin
-        int line;
+      if (line > 0) begin
+        int previous_line;
         bit request_done;
         bit done;
         logic [31:0] status;
         logic [31:0] data;
-        line = lines[index - 1];
+        previous_line = line - 1;
         mgmt_result(previous[0], request_done, status);
         mgmt_result(previous[1], done, status);
         mgmt_result(previous[2], done, data);
         if (!request_done || status[3] || status[4]) begin
           bit refused;
           retried++;
-          memory_read(line_memory(line), line_lane(line), line % CAPTURE_WORDS, data, refused);
+          memory_read(line_memory(previous_line), line_lane(previous_line), previous_line % CAPTURE_WORDS, data, refused);
           if (refused)
             fail($sformatf("capture readback: read of memory %0d lane %0d word %0d refused",
-                           line_memory(line), line_lane(line), line % CAPTURE_WORDS));
+                           line_memory(previous_line), line_lane(previous_line), previous_line % CAPTURE_WORDS));
         end
-        if (data !== case_cap[line][31:0]) begin
+        if (data !== case_cap[previous_line][31:0]) begin
           wrong++;
           if (wrong <= 12)
             fail($sformatf("capture readback: memory %0d lane %0d word %0d reads %h, expected %h",
-                           line_memory(line), line_lane(line), line % CAPTURE_WORDS, data,
-                           case_cap[line][31:0]));
+                           line_memory(previous_line), line_lane(previous_line), previous_line % CAPTURE_WORDS, data,
+                           case_cap[previous_line][31:0]));
         end
       end
       previous = starts;
     end
     if (wrong > 0)
-      fail($sformatf("capture readback: %0d of %0d words differ", wrong, lines.size()));
+      fail($sformatf("capture readback: %0d of %0d words differ", wrong, 6 * CAPTURE_WORDS));
     else
       $display("case capture: %0d captured words read back, %0d of them again after a busy STATUS",
-               lines.size(), retried);
+               6 * CAPTURE_WORDS, retried);
   endtask
 
   // a read of a capture memory while a capture is armed is refused, by the packet or by the core
@@ -990,6 +981,37 @@ module ashburton_mimo_tb;
   logic [15:0] packet_stim [MAX_CYCLES];
   logic [15:0] packet_resp [MAX_CYCLES];
 
+  // the packet file may read tap-store words that nothing has written, so the reset
+  // taps are stored there first and the registers are reset again
+  task automatic prime_requested_slots(input int cycles);
+    logic [63:0] bytes;
+    int count;
+    int primed;
+    bytes = '0;
+    count = 0;
+    primed = 0;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      if (!packet_stim[cycle][8]) begin
+        count = 0;
+        continue;
+      end
+      bytes = {bytes[55:0], packet_stim[cycle][7:0]};
+      count++;
+      if (packet_stim[cycle][9]) begin
+        if (count == 8 && bytes[63:56] == 8'h00 && bytes[55:48] == OP_WRITE && bytes[47:32] == REG_MEM_REQUEST
+            && bytes[22:20] == 3'(MEMORY_TAP_STORE)) begin
+          store_slot(int'(bytes[15:8]) % 64);
+          primed++;
+        end
+        count = 0;
+      end
+    end
+    if (primed > 0) begin
+      mgmt_reset_pulse();
+      wait_mirror();
+    end
+  endtask
+
   task automatic run_packet_file();
     int cycles;
     int mismatches;
@@ -1006,6 +1028,7 @@ module ashburton_mimo_tb;
       fail("tests/cases/mgmt_packets.stim or .resp is missing or short");
       return;
     end
+    prime_requested_slots(cycles);
     mismatches = 0;
     mgmt_check = 1'b0;
     for (int cycle = 0; cycle < cycles; cycle++) begin
@@ -1418,10 +1441,23 @@ module ashburton_mimo_tb;
     check_case_status(1'b0);
   endtask
 
-  // watchdog and dispatch
-  int unsigned watchdog_cycles = 400000;
+  // watchdog and dispatch, at about three times the cycles of a passing run
+  function automatic int unsigned watchdog_limit(string name);
+    case (name)
+      "capture": return 400000;
+      "mgmt": return 50000;
+      "taps": return 40000;
+      "mgmt_reset": return 30000;
+      default: return 15000;
+    endcase
+  endfunction
 
   initial begin
+    int unsigned watchdog_cycles;
+    string name;
+    if (!$value$plusargs("test=%s", name))
+      name = "";
+    watchdog_cycles = watchdog_limit(name);
     while (core_cycle < watchdog_cycles)
       core_next();
     fail($sformatf("watchdog: no verdict after %0d core cycles", watchdog_cycles));
@@ -1445,6 +1481,7 @@ module ashburton_mimo_tb;
     endcase
     repeat (4)
       core_next();
+    $display("test %s ended at core cycle %0d, management cycle %0d", test, core_cycle, mgmt_cycle);
     if (error_count == 0)
       $display("BENCH PASS");
     else

@@ -1,0 +1,33 @@
+# a placed database with three faults that check_floorplan must report:
+# a history memory turned to face west, a bus pin moved to the west edge, and a chain cut after its first register
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_32x46" && [string match *u_hist_x* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    $inst setPlacementStatus FIRM
+  }
+}
+
+set pin [lindex [[$block findBTerm "fec_bus_in\[0\]"] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer 0 1000 192 1024
+
+set net [[$block findBTerm "scan_in\[0\]"] getNet]
+foreach iterm [$net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set buffer [$iterm getInst]
+    foreach output [$buffer getITerms] {
+      if {[$output isOutputSignal]} {
+        foreach load [[$output getNet] getITerms] {
+          if {[[$load getMTerm] getName] eq "SI"} { [[$load getInst] findITerm QN] disconnect }
+        }
+      }
+    }
+  }
+}
+write_db $::env(BAD_ODB)

@@ -411,7 +411,7 @@ def management_packets(folder, taps):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
-    parser.add_argument("--taps", type=int, default=3, choices=(2, 3, 4))
+    parser.add_argument("--taps", type=int, default=2, choices=(2, 3, 4))
     parser.add_argument("--only", nargs="*")
     args = parser.parse_args()
     os.makedirs(args.folder, exist_ok=True)

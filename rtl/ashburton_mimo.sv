@@ -1,5 +1,5 @@
 module ashburton_mimo #(
-  parameter int TAPS = 3
+  parameter int TAPS = 2
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -3,7 +3,7 @@
 module ashburton_mimo_tb;
 
   // the testbench expects the default TAPS of the top level
-  localparam int TAPS = 3;
+  localparam int TAPS = 2;
 
   localparam int MAX_CYCLES = 16384;
   localparam int MGMT_RING = 1024;

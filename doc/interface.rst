@@ -207,9 +207,11 @@ core reset alone          ``sample_valid`` is ignored and ``soft_valid`` is low.
                           pipeline is cleared, the accumulators return to their reset taps, the unwrap
                           phase and the pair counter are cleared, and a capture stops. The core's copy of
                           the configuration returns to its defaults. Requests from the management domain
-                          that reach the core during its reset are finished without effect (a read is
-                          refused, an arm or tap command is dropped). When the reset ends the management
-                          domain sends the configuration again. Packets keep flowing.
+                          that reach the core during its reset, or in the 32 core cycles after it ends,
+                          are finished without effect (a read is refused, an arm or tap command is
+                          dropped), so a request that was in flight when the reset came is never half
+                          executed. The management domain then sends the configuration again. Packets
+                          keep flowing.
 management reset alone    ``mgmt_in_valid`` is ignored and ``mgmt_out_valid`` is low. A packet being
                           received or sent is dropped. The registers return to their reset values.
                           A configuration transfer in flight is completed with the values it started
@@ -236,7 +238,9 @@ gradient update and store in one cycle             The store writes the values h
                                                    update is applied.
 restore, store and tap-store read                  One access a cycle, in the order restore, store, read. A
                                                    request that loses waits and is served in a later cycle.
-restore and core reset                             The reset wins, and the restore is dropped.
+restore and core reset                             The reset wins, and the restore is dropped. A restore that
+                                                   reaches the core in the 32 cycles after the reset is dropped
+                                                   too.
 capture or trace write and readback                A readback while a capture is armed or running is refused,
                                                    so the two never meet.
 configuration transfer and core reset              A transfer that arrives during the reset is dropped, and the

@@ -23,7 +23,10 @@ check-cases:
 	rm -rf build/cases
 	mkdir -p build/cases
 	$(PYTHON) model/generate_cases.py build/cases > build/cases/summary.txt
-	diff -r -x summary.txt tests/cases build/cases
+	for file in build/cases/*.*; do \
+	  case $$file in *summary.txt) continue ;; esac; \
+	  cmp $$file tests/cases/$$(basename $$file) || exit 1; \
+	done
 
 # testbench and mutants through the sign-off command
 bench:

@@ -61,6 +61,8 @@ def package():
     lines = [HEADER, "package ashburton_tables;", ""]
     lines.append("  // angle in a quadrant, index {a, b}, 256 steps a quadrant")
     lines += table("quadrant_angle", 10, 9, angle, False)
+    lines.append("  // the same angle in 1024 steps a turn, rounded as the estimate is")
+    lines += table("quadrant_quarter", 10, 7, [(value + 2) >> 2 for value in angle], False)
     lines.append("  // unit vector of the fourth power, 256 steps a turn")
     lines += table("unit_cosine", 8, 6, UC, True)
     lines += table("unit_sine", 8, 6, US, True)

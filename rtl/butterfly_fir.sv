@@ -17,7 +17,7 @@ module butterfly_fir #(
   localparam int TERMS = 4 * TAPS;
   localparam int WIDTH = 18;
   localparam int ROWS = 5 * TERMS + 1;
-  localparam int FIRST_ROWS = 6;
+  localparam int FIRST_ROWS = TAPS > 3 ? 8 : 6;
   localparam logic [TERMS-1:0] SUBTRACT_IMAGINARY = {(2 * TAPS){2'b10}};
 
   // delay line of valid pairs

@@ -255,7 +255,6 @@ module phase_estimator (
     logic [4:0] b_short;
     logic [1:0] turned;
     logic [9:0] table_index;
-    logic [8:0] angle;
     logic [6:0] quarter;
 
     quadrant_fold #(.WIDTH(15)) u_fold (
@@ -286,8 +285,7 @@ module phase_estimator (
       table_index <= {a_short, b_short};
     end
 
-    assign angle = quadrant_angle(table_index);
-    assign quarter = 7'((angle + 9'd2) >> 2);
+    assign quarter = quadrant_quarter(table_index);
 
     always_ff @(posedge clk) begin
       estimate[slot] <= {turned, 6'd0} + {1'b0, quarter};

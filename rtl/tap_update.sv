@@ -172,7 +172,10 @@ module tap_update #(
   end
 
   // mode and error selection, edge e+22
+  // The mode is decided a cycle ahead from the count that the next pair
+  // will see, so the select is a register.
   logic [15:0] pairs_seen;
+  logic [15:0] pairs_next;
   logic dd_mode;
   logic error_valid;
   logic error_frame;
@@ -180,18 +183,16 @@ module tap_update #(
   logic [19:0] error_phase;
   logic [31:0] error_value;
 
-  assign dd_mode = cfg_force_dd | (pairs_seen >= cfg_switch_count);
+  assign pairs_next = pairs_seen + {15'd0, loop_valid & (pairs_seen != 16'hffff)};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pairs_seen <= '0;
-      st_dd_mode <= 1'b0;
+      dd_mode <= 1'b0;
       error_valid <= 1'b0;
     end else begin
-      if (loop_valid && pairs_seen != 16'hffff) begin
-        pairs_seen <= pairs_seen + 16'd1;
-      end
-      st_dd_mode <= dd_mode;
+      pairs_seen <= pairs_next;
+      dd_mode <= cfg_force_dd | (pairs_next >= cfg_switch_count);
       error_valid <= loop_valid;
     end
   end
@@ -203,6 +204,7 @@ module tap_update #(
     error_value <= dd_mode ? loop_error : cma_line[CMA_DELAY-1];
   end
 
+  assign st_dd_mode = dd_mode;
   assign st_pairs_seen = pairs_seen;
   assign trace_word = {10'd0, error_frame, error_mode, error_value, error_phase};
 

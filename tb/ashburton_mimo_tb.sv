@@ -91,6 +91,7 @@ module ashburton_mimo_tb;
   real core_period_ns = 0.889;
   real core_high_ns = 0.444;
   real core_low_ns = 0.445;
+  bit core_clock_held = 1'b0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns))
@@ -102,6 +103,7 @@ module ashburton_mimo_tb;
       #(core_low_ns) core_clk = 1'b1;
       #(core_high_ns) core_clk = 1'b0;
       /* verilator lint_on ZERODLY */
+      wait (!core_clock_held);
     end
   end
 
@@ -736,6 +738,9 @@ module ashburton_mimo_tb;
       fail($sformatf("phases: %0d of %0d steady pairs off the diagonals", wrong, checked));
     else
       $display("case phases: %0d steady pairs on the diagonals with the transmitted signs", checked);
+
+    // every window sum on the imaginary axis
+    traffic_case("axis");
   endtask
 
   // reads of known registers back to back while the case runs
@@ -949,13 +954,54 @@ module ashburton_mimo_tb;
     return word;
   endfunction
 
+  // Requests written while core_clk is held low stay busy, and a second one of
+  // each kind is refused. Packets keep their latency because no read waits
+  // for the core.
+  task automatic requests_without_core_clock(input logic [255:0] stored_set);
+    logic [31:0] old_data;
+    logic [31:0] request;
+    logic [31:0] command;
+    logic [31:0] status;
+    request = memory_request(MEMORY_TAP_STORE, 1, TAP_SLOT);
+    command = 32'h2 | (32'(TAP_SLOT) << 2);
+    reg_read(REG_MEM_DATA, old_data);
+    core_next();
+    core_clock_held = 1'b1;
+
+    reg_write(REG_MEM_REQUEST, request);
+    reg_write(REG_TAP_COMMAND, command);
+    reg_read(REG_STATUS, status);
+    if (!status[3] || !status[5])
+      fail($sformatf("STATUS %h with core_clk stopped, expected read_busy and command_busy", status));
+    expect_refused(OP_WRITE, REG_MEM_REQUEST, memory_request(MEMORY_TAP_STORE, 2, TAP_SLOT + 1),
+                   "second memory request while the first is busy");
+    expect_refused(OP_WRITE, REG_TAP_COMMAND, 32'h1 | (32'(TAP_SLOT + 1) << 2),
+                   "second tap command while the first is busy");
+    check_register(REG_MEM_REQUEST, request, "MEM_REQUEST after a refused request");
+    check_register(REG_TAP_COMMAND, command, "TAP_COMMAND after a refused command");
+    check_register(REG_MEM_DATA, old_data, "MEM_DATA with core_clk stopped");
+    reg_read(REG_STATUS, status);
+    if (!status[3] || !status[5])
+      fail($sformatf("STATUS %h later with core_clk stopped, expected read_busy and command_busy", status));
+
+    // both requests finish once the clock runs
+    core_clock_held = 1'b0;
+    wait_status(STATUS_READ_BUSY | STATUS_READ_REFUSED | STATUS_COMMAND_BUSY, 32'h0,
+                "requests after core_clk restarts", status);
+    check_register(REG_MEM_DATA, stored_set[32 +: 32], "MEM_DATA after core_clk restarts");
+    store_slot(TAP_SLOT + 2);
+    check_tap_slot(TAP_SLOT + 2, stored_set, "restore written with core_clk stopped");
+  endtask
+
   task automatic test_taps();
+    logic [255:0] taps_a_set;
     power_up();
     traffic_case("taps_a");
     if (case_cycles == 0)
       return;
     store_slot(TAP_SLOT);
-    check_tap_slot(TAP_SLOT, case_tap_set(), "taps_a store");
+    taps_a_set = case_tap_set();
+    check_tap_slot(TAP_SLOT, taps_a_set, "taps_a store");
 
     // prepare_case resets the core, sets freeze and restores the slot
     traffic_case("taps_b");
@@ -975,6 +1021,11 @@ module ashburton_mimo_tb;
     check_case_status(1'b0);
     store_slot(TAP_SLOT + 1);
     check_tap_slot(TAP_SLOT + 1, case_tap_set(), "taps_c store");
+    if (case_tap_set() == taps_a_set)
+      fail("taps_a and taps_c end on the same taps");
+
+    // freeze is still set, so the restored taps stay put
+    requests_without_core_clock(taps_a_set);
   endtask
 
   // model's packet sequence, compared cycle by cycle
@@ -1118,6 +1169,7 @@ module ashburton_mimo_tb;
     logic [7:0] opcodes [6];
     logic [7:0] hops [5];
     bit done;
+    bit refused;
     int unsigned starts [6];
 
     power_up();
@@ -1270,6 +1322,47 @@ module ashburton_mimo_tb;
     check_dd_mode(1'b1, "CONTROL written during the core reset");
     reg_write(REG_CONTROL, CONTROL_RESET);
     check_dd_mode(1'b0, "defaults again");
+
+    // arms still in flight when a short core reset comes
+    for (int delay = 8; delay <= 16; delay++)
+      arm_before_core_reset(delay);
+
+    // requests well after the reset are executed
+    memory_read(MEMORY_TAP_STORE, 0, 63, value, refused);
+    if (refused || value !== reset_tap_set()[31:0])
+      fail($sformatf("tap store read after the core reset: refused %b, data %h", refused, value));
+    reg_write(REG_CAPTURE, 32'h1);
+    wait_status(STATUS_CAPTURE_BUSY, STATUS_CAPTURE_BUSY, "arm well after the core reset", status);
+    core_reset_pulse();
+    wait_status(STATUS_CAPTURE_BUSY, 32'h0, "capture stopped by the last core reset", status);
+  endtask
+
+  // The core reset pin falls `delay` core cycles after the last byte of an arm
+  // is on the pins, for the shortest pulse. The arm reaches the core before the
+  // reset, which stops it, or during the reset or the 32 cycles after it, where
+  // it is dropped. Either way nothing is armed afterwards.
+  task automatic arm_before_core_reset(input int delay);
+    int unsigned start;
+    bit done;
+    logic [31:0] result;
+    logic [31:0] status;
+    mgmt_send(packet_of(8'h00, OP_WRITE, REG_CAPTURE, 32'h1), 2, 1'b0, '0, start);
+    fork
+      begin
+        repeat (delay)
+          core_next();
+        core_rst_n = 1'b0;
+        repeat (3)
+          core_next();
+        core_rst_n = 1'b1;
+      end
+      begin
+        mgmt_idle(1);
+        mgmt_collect(start, done, result);
+      end
+    join
+    wait_status(STATUS_CAPTURE_BUSY | STATUS_CAPTURE_DONE, 32'h0,
+                $sformatf("arm %0d core cycles before a core reset", delay), status);
   endtask
 
   // management reset from byte `position` on, then the rest of the packet or a new packet

@@ -76,30 +76,38 @@ set mgmt_out_ports [get_ports {mgmt_out_data[*] mgmt_out_valid mgmt_out_last}]
 set_output_delay {*}$mgmt_arrival -max [expr {$shift ? 3000 : 1300}] $mgmt_out_ports
 set_output_delay {*}$mgmt_arrival -min 0 $mgmt_out_ports
 
-# test and scan ports serve chains of both clocks, at 30% of each period
+# test and scan ports, against core_clk; those of the management chains reach their registers
+# through the crossing bound below, which one core period covers with the budget
 set test_in_ports [get_ports {test_mode scan_en scan_in[*]}]
-set test_out_ports [get_ports {scan_out[*]}]
 set_input_delay {*}$core_arrival -max [expr {0.3 * $core_period}] $test_in_ports
 set_input_delay {*}$core_arrival -min 0 $test_in_ports
-set_input_delay {*}$mgmt_arrival -max [expr {0.3 * $mgmt_period}] -add_delay $test_in_ports
-set_input_delay {*}$mgmt_arrival -min 0 -add_delay $test_in_ports
+set test_out_ports [get_ports {scan_out[*]}]
 set_output_delay {*}$core_arrival -max [expr {0.3 * $core_period}] $test_out_ports
 set_output_delay {*}$core_arrival -min 0 $test_out_ports
-set_output_delay {*}$mgmt_arrival -max [expr {0.3 * $mgmt_period}] -add_delay $test_out_ports
-set_output_delay {*}$mgmt_arrival -min 0 -add_delay $test_out_ports
 
-# resets
-set reset_ports [get_ports {core_rst_n mgmt_rst_n}]
-# the resets are asynchronous and reach only the reset_sync registers, so their paths are bounded to one core period
-set_max_delay -ignore_clock_latency 889 -from $reset_ports
+# test_mode and scan_en change only in test, at the 100 MHz shift clock, and the sign-off modes hold them;
+# in the flow they stay free for the hold repair of the shift paths, and are given the shift period for setup
+if {$sdc_mode eq "flow"} {
+  set_multicycle_path -setup 11 -from [get_ports {test_mode scan_en}]
+  set_multicycle_path -hold 10 -from [get_ports {test_mode scan_en}]
+}
+
+# resets, each sampled by the reset_sync of its own clock
+set_input_delay {*}$core_arrival -max [expr {0.3 * $core_period}] [get_ports core_rst_n]
+set_input_delay {*}$core_arrival -min 0 [get_ports core_rst_n]
+set_input_delay {*}$mgmt_arrival -max [expr {0.3 * $mgmt_period}] [get_ports mgmt_rst_n]
+set_input_delay {*}$mgmt_arrival -min 0 [get_ports mgmt_rst_n]
+# the resets are asynchronous and reach only the reset_sync registers, so each is bounded to a period of its clock
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $mgmt_period -from [get_ports mgmt_rst_n]
 # an asynchronous input has no hold relation to the clock that samples it
-set_false_path -hold -from $reset_ports
+set_false_path -hold -from [get_ports {core_rst_n mgmt_rst_n}]
 
 # crossings between core_clk and mgmt_clk
 # the clocks are asynchronous and data crosses only into sync_2ff and reset_sync or as words held behind them,
 # so each direction is bounded to one core period
-set_max_delay -ignore_clock_latency 889 -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
-set_max_delay -ignore_clock_latency 889 -from [get_clocks mgmt_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks mgmt_clk] -to [get_clocks core_clk]
 # asynchronous clocks have no hold relation
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
 set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks core_clk]

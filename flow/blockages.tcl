@@ -37,13 +37,6 @@ lassign [macro_box u_tap_store] tap_x0 tap_y0 tap_x1 tap_y1
 lassign [dict get $plan north_band] band_x0 north_band_y0
 blockage [list $tap_x0 $tap_y1 $tap_x1 $north_band_y0] 1
 
-# the ECO moves the bus cells 40 um west, into columns kept empty in both register bands
-lassign [dict get $plan eco_columns] eco_x0 eco_x1
-foreach band {north_band south_band} {
-  lassign [dict get $plan $band] x0 y0 x1 y1
-  blockage [list $eco_x0 $y0 $eco_x1 $y1] 0
-}
-
 # through-bus registers: the cells from each input pin to its first register, and from there to the second,
 # stay in the north band; the second register and the cells to the output pin stay in the south band
 proc single_input_load {net} {

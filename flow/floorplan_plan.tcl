@@ -1,7 +1,7 @@
 # floorplan geometry shared by the pin, macro, blockage and check scripts, in microns
 
-proc plan_snap {value origin pitch} {
-  return [expr {$origin + round(($value - $origin) / $pitch) * $pitch}]
+proc plan_snap {value origin pitch {rounding round}} {
+  return [expr {$origin + [tcl::mathfunc::$rounding [expr {($value - $origin) / $pitch}]] * $pitch}]
 }
 
 proc plan_master_size {name} {
@@ -14,7 +14,7 @@ proc floorplan_plan {} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set core [$block getCoreArea]
-  set die [$block getDieBBox]
+  set die [$block getDieArea]
   set core_x0 [expr {[$core xMin] / $dbu}]
   set core_y0 [expr {[$core yMin] / $dbu}]
   set core_x1 [expr {[$core xMax] / $dbu}]
@@ -35,7 +35,7 @@ proc floorplan_plan {} {
   dict set plan north_band [list $core_x0 [expr {$core_y1 - $band_height}] $core_x1 $core_y1]
   dict set plan south_band [list $core_x0 $core_y0 $core_x1 [expr {$core_y0 + $band_height}]]
   dict set plan eco_columns [list $eco_west $bus_west]
-  dict set plan bus_fence [list [expr {$bus_west - 1.0}] [expr {$bus_east + 1.0}]]
+  dict set plan bus_fence [list [expr {$bus_west + 0.2}] [expr {$bus_east + 2.0}]]
 
   # west edge: history memories either side of the sample pins, tap store at the north end
   lassign [plan_master_size fakeregfile_32x46] hist_width hist_height
@@ -48,15 +48,24 @@ proc floorplan_plan {} {
   set tap_y1 [plan_snap [expr {$core_y1 - $band_height - $channel}] $core_y0 0.27]
   dict set plan macro u_tap_store [list $core_x0 [expr {$tap_y1 - $tap_height}] MY]
 
-  # east edge: trace above the south band, then the Y and X capture pairs about the soft-decision pins
+  # east edge: the capture pairs stand either side of the soft-decision pins, the trace below the Y pair;
+  # the trace keeps 5 um from the south band where the core is tall enough, and 1 um at least
   lassign [plan_master_size fakeram7_256x32] capture_width capture_height
   lassign [plan_master_size fakeram_256x64] trace_width trace_height
-  set outer_x [plan_snap [expr {$core_x1 - $capture_width}] $core_x0 0.054]
-  set inner_x [plan_snap [expr {$outer_x - $channel - $capture_width}] $core_x0 0.054]
-  set trace_y0 [plan_snap [expr {$core_y0 + $band_height + $channel}] $core_y0 0.27]
+  set data_pitch 0.144
+  set soft_gap [expr {50 * $data_pitch + 2.0}]
+  set outer_x [expr {$core_x1 - $capture_width}]
+  set inner_x [expr {$outer_x - $channel - $capture_width}]
+  set band_top [expr {$core_y0 + $band_height}]
+  set trace_y0 [expr {$middle - $soft_gap / 2 - $capture_height - $channel - $trace_height}]
+  set trace_y0 [plan_snap [expr {max($band_top + 1.0, min($band_top + $channel, $trace_y0))}] $core_y0 0.27 floor]
+  set trace_y0 [expr {max($trace_y0, [plan_snap [expr {$band_top + 1.0}] $core_y0 0.27 ceil])}]
   set capture_y_y0 [plan_snap [expr {$trace_y0 + $trace_height + $channel}] $core_y0 0.27]
   set capture_x_y0 [plan_snap [expr {2 * $middle - $capture_y_y0 - $capture_height}] $core_y0 0.27]
-  dict set plan macro u_trace [list [plan_snap [expr {$core_x1 - $trace_width}] $core_x0 0.054] $trace_y0 R0]
+  if {$capture_x_y0 - $capture_y_y0 - $capture_height < $soft_gap} {
+    error "the core is too short for the east-edge macros and the soft-decision pins (pairs at $capture_y_y0 and $capture_x_y0)"
+  }
+  dict set plan macro u_trace [list [expr {$core_x1 - $trace_width}] $trace_y0 R0]
   dict set plan macro u_cap_pre_y [list $inner_x $capture_y_y0 R0]
   dict set plan macro u_cap_post_y [list $outer_x $capture_y_y0 R0]
   dict set plan macro u_cap_pre_x [list $inner_x $capture_x_y0 R0]
@@ -86,7 +95,6 @@ proc floorplan_plan {} {
     lappend bus_out_ports "fec_bus_out\[$bit\]"
   }
   set side_pitch 0.288
-  set data_pitch 0.192
   set sample_top [expr {$middle + 0.5 * $data_pitch * [llength $sample_ports]}]
   set soft_top [expr {$middle + 0.5 * $data_pitch * [llength $soft_ports]}]
   set hist_y_y0 [expr {$hist_y_y1 - $hist_height}]

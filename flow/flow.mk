@@ -1,15 +1,10 @@
-# synthesis, floorplan and placement through the OpenROAD flow scripts
-#
-# Each stage depends on a hash of what goes into it, so a stage reruns only when the content of its
-# inputs changes, and the flow restarts from the first stage that changed.
-
+# each stage depends on a hash of its inputs' content, so the flow restarts from the first stage that changed
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_WORK    ?= $(FLOW_ROOT)/build/flow
 FLOW_RTL     ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 FLOW_CORES   ?= 8
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/ashburton_mimo/base
-FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/ashburton_mimo/base
 FLOW_STAMPS   = $(FLOW_WORK)/stamps
 
 # the platform sets its own list, which drops DFFHQx4 unless it is given here
@@ -27,8 +22,10 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/settings/f
   $(FLOW_ROOT)/constraints/flow.sdc $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/global_route_layers.tcl \
   $(FLOW_ROOT)/flow/floorplan_plan.tcl \
   $(FLOW_ROOT)/flow/outline.tcl $(FLOW_ROOT)/flow/pins.tcl $(FLOW_ROOT)/flow/scan_replace.tcl \
-  $(FLOW_ROOT)/flow/macros.tcl $(FLOW_ROOT)/flow/blockages.tcl $(FLOW_ROOT)/flow/power_grid.tcl
-FLOW_PLACE_INPUTS = $(FLOW_ROOT)/flow/settings/placement.mk $(FLOW_ROOT)/flow/scan_stitch.tcl
+  $(FLOW_ROOT)/flow/macros.tcl $(FLOW_ROOT)/flow/blockages.tcl $(FLOW_ROOT)/flow/eco_columns.tcl \
+  $(FLOW_ROOT)/flow/power_grid.tcl
+FLOW_PLACE_INPUTS = $(FLOW_ROOT)/flow/settings/placement.mk $(FLOW_ROOT)/flow/global_place_post.tcl \
+  $(FLOW_ROOT)/flow/bus_bands.tcl $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/flow/place_repair.tcl
 
 # hash of the named files and text; the stamp is rewritten only when the hash changes
 define flow_hash
@@ -47,7 +44,7 @@ $(FLOW_STAMPS)/synth.hash: flow-force
 $(FLOW_STAMPS)/floorplan.hash: $(FLOW_RESULTS)/1_synth.odb flow-force
 	$(call flow_hash,$(FLOW_RESULTS)/1_2_yosys.v $(FLOW_FLOORPLAN_INPUTS),$(FLOW_DONT_USE))
 
-$(FLOW_STAMPS)/place.hash: $(FLOW_STAMPS)/floorplan.hash flow-force
+$(FLOW_STAMPS)/place.hash: $(FLOW_RESULTS)/2_floorplan.odb flow-force
 	$(call flow_hash,$(FLOW_STAMPS)/floorplan.hash $(FLOW_PLACE_INPUTS),$(FLOW_DONT_USE))
 
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.hash
@@ -69,3 +66,47 @@ synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 global-place: $(FLOW_RESULTS)/3_3_place_gp.odb
 place: $(FLOW_RESULTS)/3_place.odb
+
+# checks on the placed database: flow constraints, macros and supplies, then sign-off's early run and the floorplan targets
+FLOW_CHECK_DATABASE ?= 3_3_place_gp.odb
+flow_check_floorplan = CHECK_ODB=$(1) CHECK_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v \
+  CHECK_CONFIG=$(FLOW_ROOT)/flow/config.mk openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/check_floorplan
+
+.PHONY: flow-checks check-floorplan check-floorplan-bad ci-flow
+flow-checks: global-place
+	for mode in flow func shift; do \
+	  CHECK_MODE=$$mode CHECK_DATABASE=$(FLOW_CHECK_DATABASE) $(FLOW_ORFS) run \
+	    RUN_SCRIPT=$(FLOW_ROOT)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$$mode || exit 1; \
+	done
+
+check-floorplan: global-place
+	$(call flow_check_floorplan,$(FLOW_RESULTS)/$(FLOW_CHECK_DATABASE))
+
+# the check must fail on a database with a turned macro, a moved pin and a broken chain
+check-floorplan-bad: global-place
+	CHECK_ODB=$(FLOW_RESULTS)/$(FLOW_CHECK_DATABASE) BAD_ODB=$(FLOW_WORK)/check_floorplan_bad.odb \
+	  openroad -no_init -no_splash -exit $(FLOW_ROOT)/tests/cases/check_floorplan_bad.tcl
+	if $(call flow_check_floorplan,$(FLOW_WORK)/check_floorplan_bad.odb) \
+	  > $(FLOW_WORK)/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a bad database"; exit 1; \
+	else grep FAIL $(FLOW_WORK)/check_floorplan_bad.log; echo "check_floorplan failed the bad database, as it must"; fi
+
+ci-flow: flow-checks
+	cd $(FLOW_ROOT) && signoff run signoff/ashburton_mimo.toml --early $(FLOW_RESULTS)/$(FLOW_CHECK_DATABASE)
+	$(call flow_check_floorplan,$(FLOW_RESULTS)/$(FLOW_CHECK_DATABASE))
+
+# setup repair at placement, and the worst paths for the notes
+$(FLOW_RESULTS)/3_6_place_repair_timing.odb: $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair_timing
+
+FLOW_NOTES ?= $(FLOW_ROOT)/build/notes
+
+.PHONY: place-repair place-paths
+place-repair: $(FLOW_RESULTS)/3_6_place_repair_timing.odb
+
+place-paths: place-repair
+	mkdir -p $(FLOW_NOTES)
+	for stage in 3_3_place_gp 3_5_place_dp 3_6_place_repair_timing; do \
+	  REPORT_DATABASE=$$stage.odb REPORT_STAGE=$$stage REPORT_FILE=$(FLOW_NOTES)/paths.txt \
+	    $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_timing.tcl RUN_LOG_NAME_STEM=report_$$stage || exit 1; \
+	done

@@ -4,7 +4,7 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set die [$block getDieBBox]
+set die [$block getDieArea]
 set band_east [expr {[$die xMax] / double($dbu) - 12.0 - 37.0}]
 set band_west [expr {$band_east - 40.0}]
 set_global_routing_region_adjustment \

@@ -8,10 +8,10 @@ foreach group [dict get $plan pins] {
   set position $first
   foreach port $ports {
     switch $edge {
-      west  { set location [list $die_x0 [plan_snap $position 0.012 0.048]]; set size {0.192 0.024} }
-      east  { set location [list $die_x1 [plan_snap $position 0.012 0.048]]; set size {0.192 0.024} }
-      north { set location [list [plan_snap $position 0.012 0.048] $die_y1]; set size {0.024 0.192} }
-      south { set location [list [plan_snap $position 0.012 0.048] $die_y0]; set size {0.024 0.192} }
+      west  { set location [list [expr {$die_x0 + 0.096}] [plan_snap $position 0.012 0.048]]; set size {0.192 0.024} }
+      east  { set location [list [expr {$die_x1 - 0.096}] [plan_snap $position 0.012 0.048]]; set size {0.192 0.024} }
+      north { set location [list [plan_snap $position 0.012 0.048] [expr {$die_y1 - 0.096}]]; set size {0.024 0.192} }
+      south { set location [list [plan_snap $position 0.012 0.048] [expr {$die_y0 + 0.096}]]; set size {0.024 0.192} }
     }
     place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary
     set position [expr {$position + $pitch}]

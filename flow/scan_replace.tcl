@@ -8,12 +8,24 @@ set kept {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive flavour]} {
-    if {[[$inst getMaster] isSequential] && ![string match ICG* $master]} { lappend kept "[$inst getName] ($master)" }
+    if {[regexp {^(DFF|SDF|DHL|DLL)} $master]} { lappend kept "[$inst getName] ($master)" }
     continue
   }
   set scan_master [$db findMaster "SDFHx${drive}_ASAP7_75t_$flavour"]
-  if {![$inst swapMaster $scan_master]} { error "[$inst getName]: $master could not be replaced" }
-  [$inst findITerm SE] connect $scan_enable
+
+  # the scan twin has two more pins, so it takes the register's place as a new instance of the same name
+  set name [$inst getName]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  $inst rename "${name}_replaced"
+  set scan_inst [odb::dbInst_create $block $scan_master $name]
+  odb::dbInst_destroy $inst
+  foreach {pin net} $connections { [$scan_inst findITerm $pin] connect $net }
+  [$scan_inst findITerm SE] connect $scan_enable
   incr replaced
 }
 

@@ -23,3 +23,6 @@ export BUS_BAND_ROWS     = 30
 
 # channels between macros and to the core edge
 export MACRO_CHANNEL = 5
+
+# the reserved ECO columns, after the taps
+export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)/eco_columns.tcl

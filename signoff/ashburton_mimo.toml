@@ -1,0 +1,69 @@
+include = "signoff/ashburton_mimo.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/ashburton_mimo/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/ashburton_mimo/base/6_final.odb"
+gds = "build/flow/results/asap7/ashburton_mimo/base/6_final.gds"
+
+# memories: the kit's views, with models written for the project
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# resets, synchronized in their own domain
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "mgmt_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each taken into its domain by reset_sync"
+
+# scan shift holds the reset synchronizers inactive through test_mode
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "mgmt_rst_n"]
+modes = ["shift"]
+reason = "test_mode forces the reset_sync outputs inactive in scan shift"
+
+# handshakes between the domains: request and acknowledge levels, and the core reset seen from the management side
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mgmt_handler/u_*_crossing/request*", "u_mgmt_handler/u_*_crossing/acknowledge*",
+        "u_mgmt_handler/core_in_reset*", "u_mgmt_handler/core_hold*"]
+reason = "single levels, each taken into the other domain by a sync_2ff"
+
+# words held still while their handshake is in flight, and loaded only after its synchronizer
+[[crossing]]
+scheme = "qualified"
+from = ["u_mgmt_handler/config_hold*", "u_mgmt_handler/tap_hold*",
+        "u_mgmt_handler/read_hold*", "u_mgmt_handler/response_data*", "u_mgmt_handler/response_refused*",
+        "u_mgmt_handler/u_status_crossing/holding*"]
+reason = "configuration, commands, read responses and status cross as held words behind the request and acknowledge synchronizers"
+
+# scan, added after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces every register by its scan twin and stitches the chains after global placement"

@@ -419,6 +419,12 @@ With about 7,000 um2 of standard cells with scan, the core is
 ``(7000 + 3867) / 0.46 = 23,624`` um2, so about 109 um east to west by 218 um
 north to south. The measured figures replace these estimates at RTL freeze.
 
+The first synthesis at ``TAPS`` = 2 gave 107,532 cells and 13,674 um2 of
+standard cells with scan twins, so the core at 46% is 138.24 um by 276.48 um
+(38,221 um2). ``TAPS`` = 2 is the value whose projected routed count comes
+nearest 52,000, although every value lies well above it. The counts behind
+the choice are kept with the runs (Trial synthesis and the choice of TAPS).
+
 Floorplan
 ---------
 

@@ -33,3 +33,12 @@ the FIR's carry-save trees take full-width rows, so every sign-extension bit
 is added, and each full adder maps to two XNOR2 and one MAJ cell because the
 kit's full-adder cell is not used. The FIR alone is about 49,000 cells at
 ``TAPS`` = 3. This stays open against the 52,000 target (see the run table).
+
+A later synthesis at ``TAPS`` = 2 propagates constants across the kept module
+boundaries (``SYNTH_OPT_HIER = 1``), which removes the tie cells and buffers
+that stood on constant outputs of ``booth_rows``, ``tap_filter`` and
+``cma_error``. It gives 107,532 cells (28,608 buffers and inverters, 7,783
+flops) and 13,107 um2 of standard cells, and 91,672 cells after global
+placement (run ``place_base``). With the clock tree and about 12% for hold
+repair the routed count is projected at about 104,000, at the ceiling of
+twice the estimate that the limits give, and the choice of ``TAPS`` stands.

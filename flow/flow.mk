@@ -10,7 +10,7 @@ FLOW_STAMPS   = $(FLOW_WORK)/stamps
 # the platform sets its own list, which drops DFFHQx4 unless it is given here
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+FLOW_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(FLOW_CORES) \

@@ -57,10 +57,12 @@ KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, vectors, lock, design, bench and mutants, then synthesis, floorplan and placement with their checks and `signoff run --early` |
+| `make ci` | the test command: model self-test, vectors, lock, design, bench, coverage and mutants, then synthesis, floorplan and placement with their checks and `signoff run --early` |
 | `make cases` | writes the test vectors from the model |
 | `make bench` | the testbench through the sign-off command |
 | `make place` | synthesis, floorplan and placement |
 
-`.ci/run` installs what CI needs and calls `make -j2 ci`, so the function
-checks and the flow run side by side (about 35 minutes on 15 cores).
+`.ci/run` installs what CI needs and calls `make ci`, which takes about an
+hour on 15 cores (20 minutes of function checks, 35 of flow). The flow
+stages of the OpenROAD flow scripts run one at a time, whatever `-j` make is
+given, because they do not name each other as prerequisites.

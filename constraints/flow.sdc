@@ -90,6 +90,8 @@ set_output_delay {*}$core_arrival -min 0 $test_out_ports
 if {$sdc_mode eq "flow"} {
   set_multicycle_path -setup 11 -from [get_ports {test_mode scan_en}]
   set_multicycle_path -hold 10 -from [get_ports {test_mode scan_en}]
+  # into the management registers the crossing bound below would override the multicycle, so they get their own bound
+  set_max_delay -ignore_clock_latency [expr {11 * $core_period}] -from [get_ports {test_mode scan_en}] -to [get_clocks mgmt_clk]
 }
 
 # resets, each sampled by the reset_sync of its own clock

@@ -37,3 +37,5 @@ export FASTROUTE_TCL     = $(FLOW_SCRIPTS)/global_route_layers.tcl
 include $(FLOW_SCRIPTS)/settings/synthesis.mk
 include $(FLOW_SCRIPTS)/settings/floorplan.mk
 include $(FLOW_SCRIPTS)/settings/placement.mk
+include $(FLOW_SCRIPTS)/settings/clock_tree.mk
+include $(FLOW_SCRIPTS)/settings/routing.mk

@@ -61,6 +61,41 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/place.hash
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+FLOW_CTS_INPUTS = $(FLOW_ROOT)/flow/settings/clock_tree.mk $(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts_post.tcl
+FLOW_ROUTE_INPUTS = $(FLOW_ROOT)/flow/settings/routing.mk $(FLOW_ROOT)/flow/global_route_pre.tcl $(FLOW_ROOT)/flow/vt_share.tcl
+
+$(FLOW_STAMPS)/cts.hash: $(FLOW_RESULTS)/3_place.odb flow-force
+	$(call flow_hash,$(FLOW_STAMPS)/place.hash $(FLOW_CTS_INPUTS),$(FLOW_DONT_USE))
+
+$(FLOW_STAMPS)/route.hash: $(FLOW_RESULTS)/4_cts.odb flow-force
+	$(call flow_hash,$(FLOW_STAMPS)/cts.hash $(FLOW_ROUTE_INPUTS),$(FLOW_DONT_USE))
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.hash
+	$(FLOW_ORFS) do-4_1_cts do-4_cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/route.hash
+	$(FLOW_ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_ORFS) do-5_2_route
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
+	$(FLOW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(FLOW_ORFS) do-gds
+
+.PHONY: cts global-route detail-route fill final gds
+cts: $(FLOW_RESULTS)/4_cts.odb
+global-route: $(FLOW_RESULTS)/5_1_grt.odb
+detail-route: $(FLOW_RESULTS)/5_2_route.odb
+fill: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
+gds: $(FLOW_RESULTS)/6_final.gds
+
 .PHONY: synth floorplan global-place place
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb

@@ -4,10 +4,10 @@ TOP    := ashburton_mimo
 CONFIG := signoff/$(TOP).toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci test model cases check-cases bench function signoff clean
+.PHONY: ci test model cases check-cases bench function signoff signoff-run own-checks clean
 
 # continuous integration
-ci: model check-cases function ci-flow
+ci: model check-cases function four-state four-state-bad dd-loop ci-flow
 
 test: ci
 
@@ -36,6 +36,19 @@ function:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 include flow/flow.mk
+include scripts/checks.mk
+include scripts/measure.mk
+
+# every result from a clean checkout: the layout to GDS, the sign-off command, then the project's own checks;
+# -k lets the checks run and report even where sign-off or another check fails
+signoff:
+	$(MAKE) -k signoff-run own-checks
+
+signoff-run: gds
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+
+own-checks: gds
+	$(MAKE) -k scan-shift scan-shift-bad four-state four-state-bad measure measure-bad dd-loop
 
 clean:
 	rm -rf build/*

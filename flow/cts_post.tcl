@@ -111,3 +111,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# SLVT cells with slack to spare go to LVT; global routing's repair then takes back what the critical paths need
+source $::env(FLOW_SCRIPTS)/vt_share.tcl
+report_worst_slack -min

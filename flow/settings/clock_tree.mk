@@ -12,3 +12,6 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # repair margins, over both corners
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN  = 15
+
+# SLVT cells with slack to spare go to LVT after repair, down to this share of the cells
+export VT_SHARE_TARGET = 33

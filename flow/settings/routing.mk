@@ -4,7 +4,3 @@ export SKIP_REPORT_METRICS = 1
 
 # detailed routing threads follow NUM_CORES; the iteration cap stops a run that does not converge
 export DETAILED_ROUTE_END_ITERATION = 40
-
-# SLVT cells with slack to spare go to LVT ahead of global routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre.tcl
-export VT_SHARE_TARGET      = 33

@@ -1,0 +1,162 @@
+Own checks
+==========
+
+Two short checks that the sign-off command does not make: a scan shift
+through every chain of the final netlist, and a four-state simulation of the
+RTL after reset. Both are make targets of ``scripts/checks.mk``, and each has a
+``-bad`` target that builds a broken input and passes only when the check
+fails on it.
+
+=====================  ==================================================================
+Target                 What it does
+=====================  ==================================================================
+``scan-shift``         shift through the 32 chains of ``SCAN_NETLIST`` (default
+                       ``build/flow/results/asap7/ashburton_mimo/base/6_final.v``)
+``scan-shift-bad``     the same on a copy of ``SCAN_NETLIST`` with one chain broken
+``four-state``         RTL reset with four-state values in Icarus
+``four-state-bad``     the same with the reset of ``soft_valid`` removed
+=====================  ==================================================================
+
+Results go to ``build/checks`` (``CHECKS_WORK``). The scripts exit 0 on a
+pass, 1 on a failed check, with a ``FAIL`` line for each finding, and 2 when
+they cannot run: no netlist, a cell without a model, or a compile or simulator
+error. A ``-bad`` target accepts only exit 1 with the expected ``FAIL`` lines,
+so a check that cannot run never counts as caught.
+
+Scan shift
+----------
+
+``scripts/scan_shift.py`` reads the flat netlist and writes a cell library for
+it into the work folder. The combinational cells are the kit's RVT models in
+``$FLOW_HOME/platforms/asap7/verilog/stdcell``, copied under their LVT and
+SLVT names with the timing blocks left out. The scan flops, clock gates and
+physical cells are the project's own models in ``scripts/cell_models.v``: the
+kit models of these cells are UDP tables, which Verilator does not read, and
+their outputs change in the active region, so a flop behind a clock buffer of
+zero delay could race its neighbour. The own flops load with nonblocking
+assignments. The memories are the models in ``macros``. A master without a
+model stops the check.
+
+The chains are first traced in the netlist: from ``scan_out[i]`` back through
+buffers and inverters to a register's ``QN``, from its ``SI`` to the next
+register, up to ``scan_in[i]``. The trace gives the length of each chain and
+the inverters on it. Every scan register must lie on one of the 32 chains,
+and every ``SE`` must come from ``scan_en``.
+
+The bench then holds ``test_mode`` and ``scan_en`` at 1 and the reset pins at
+1, sets every other input to 0, and pulses ``core_clk`` and ``mgmt_clk``
+together at 100 ns for 800 cycles. A pseudo-random pattern goes into every
+``scan_in``, and ``scan_out`` is sampled just before each edge. For each chain
+the script finds the delay at which ``scan_out[i]`` repeats ``scan_in[i]``
+without one wrong bit over the remaining cycles, at least 256.
+
+The table of chains, with the traced and measured lengths, goes to the log
+and to ``chains.txt`` in the work folder. A chain passes when:
+
+* the trace reaches ``scan_in[i]`` without a break, a register used twice, or
+  another driver than a register's ``QN``;
+* the measured delay equals the traced length;
+* the output is inverted exactly when the length plus the inverters is odd,
+  since ``SDFH`` has only ``QN``;
+* the length is at most 500;
+* no bit is unknown after the flush.
+
+Verilator (the default, ``SCAN_SIM=verilator``) has only two states. It runs
+the bench twice from different random initial states, and the two outputs must
+agree bit for bit after the flush: an output that depends on a register that
+the shift did not load shows up as a difference. ``SCAN_SIM=icarus`` runs the
+same bench in four states and fails on any ``x`` or ``z`` after the flush.
+
+The final netlist does not exist yet. The check was run on two netlists
+written with ``write_verilog`` from earlier databases, the placed design of
+the lead's run and the design with its clock tree from the current flow:
+
+=====================================  ==========================================  ============
+Database                               Chains                                      Simulators
+=====================================  ==========================================  ============
+``build/lead_flow2``, ``3_place.odb``  2 ``mgmt_clk`` chains of 200 and 201,       both pass
+                                       30 ``core_clk`` chains of 250 and 251,
+                                       7,909 registers, all the scan registers
+``build/flow``, ``4_cts.odb``          2 ``mgmt_clk`` chains of 200 and 201,       both pass
+                                       30 ``core_clk`` chains of 246 and 247,
+                                       7,783 registers, all the scan registers
+=====================================  ==========================================  ============
+
+Verilator compiles for about 4 minutes on 8 jobs (``SCAN_JOBS``, about 2 GB)
+and runs in under a second. Icarus compiles in 20 s and runs for about 5
+minutes on one core.
+
+``tests/cases/scan_shift_bad.py`` moves the ``SI`` of one register in the
+middle of a chain to the register's own ``D`` net, driven by logic. The check
+reports the break in the trace, the registers cut off the chain, and the
+chain's output that never repeats its input.
+
+Limits:
+
+* The shift is functional, with zero delays. Hold on the scan path and the
+  shift clock belong to timing in the ``shift`` mode.
+* Only shift is simulated. Capture with ``scan_en`` at 0 and fault coverage
+  are not checked.
+* Verilator has no unknown value for an undriven net. A chain cut by one is
+  reported broken, not unknown, and a register whose ``SE`` is undriven can
+  still shift; the trace catches it, since every ``SE`` must come from
+  ``scan_en``. Icarus shows both as unknown.
+* The netlist must be flat, as the flow writes it.
+
+Four-state reset
+----------------
+
+``scripts/four_state.py`` compiles the files of ``design.json`` in their
+order, the macro models, the ``ICGx1_ASAP7_75t_R`` model of
+``scripts/cell_models.v`` (``clock_gate`` instantiates the cell) and
+``tb/four_state_tb.sv`` with ``iverilog -g2012``. Icarus 13 reads the RTL
+without warnings. ``-g2012`` is the only flag needed.
+
+The bench runs the clocks at 0.889 ns and 3.2 ns and holds both reset pins low
+for 32 core cycles (nine management cycles). ``test_mode``, ``scan_en`` and
+``scan_in`` stay 0 throughout, ``fec_bus_in`` is random in every cycle, and
+every other input is 0 during the reset. The bench then releases both pins and
+runs 800 core cycles (222 management cycles). From the fifth cycle after the
+release, samples arrive
+with ``sample_valid`` high three cycles in four, a frame marker one in 16 and
+random data. Five management packets follow: reads of ``ID``, ``CONTROL`` and
+``STATUS``, a write of ``CONTROL`` with its reset value, and one packet that
+is only forwarded. Each output is sampled at the falling edge of its clock.
+
+The interface ends a reset at the second rising edge after the pin rises.
+From that edge on, the check fails on:
+
+* a control output that is ``x`` or ``z``: ``soft_valid``, ``soft_frame``,
+  ``mgmt_out_valid``, ``mgmt_out_last`` and ``scan_out`` (tied to 0 in the
+  RTL);
+* ``soft_data`` or ``mgmt_out_data`` unknown while its valid is low, where the
+  interface gives 0;
+* ``soft_data`` or ``mgmt_out_data`` unknown in a transfer. These are counted
+  apart from the control outputs. The stimulus is fully defined and reads only
+  registers with reset values, and the interface clears the state behind the
+  soft decisions at reset (taps, unwrap phase, pair counter). An unknown here
+  can only be state that the reset leaves unknown, so it fails too;
+* ``fec_bus_out`` unknown from the third core cycle on, since the bus has no
+  reset and repeats a defined input two cycles later.
+
+Unknown control outputs in the later part of the reset, once the reset has
+had time to reach them, are counted for information only.
+
+The RTL passes: 798 core and 221 management samples, 580 soft transfers and 40
+management bytes, none unknown. The run takes about 70 s.
+
+``tests/cases/four_state_bad.py`` writes a copy of ``rtl/derotator.sv``
+without the reset of ``soft_valid``. ``soft_valid`` is then unknown through the
+reset and at the edge that ends it, and the check fails there.
+
+Limits:
+
+* Icarus takes the ``else`` branch of an ``if`` whose condition is unknown. A
+  missing reset behind such a condition can stay hidden. Without the reset of
+  ``transmit_left`` in ``packet_port``, for example, ``mgmt_out_valid`` still
+  reads 0 and the check passes.
+* Both resets are released together, after a pulse much longer than the three
+  cycles that the interface allows. Separate core and management resets and
+  resets in the middle of traffic are left to the testbench.
+* Only the control and data outputs are checked, not internal state. An
+  unknown that has not reached a port within 800 cycles goes unseen.

@@ -1,0 +1,42 @@
+# own checks (doc/own_checks.rst): scan shift through every chain of a netlist, and the RTL's
+# outputs after reset in four-state simulation; each -bad target passes only when its check
+# fails on a broken input for the reason it is built for (exit 1, with FAIL lines), not
+# because it could not run (exit 2)
+CHECKS_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+CHECKS_WORK  ?= $(CHECKS_ROOT)/build/checks
+PYTHON       ?= python3
+SCAN_NETLIST ?= $(CHECKS_ROOT)/build/flow/results/asap7/ashburton_mimo/base/6_final.v
+SCAN_SIM     ?= verilator
+SCAN_JOBS    ?= 8
+
+scan_shift = $(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py $(1) $(2) --sim $(SCAN_SIM) --jobs $(SCAN_JOBS)
+four_state = $(PYTHON) $(CHECKS_ROOT)/scripts/four_state.py $(1)
+
+.PHONY: scan-shift scan-shift-bad four-state four-state-bad
+
+scan-shift:
+	$(call scan_shift,$(SCAN_NETLIST),$(CHECKS_WORK)/scan_shift)
+
+# one register's SI moved to its functional D net
+scan-shift-bad:
+	$(PYTHON) $(CHECKS_ROOT)/tests/cases/scan_shift_bad.py $(SCAN_NETLIST) $(CHECKS_WORK)/scan_shift_bad/bad.v
+	status=0; $(call scan_shift,$(CHECKS_WORK)/scan_shift_bad/bad.v,$(CHECKS_WORK)/scan_shift_bad) \
+	  > $(CHECKS_WORK)/scan_shift_bad.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "scan_shift passed a netlist with a broken chain"; exit 1; \
+	elif [ $$status -ne 1 ] || ! grep -q '^FAIL chain' $(CHECKS_WORK)/scan_shift_bad.log; then \
+	  tail -20 $(CHECKS_WORK)/scan_shift_bad.log; echo "scan_shift did not run on the bad netlist"; exit 1; \
+	else grep '^FAIL' $(CHECKS_WORK)/scan_shift_bad.log; echo "scan_shift failed the netlist with a broken chain, as it must"; fi
+
+four-state:
+	$(call four_state,$(CHECKS_WORK)/four_state)
+
+# soft_valid without its reset
+four-state-bad:
+	$(PYTHON) $(CHECKS_ROOT)/tests/cases/four_state_bad.py $(CHECKS_WORK)/four_state_bad/derotator.sv
+	status=0; $(call four_state,$(CHECKS_WORK)/four_state_bad) \
+	  --replace rtl/derotator.sv=$(CHECKS_WORK)/four_state_bad/derotator.sv \
+	  > $(CHECKS_WORK)/four_state_bad.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "four_state passed the RTL without the reset of soft_valid"; exit 1; \
+	elif [ $$status -ne 1 ] || ! grep -q '^FAIL.*soft_valid x' $(CHECKS_WORK)/four_state_bad.log; then \
+	  tail -20 $(CHECKS_WORK)/four_state_bad.log; echo "four_state did not run on the bad RTL"; exit 1; \
+	else grep '^FAIL' $(CHECKS_WORK)/four_state_bad.log; echo "four_state failed the RTL without the reset of soft_valid, as it must"; fi

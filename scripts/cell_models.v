@@ -1,10 +1,5 @@
-// Own models of the ASAP7 sequential cells for the netlist simulations (scripts/scan_shift.py)
-// and of the clock gate that the RTL instantiates (scripts/four_state.py).
-// The kit models of these cells are UDP tables, which Verilator does not read, and their
-// outputs change in the active region, so a flop behind a clock buffer of zero delay could
-// take its neighbour's new value; these registers update with nonblocking assignments instead.
-// Only the RVT names are written here; the script copies every module for the LVT (_L) and
-// SLVT (_SL) names. Timing checks are left out: the shift runs at a slow clock with zero delays.
+// The kit models of these cells are UDP tables, which Verilator does not read, and behind a clock buffer
+// of zero delay they race. These load with nonblocking assignments; the _L and _SL names are made at run time.
 `timescale 1ns/10ps
 
 // mux-scan flop with only an inverted output: QN takes the inverse of SI when SE is high, else of D

@@ -1,7 +1,4 @@
-# own checks (doc/own_checks.rst): scan shift through every chain of a netlist, and the RTL's
-# outputs after reset in four-state simulation; each -bad target passes only when its check
-# fails on a broken input for the reason it is built for (exit 1, with FAIL lines), not
-# because it could not run (exit 2)
+# a -bad target accepts only exit 1 with FAIL lines, never exit 2, which means the check could not run
 CHECKS_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 CHECKS_WORK  ?= $(CHECKS_ROOT)/build/checks
 PYTHON       ?= python3

@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Four-state reset check of the RTL in Icarus Verilog.
-
-python3 scripts/four_state.py WORK [--replace rtl/unit.sv=PATH ...]
-
-Compiles the files of design.json in their order, the macro models and the clock-gate model of
-scripts/cell_models.v with tb/four_state_tb.sv, runs it and fails on any FAIL line of the bench
-(exit 1) or when the bench cannot be compiled or does not reach its end (exit 2). --replace puts
-a changed copy in place of one file.
-"""
+"""Usage: four_state.py WORK [--replace rtl/unit.sv=PATH ...]"""
 import argparse
 import json
 import os

@@ -1,15 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift through every chain of a flat netlist of ashburton_mimo.
-
-python3 scripts/scan_shift.py NETLIST WORK [--sim verilator|icarus] [--cycles N] [--jobs N]
-
-Traces each chain scan_out[i] <- ... <- scan_in[i] through the SI and QN pins (buffers and
-inverters between them allowed), simulates a shift of a pseudo-random pattern with
-test_mode=1 and scan_en=1 and both clocks pulsing, measures each chain's delay from the
-result and compares scan_out with scan_in delayed by the traced length and inverted once per
-register. Exit 0 only if all 32 chains pass; every failure prints a FAIL line and gives exit 1;
-exit 2 means the check could not run (no netlist, a cell without a model, a simulator error).
-"""
+"""Usage: scan_shift.py NETLIST WORK [--sim verilator|icarus] [--cycles N] [--jobs N]"""
 import argparse
 import glob
 import os

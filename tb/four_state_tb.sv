@@ -1,12 +1,6 @@
 `timescale 1ns/1ps
 
-// Four-state reset check of the RTL in Icarus (scripts/four_state.py, doc/own_checks.rst).
-// Both resets are held low with the clocks running and every input defined, then released;
-// sample traffic, a random through-bus and a few management packets follow. Each output is
-// sampled at the falling edge of its clock, half a cycle after the registers at the pins load.
-// Lines starting with "FAIL" are read by the script, and "four_state: end" shows that the run
-// was complete. The data of a transfer is checked as well: the stimulus reads nothing that was
-// never written, so an unknown there can only be state that the reset leaves unknown.
+// outputs are sampled at the falling edge of their clock, half a cycle after the pin registers load
 module four_state_tb;
 
   localparam int RESET_CORE_CYCLES = 32;   // core cycles with both reset pins low (9 management cycles)

@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Writes a copy of rtl/derotator.sv whose soft_valid register has lost its reset, for
-`make four-state-bad`.
-
-python3 tests/cases/four_state_bad.py BAD_COPY
-
-soft_valid then stays unknown through the whole reset and is still unknown at the edge that
-ends it, where the interface has the ports defined; the check must fail on the copy.
-"""
+"""Usage: four_state_bad.py BAD_COPY, a derotator whose soft_valid has lost its reset."""
 import os
 import sys
 

@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Writes a netlist with one scan chain broken, for `make scan-shift-bad`.
-
-python3 tests/cases/scan_shift_bad.py GOOD_NETLIST BAD_NETLIST
-
-The scan input of one register in the middle of a chain (the 1000th scan flop of the file whose
-SI does not come from a scan_in buffer and whose D is driven by logic, not straight by a
-register, buffer or inverter) is reconnected to the register's own functional D net, a
-stitching fault: the registers before it fall off their chain and the chain shifts the output
-of functional logic instead of the pattern. The check must fail on the result.
-"""
+"""Usage: scan_shift_bad.py GOOD_NETLIST BAD_NETLIST, with one register's SI moved to its own D net."""
 import os
 import re
 import sys

@@ -71,6 +71,13 @@ proc floorplan_plan {} {
   dict set plan macro u_cap_pre_x [list $inner_x $capture_x_y0 R0]
   dict set plan macro u_cap_post_x [list $outer_x $capture_x_y0 R0]
 
+  # the macros' signal pins are 24 nm squares on M4, so each macro stands on the M4 track pitch;
+  # half a pitch off, a pin falls between two tracks and the detailed router cannot reach it
+  dict for {role place} [dict get $plan macro] {
+    lassign $place x y orient
+    dict set plan macro $role [list $x [plan_snap $y 0.0 0.048] $orient]
+  }
+
   # pin groups: edge, layer, first position, pitch (positive runs north or east), ports
   set sample_ports [list sample_frame sample_valid]
   for {set bit 47} {$bit >= 0} {incr bit -1} { lappend sample_ports "sample_data\[$bit\]" }

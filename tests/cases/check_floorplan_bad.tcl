@@ -1,5 +1,5 @@
-# a placed database with three faults that check_floorplan must report:
-# a history memory turned to face west, a bus pin moved to the west edge, and a chain cut after its first register
+# a placed database with four faults that check_floorplan must report: a history memory turned to face west,
+# the trace memory half a track off the M4 pitch, a bus pin moved to the west edge, and a chain cut after its first register
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 
@@ -7,6 +7,15 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_32x46" && [string match *u_hist_x* [$inst getName]]} {
     $inst setPlacementStatus PLACED
     $inst setOrient R0
+    $inst setPlacementStatus FIRM
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + 24}]
     $inst setPlacementStatus FIRM
   }
 }

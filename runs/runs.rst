@@ -2,9 +2,11 @@ Runs
 ====
 
 Each run that decided something, with its record. Slack is the worst setup
-slack at the SS corner with 5% OCV and 25 ps of uncertainty on ideal clocks,
-with placement parasitics. Hold is the worst hold slack at SS. Overflow and
-DRC count need global and detailed routing, which no run has reached yet.
+slack at the SS corner with 5% OCV and 25 ps of uncertainty, with ideal clocks
+up to placement and propagated clocks from the tree on. Hold is the worst hold
+slack over SS and FF from the tree on (at SS before). Parasitics are those of
+the stage: placement, global routing or, for the routed run, the sign-off
+command's extraction.
 
 =======================  ======================  ===========  ==========  ========  =========  ====  ===========================  ==============================
 Run                      Stage reached           WNS (ps)     TNS (ps)    Hold      Overflow   DRC   Area                         Record
@@ -13,6 +15,10 @@ synthesis, TAPS = 3      synthesis                                              
 synthesis, TAPS = 2      synthesis                                                                   15,860 um2 cells, 125,827    ``trial_synthesis.rst``
 first placement          global placement        -1162.4      -3,766,154  +10.3                      125,827 cells                ``place_first.rst``
 ``place_base``           detailed placement      +23.8        0           +11.9                      92,284 cells, 42.6%          ``place_base.rst``
+clock tree trial         clock tree              -6.9         -22         +14.9                      ``place_base`` placement     ``clock_tree.rst``
+first route              detailed route, failed  +9.2         0           +14.8     0                                     ``route_first.rst``
+``route_base`` tree      clock tree              +28.3        0           +12.5                      99,085 cells                 ``clock_tree.rst``
+``route_base`` global    global route            +11.0        0           +15.0     0                                     ``route_base.rst``
 =======================  ======================  ===========  ==========  ========  =========  ====  ===========================  ==============================
 
 The testbench, coverage and mutant runs are recorded in

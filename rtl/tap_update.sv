@@ -250,6 +250,7 @@ module tap_update #(
       read_taken <= 1'b0;
       tap_done <= 1'b0;
       read_done <= 1'b0;
+      read_data <= 32'd0;
     end else begin
       restore_pending <= (restore_pending & ~restore_grant) | cmd_tap_restore;
       store_pending <= (store_pending & ~store_grant) | cmd_tap_store;
@@ -258,6 +259,8 @@ module tap_update #(
       read_taken <= read_grant;
       tap_done <= store_grant | restore_load;
       read_done <= read_taken;
+      // zero when not answering, because the top ORs this with the capture response
+      read_data <= read_taken ? stored_word[32*read_lane +: 32] : 32'd0;
     end
   end
 
@@ -268,9 +271,6 @@ module tap_update #(
     if (cmd_read) begin
       read_word <= cmd_read_word[5:0];
       read_lane <= cmd_read_lane;
-    end
-    if (read_taken) begin
-      read_data <= stored_word[32*read_lane +: 32];
     end
   end
 

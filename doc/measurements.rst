@@ -56,7 +56,7 @@ Variable                              Meaning
 ``MEASURE_FAST_LIBS``                 Liberty files of the fast corner
 ``MEASURE_SPEF``                      SPEF of both corners (``MEASURE_SPEF_SLOW``, ``_FAST`` for one)
 ``MEASURE_CORNERS``                   corners to measure, ``slow fast`` by default
-``MEASURE_MISSES``                    known misses, by default ``flow/measure_misses``
+``MEASURE_MISSES``                    known misses, by default ``signoff/pending``
 ``MEASURE_TARGET_KEY``                another target for a key (``MEASURE_TARGET_SLVT_SHARE``)
 ``MEASURE_STAGE``, ``MEASURE_OUT``    run name and folder of the report
 ====================================  ====================================================================
@@ -140,8 +140,9 @@ earlier figure as well.
 Known misses
 ------------
 
-``flow/measure_misses`` holds one row for each measurement known to miss its
-target, a key and then the reason. A key may hold ``*`` to cover several
+``signoff/pending`` holds one row for each measurement known to miss its
+target, under the measurement's key (which has no colon, unlike the sign-off
+command's items), and then the figure and the reason. A key may hold ``*`` to cover several
 corners. A listed miss is printed as ``MISS (listed)`` with its figure and
 reason. The scripts exit with status 1 on any miss that is not listed, and
 say when a listed measurement passes, so that its row can be removed. A

@@ -358,7 +358,7 @@ foreach corner {slow fast} {
 }
 
 # known misses
-set misses_file [setting MEASURE_MISSES $root/flow/measure_misses]
+set misses_file [setting MEASURE_MISSES $root/signoff/pending]
 set listed {}
 set misses_error ""
 if {![file readable $misses_file]} {

@@ -147,12 +147,13 @@ place-paths: place-repair
 	    $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_timing.tcl RUN_LOG_NAME_STEM=report_$$stage || exit 1; \
 	done
 
-# the layout picture of the final database, for the run records
+# the layout picture of the final database, for the run records; it reads what the flow left and starts no stage
 flow_variable = $$(env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -s -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) print-$(1) | sed -n 's/^$(1): //p')
 
 .PHONY: picture
-picture: $(FLOW_RESULTS)/6_final.odb
+picture:
+	test -f $(FLOW_RESULTS)/6_final.def
 	mkdir -p $(FLOW_NOTES)
 	klayout -zz -r $(FLOW_ROOT)/scripts/layout_picture.py -rd def=$(FLOW_RESULTS)/6_final.def \
 	  -rd lefs="$(call flow_variable,TECH_LEF) $(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)" \

@@ -19,6 +19,7 @@ clock tree trial         clock tree              -6.9         -22         +14.9 
 first route              detailed route, failed  +9.2         0           +14.8     0                                     ``route_first.rst``
 ``route_base`` tree      clock tree              +28.3        0           +12.5                      99,085 cells                 ``clock_tree.rst``
 ``route_base`` global    global route            +11.0        0           +15.0     0                                     ``route_base.rst``
+``route_base``           GDS, sign-off run       +28.3        0           +2.1      0          0     99,252 cells, 45.9%          ``route_base.rst``
 =======================  ======================  ===========  ==========  ========  =========  ====  ===========================  ==============================
 
 The testbench, coverage and mutant runs are recorded in

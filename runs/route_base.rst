@@ -57,15 +57,25 @@ The command's own lines for the checks that did not pass::
     OPEN  ir           1 of 2 items passed, 1496 s
             fail drop/VSS: 2.8393 % (at most 2.5), 19.9 mV at u_tap_update/u_hist_y/u_macro (4.12, 120.288)
 
-Every other check that had reported by then passed apart from its stale
-pending row: size, design, bench, coverage, mutants, equiv, rtl, structure,
-placement, macros, grid, antenna, power, drc, lvs, corners, parasitics,
-slack, sdc, constrained and exceptions. The routing check (the router's own
-checker on the whole die) and the project checks that follow the run had not
-reported when this record was written, and are listed as open. DRC ran on 84
-of the die's 420 windows, and its 53,856 markers in rules that stock blocks
-break too are not judged. LVS traced metal to the cells' pins, since the kit
-has no LVS deck, and the memories are black boxes.
+The run ended with ``SIGNOFF FAIL``, because the pending list that it was
+given still held a row for every check that needs a routed database. Each of
+those checks failed only with "nothing fails under the pending row", so each
+passed on the design: size, equiv, rtl, structure, placement, macros, grid,
+routing, antenna, power (97.5 mW), drc, lvs, corners, parasitics, slack, sdc,
+constrained and exceptions. Design, bench, coverage, mutants and goals passed,
+and lock, frozen, rebuilt, levels and faults had nothing to judge. The rows
+of the five open checks above now stand in ``signoff/pending`` with their
+figures, and the others are gone. DRC ran on 84 of the die's 420 windows, and
+its 53,856 markers in rules that stock blocks break too are not judged. LVS
+traced metal to the cells' pins, since the kit has no LVS deck, and the
+memories are black boxes. The run was made with ``--record``, which wrote
+``runs/signoff.csv`` (15 figures, written by the command).
+
+Nine minutes into the run, an unintended restart of the flow rewrote
+``1_2_yosys.v`` from the fixed RTL. The checks that read the synthesized
+netlist early (size at 98 s, equiv at 261 s and the gatesim build) saw the
+netlist of this layout, and the layout checks read only the routed database
+and the GDS; which netlist the later logic checks read was not traced.
 
 Causes and next steps
 ---------------------

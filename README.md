@@ -61,8 +61,7 @@ from RTL to GDS with scan, clock tree and routing.
 Open: the layout is not yet rebuilt from the frozen RTL. The sign-off run on
 `route_base` left the crossing entries, the slew of the unbuffered bus inputs,
 one clock pin 1.5 ps over its slew limit at TT, the gate-level capture run
-(the RTL fault since fixed) and the static drop on VSS (2.84%) open, and its
-routing and project checks had not reported when it was recorded. The
+(the RTL fault since fixed) and the static drop on VSS (2.84%) open. The
 instance count is about twice the 52,000 of the plan at the smallest `TAPS`,
 and the bus flops reach 29.0 ps from the mean arrival at SS after extraction.
 Every open sign-off item and every known miss of the project's

@@ -97,6 +97,16 @@ A pair is filtered with the taps that the accumulators hold just after the
 edge at which the pin register captures that pair. The FIR delay line keeps
 ``ceil((TAPS - 1) / 2)`` previous pairs.
 
+The reset taps put 1.0 on the centre tap, so the output of symbol ``n`` is
+centred on input symbol ``n - c`` with ``c = (TAPS - 1) / 2`` rounded down. At
+``TAPS`` = 2 the centre tap is the newest symbol (``c`` = 0), so the outputs of
+a pair are those of its own symbols, and ``soft_frame`` marks the pair that
+``sample_frame`` marked. At ``TAPS`` = 3 or 4 (``c`` = 1) the outputs of a pair
+would be centred one symbol earlier, and the frame marker would mark the
+outputs one symbol early. Keeping it aligned needs one pair of look-ahead in
+the FIR delay line and a rule for what a gap supplies in its place. That is
+not built, so the design is built and verified at ``TAPS`` = 2 only.
+
 Every tap fans out to both symbol lanes. Its Booth recoding is done once beside
 the accumulator, and the recoded tap is registered before it fans out.
 
@@ -226,6 +236,32 @@ error when ``force_dd`` is set or when the count before that pair is at least
 ``switch_count``, and the CMA error otherwise. Both slots of a pair take the
 same mode. The current mode is shown in the status register.
 
+Start of the Y filters
+~~~~~~~~~~~~~~~~~~~~~~
+
+The constant-modulus cost does not keep the two outputs on different
+polarizations. At a rotation of 45 degrees the reset taps give each output an
+equal mix of both, which is a saddle point of the cost, and each output can
+settle on either polarization. Both can settle on the same one, and the DD
+error then holds them there. The Y filters (yx and yy) therefore wait until X
+has acquired, and then start from the orthogonal counterpart of the X filters.
+
+With ``h = switch_count >> 1``, no gradient is applied to yx and yy for a pair
+whose count before it is below ``h``. The first valid pair whose count before
+it is at least ``h`` loads yx and yy in its accumulate cycle instead of
+applying its Y gradient:
+
+``acc_yx[k] = -conj(acc_xy[2c - k])``
+
+``acc_yy[k] = conj(acc_xx[2c - k])``
+
+with ``c`` the centre tap, each component negated with saturation to 16 bits,
+the X accumulators as they are held before that cycle, and 0 where ``2c - k``
+lies outside 0 to ``TAPS`` - 1. From the next valid pair on, yx and yy adapt
+like xx and xy. The count alone decides the start, whatever the mode, and
+``freeze`` does not stop the load. A restore in the load cycle wins, and the
+load is lost. The load happens once after each core reset.
+
 Gradient and accumulators
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -246,7 +282,8 @@ each pair, against a stability limit of about 0.064 for a delay of 24 pairs,
 so every ``mu`` up to 3 converges.
 
 No gradient is applied for an invalid pair, while ``freeze`` is set, or in a
-cycle in which a restore loads the accumulators. The gradient of that cycle is
+cycle in which a restore loads the accumulators, and none to yx and yy before
+their start. The gradient of that cycle is
 then lost. A core reset returns each accumulator to its reset value: 16384
 (tap 1.0) for the real part of the centre tap of xx and yy, and 0 for every
 other component. The centre tap is ``(TAPS - 1) / 2``, rounded down.

@@ -71,6 +71,24 @@ def reset_accumulators(taps):
     return acc
 
 
+def orthogonal_y(acc, taps):
+    """yx and yy from xy and xx: negated, conjugated and reversed about the centre tap."""
+    centre = (taps - 1) // 2
+    yx = []
+    yy = []
+    for k in range(taps):
+        mirror = 2 * centre - k
+        if 0 <= mirror < taps:
+            xy_re, xy_im = acc[1][mirror]
+            xx_re, xx_im = acc[0][mirror]
+            yx.append([sat(-xy_re, 16), xy_im])
+            yy.append([xx_re, sat(-xx_im, 16)])
+        else:
+            yx.append([0, 0])
+            yy.append([0, 0])
+    return [yx, yy]
+
+
 def pack_tap_set(acc, taps):
     width = tap_width(taps)
     word = 0
@@ -159,7 +177,7 @@ def cma_error(y, radius):
 
 class Pair:
     __slots__ = ("edge", "frame", "inputs", "fir", "units", "phase", "rotated",
-                 "dd", "cma", "mode", "error", "capture_word")
+                 "dd", "cma", "mode", "error", "capture_word", "y_adapt", "y_load")
 
     def __init__(self, edge, frame, inputs, fir):
         self.edge = edge
@@ -174,6 +192,8 @@ class Pair:
         self.mode = None
         self.error = None
         self.capture_word = None
+        self.y_adapt = False
+        self.y_load = False
 
 
 class Core:
@@ -195,6 +215,7 @@ class Core:
         self.delay = [((0, 0), (0, 0))] * (2 * self.delay_pairs)
         self.phase = 0
         self.pairs_seen = 0
+        self.y_loaded = False
         self.flight = deque()
         self.slots = deque([None] * (2 * WINDOW_AHEAD + 1), maxlen=2 * WINDOW_AHEAD + 1)
         self.output = (0, 0, 0)
@@ -258,11 +279,17 @@ class Core:
         pair = self.find(edge - PIN_TO_UPDATE)
         if FAULT == "latency":
             pair = self.find(edge - PIN_TO_UPDATE + 1)
-        if pair is None or self.config.freeze:
+        if pair is None:
+            return
+        if pair.y_load:
+            self.acc[2:4] = orthogonal_y(self.acc, self.taps)
+        if self.config.freeze:
             return
         mu = self.config.mu
         for f in range(4):
             out = f >> 1
+            if out == 1 and (pair.y_load or not pair.y_adapt):
+                continue
             source = f & 1
             for k in range(self.taps):
                 g_re = 0
@@ -355,6 +382,11 @@ class Core:
             return
         config = self.config
         pair.mode = 1 if config.force_dd or self.pairs_seen >= config.switch_count else 0
+        pair.y_adapt = self.pairs_seen >= config.switch_count >> 1
+        if FAULT == "y_start":
+            pair.y_adapt = True
+        pair.y_load = pair.y_adapt and not self.y_loaded
+        self.y_loaded = self.y_loaded or pair.y_adapt
         self.pairs_seen = min(self.pairs_seen + 1, 0xFFFF)
         pair.error = pair.dd if pair.mode else pair.cma
         if pair.capture_word is not None:

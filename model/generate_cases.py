@@ -331,6 +331,23 @@ def mgmt_reset(seed):
     return case
 
 
+def rotation(seed):
+    # a start at which both outputs settle on X when Y adapts from its reset taps
+    channel = Channel(1000, theta=math.radians(45), phi=-0.62, phase=1.0, frequency=1e-4,
+                      walk=0.003)
+    registers = {"control": control(mu=3), "switch_count": 2500}
+    case = Case("rotation", registers, channel, 4000, seed)
+    case.frame_every(64)
+    case.steady = (3000, case.cycles - DRAIN)
+    case.check = check_separated
+    return case
+
+
+def check_separated(case, responses, tx):
+    decided, exact, ambiguous = errors(case, responses, tx)
+    assert ambiguous <= decided // 100, f"{case.name}: {ambiguous} of {decided} decisions wrong up to swap and rotation"
+
+
 CASES = {
     "workload": workload,
     "phases": phases,
@@ -343,6 +360,7 @@ CASES = {
     "taps_c": taps_c,
     "mgmt_reset": mgmt_reset,
     "axis": axis,
+    "rotation": rotation,
 }
 
 

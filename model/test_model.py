@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Properties of the model that the specification states.
 
-MODEL_FAULT=latency, saturation or packing plants a fault in the model, and the
-matching test must then fail.
+MODEL_FAULT=latency, saturation, packing or y_start plants a fault in the model,
+and the matching test must then fail.
 """
 
 import cmath
@@ -16,6 +16,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from core import (Core, from_field, pack_pair, pack_tap_set, reset_accumulators, sat,
                   tap_width, unpack_tap_set)
 from mgmt import DONE, READ, WRITE, Mgmt, packet
+from channel import Channel
+import generate_cases
 
 QPSK = (1 + 1j, -1 + 1j, -1 - 1j, 1 - 1j)
 
@@ -234,6 +236,73 @@ def test_management():
     for stream in (seven, nine, gap):
         mgmt, out = management(stream)
         assert not any(o[0] for o in out) and mgmt.registers["control"] == 8
+
+
+def rotation_run(seed, degrees):
+    draw = random.Random(seed * 1000 + int(degrees * 10))
+    phi = draw.uniform(-math.pi, math.pi)
+    noise = draw.choice((0.0, 0.4, 1.0))
+    channel = Channel(seed, theta=math.radians(degrees), phi=phi, phase=draw.uniform(0, 6),
+                      frequency=1e-4, walk=0.003, noise=noise)
+    registers = {"control": generate_cases.control(mu=draw.choice((2, 3))), "switch_count": 2500}
+    case = generate_cases.Case("rotation", registers, channel, 4000, seed)
+    case.steady = (3000, case.cycles - generate_cases.DRAIN)
+    words, sent = generate_cases.stimulus(case, 2)
+    core, responses = generate_cases.simulate(case, 2, words)
+    return generate_cases.errors(case, responses, sent)
+
+
+def test_rotation_sweep():
+    # at 45 degrees these starts put both outputs on X when Y adapts from its reset taps
+    runs = [(10, 45), (11, 45), (14, 45), (0, 0), (1, 22.5), (2, 67.5), (3, 90), (4, 42.5)]
+    for seed, degrees in runs:
+        decided, exact, ambiguous = rotation_run(seed, degrees)
+        assert ambiguous <= decided // 100, (seed, degrees, ambiguous)
+
+
+def test_y_start_load():
+    taps = 2
+    accumulators = reset_accumulators(taps)
+    accumulators[0][0] = [12000, -3000]
+    accumulators[0][1] = [500, 700]
+    accumulators[1][0] = [-32768, 4000]
+    accumulators[1][1] = [900, -100]
+    accumulators[2][1] = [1234, 4321]
+    core = Core(taps=taps, registers={"control": control(freeze=1), "switch_count": 8},
+                accumulators=accumulators)
+    rng = random.Random(5)
+    pairs, _ = qpsk_pairs(rng, 40)
+    held = [[list(c) for c in f] for f in core.acc]
+    loaded = False
+    for n, pair in enumerate(pairs):
+        core.step(1, 1, 0, pair)
+        if core.acc != held:
+            assert not loaded
+            loaded = True
+            assert core.acc[0:2] == held[0:2]
+            assert core.acc[2] == [[32767, 4000], [0, 0]]
+            assert core.acc[3] == [[12000, 3000], [0, 0]]
+            assert n == 25 + 4
+            held = [[list(c) for c in f] for f in core.acc]
+    assert loaded
+
+
+def test_frame_marks_same_pair():
+    rng = random.Random(7)
+    pairs, sent = qpsk_pairs(rng, 200)
+    marked = {17, 40, 41, 90, 150}
+    core = Core(taps=2)
+    stream = []
+    for n, pair in enumerate(pairs):
+        stream.append((1, int(n in marked), pair))
+        if n % 23 == 5:
+            stream.append((0, 0, 0))
+    outputs = []
+    for valid, mark, pair in stream + [(0, 0, 0)] * 30:
+        outputs.append(core.step(1, valid, mark, pair))
+    signs_in = [tuple(v < 0 for v in soft_values(pairs[n])) for n in sorted(marked)]
+    signs_out = [tuple(v < 0 for v in soft_values(out[2])) for out in outputs if out[0] and out[1]]
+    assert signs_out == signs_in
 
 
 def main():

@@ -171,13 +171,21 @@ module tap_update #(
     end
   end
 
+  function automatic logic [15:0] negate(input logic [15:0] value);
+    return (value == 16'h8000) ? 16'h7fff : -value;
+  endfunction
+
   // mode and error selection, edge e+22
   // The mode is decided a cycle ahead from the count that the next pair
   // will see, so the select is a register.
   logic [15:0] pairs_seen;
   logic [15:0] pairs_next;
   logic dd_mode;
+  logic y_adapt;
+  logic y_loaded;
   logic error_valid;
+  logic error_y_adapt;
+  logic error_y_load;
   logic error_frame;
   logic error_mode;
   logic [19:0] error_phase;
@@ -189,11 +197,19 @@ module tap_update #(
     if (rst) begin
       pairs_seen <= '0;
       dd_mode <= 1'b0;
+      y_adapt <= 1'b0;
+      y_loaded <= 1'b0;
       error_valid <= 1'b0;
+      error_y_adapt <= 1'b0;
+      error_y_load <= 1'b0;
     end else begin
       pairs_seen <= pairs_next;
       dd_mode <= cfg_force_dd | (pairs_next >= cfg_switch_count);
+      y_adapt <= pairs_next >= {1'b0, cfg_switch_count[15:1]};
+      y_loaded <= y_loaded | (loop_valid & y_adapt);
       error_valid <= loop_valid;
+      error_y_adapt <= y_adapt;
+      error_y_load <= loop_valid & y_adapt & ~y_loaded;
     end
   end
 
@@ -211,14 +227,26 @@ module tap_update #(
   // gradient valid at edges e+23 and e+24
   logic gradient_valid;
   logic gradient_apply;
+  logic gradient_y_adapt;
+  logic apply_y_adapt;
+  logic gradient_y_load;
+  logic apply_y_load;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       gradient_valid <= 1'b0;
       gradient_apply <= 1'b0;
+      gradient_y_adapt <= 1'b0;
+      apply_y_adapt <= 1'b0;
+      gradient_y_load <= 1'b0;
+      apply_y_load <= 1'b0;
     end else begin
       gradient_valid <= error_valid;
       gradient_apply <= gradient_valid;
+      gradient_y_adapt <= error_y_adapt;
+      apply_y_adapt <= gradient_y_adapt;
+      gradient_y_load <= error_y_load;
+      apply_y_load <= gradient_y_load;
     end
   end
 
@@ -288,9 +316,32 @@ module tap_update #(
   );
 
   // accumulators of xx, xy, yx and yy
-  logic gate_enable;
+  // The y filters hold still until x has acquired and then start from the
+  // orthogonal counterpart of the x filters, because from an equal mix of both
+  // polarizations both outputs could otherwise settle on the same one.
+  logic x_enable;
+  logic y_enable;
+  logic y_load;
+  logic [32*TAPS-1:0] filter_accumulators [4];
+  logic [32*TAPS-1:0] orthogonal [2];
 
-  assign gate_enable = rst | restore_load | (gradient_apply & ~cfg_freeze);
+  assign x_enable = rst | restore_load | (gradient_apply & ~cfg_freeze);
+  assign y_load = apply_y_load & ~restore_load;
+  assign y_enable = rst | restore_load | y_load | (gradient_apply & apply_y_adapt & ~cfg_freeze);
+
+  // yx from -conj(xy) and yy from conj(xx), reversed about the centre tap
+  for (genvar tap = 0; tap < TAPS; tap++) begin : gen_orthogonal
+    localparam int MIRROR = 2 * ((TAPS - 1) / 2) - tap;
+    if (MIRROR >= 0 && MIRROR < TAPS) begin : gen_mirror
+      assign orthogonal[0][32*tap +: 16] = negate(filter_accumulators[1][32*MIRROR +: 16]);
+      assign orthogonal[0][32*tap+16 +: 16] = filter_accumulators[1][32*MIRROR+16 +: 16];
+      assign orthogonal[1][32*tap +: 16] = filter_accumulators[0][32*MIRROR +: 16];
+      assign orthogonal[1][32*tap+16 +: 16] = negate(filter_accumulators[0][32*MIRROR+16 +: 16]);
+    end else begin : gen_outside
+      assign orthogonal[0][32*tap +: 32] = '0;
+      assign orthogonal[1][32*tap +: 32] = '0;
+    end
+  end
 
   for (genvar filter = 0; filter < 4; filter++) begin : gen_filter
     localparam int OUTPUT = filter / 2;
@@ -301,7 +352,22 @@ module tap_update #(
     logic [32*TAPS-1:0] accumulators;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [32*TAPS-1:0] restore_value;
+    logic [32*TAPS-1:0] load_value;
     logic [24*TAPS-1:0] filter_code;
+    logic filter_enable;
+    logic filter_load;
+
+    assign filter_accumulators[filter] = accumulators;
+
+    if (OUTPUT == 0) begin : gen_x
+      assign filter_enable = x_enable;
+      assign filter_load = restore_load;
+      assign load_value = restore_value;
+    end else begin : gen_y
+      assign filter_enable = y_enable;
+      assign filter_load = restore_load | y_load;
+      assign load_value = restore_load ? restore_value : orthogonal[filter - 2];
+    end
 
     assign filter_error = {error_value[16+8*OUTPUT +: 8], error_value[8*OUTPUT +: 8]};
 
@@ -326,9 +392,9 @@ module tap_update #(
       .clk(clk),
       .rst(rst),
       .test_mode(test_mode),
-      .enable(gate_enable),
-      .load(restore_load),
-      .load_value(restore_value),
+      .enable(filter_enable),
+      .load(filter_load),
+      .load_value(load_value),
       .mu(cfg_mu),
       .error(filter_error),
       .symbols(filter_symbols),

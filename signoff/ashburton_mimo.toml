@@ -39,19 +39,21 @@ from = ["core_rst_n", "mgmt_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each taken into its domain by reset_sync"
 
-# scan shift holds the reset synchronizers inactive through test_mode
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "mgmt_rst_n"]
-modes = ["shift"]
-reason = "test_mode forces the reset_sync outputs inactive in scan shift"
-
-# handshakes between the domains: request and acknowledge levels, and the core reset seen from the management side
+# handshakes between the domains: request and acknowledge levels, and the core reset seen from the management side;
+# synthesis names the request registers after the in_flight port and leaves one acknowledge unnamed, so the entries
+# name the synchronizer stages that they reach
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mgmt_handler/u_*_crossing/request*", "u_mgmt_handler/u_*_crossing/acknowledge*",
-        "u_mgmt_handler/core_in_reset*", "u_mgmt_handler/core_hold*"]
+from = ["u_mgmt_handler.u_*_crossing.*", "u_mgmt_handler.core_in_reset*", "u_mgmt_handler.core_hold*"]
+to = ["u_mgmt_handler.u_*_crossing.u_*_sync.stage1*", "u_mgmt_handler.u_core_*_seen_sync.stage1*"]
 reason = "single levels, each taken into the other domain by a sync_2ff"
+
+# chain ends on the scan outputs
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out*"]
+reason = "the chains of the management domain end on scan outputs that the SDC times against core_clk; a scan output is read only in shift mode, and in func mode nothing samples it"
 
 # words held still while their handshake is in flight, and loaded only after its synchronizer
 [[crossing]]

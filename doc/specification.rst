@@ -505,9 +505,11 @@ base they are held within 25 ps of the mean clock arrival.
 Power grid
 ----------
 
-M1 and M2 carry the rails. Straps run on M5 and M6, on M7, and on M8, whose
-straps are the tile's power pins for the die's grid above. Straps are denser
-over the FIR. Every macro is joined by M5 straps over its M4 supply pins. The
+M1 and M2 carry the rails. Straps run on M5 and M6 (pitch 5.4 um), on M7
+(10.8 um) and on M8 (10.8 um, east to west), whose straps are the tile's power
+pins for the die's grid above. M5 straps are twice as dense over the FIR. The
+M8 pitch equals the M7 pitch because at twice that pitch the current of the
+west-edge memories ran too far along M7. Every macro is joined by M5 straps over its M4 supply pins. The
 project has one level, so the whole 2.5% static drop per rail is the tile's
 own limit. The drop is computed with 3 mW for each 64x256 and 256x64 macro,
 2 mW for each 256x32 and 1 mW for each 32x46.

@@ -66,7 +66,10 @@ foreach {region_name side} {bus_stage1 north bus_stage2 south} {
     set group [lrange $flops $first [expr {$first + $group_size - 1}]]
     set old_leaf [[[lindex $group 0] findITerm CLK] getNet]
     set old_buffer [[$old_leaf getFirstOutput] getInst]
-    set parent [[$old_buffer findITerm A] getNet]
+    # one level above the old leaf, because the 20 um to the midway column made the bus flops 27 ps later than
+    # the mean arrival at SS from the old leaf's parent, and 8 ps from one level higher
+    set parent_buffer [[[$old_buffer findITerm A] getNet] getFirstOutput]
+    set parent [[[$parent_buffer getInst] findITerm A] getNet]
     set x_sum 0
     foreach inst $group { incr x_sum [lindex [$inst getLocation] 0] }
 

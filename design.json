@@ -74,7 +74,9 @@
       "+test=capture",
       "+test=taps",
       "+test=mgmt",
-      "+test=mgmt_reset"
+      "+test=mgmt_reset",
+      "+test=rotation",
+      "+test=reset_crossing"
     ]
   },
   "spec": "doc/specification.rst",

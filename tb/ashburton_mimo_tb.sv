@@ -124,6 +124,15 @@ module ashburton_mimo_tb;
   always @(posedge mgmt_clk)
     mgmt_cycle <= mgmt_cycle + 1;
 
+  realtime core_rise_ns = 0.0;
+  realtime mgmt_rise_ns = 0.0;
+
+  always @(posedge core_clk)
+    core_rise_ns = $realtime;
+
+  always @(posedge mgmt_clk)
+    mgmt_rise_ns = $realtime;
+
   task automatic core_next();
     @(posedge core_clk);
     #(DRIVE_NS);
@@ -524,6 +533,7 @@ module ashburton_mimo_tb;
 
   bit traffic_running = 1'b0;
   int traffic_cycle = 0;
+  bit frame_in_gaps = 1'b0;
 
   // drives the stimulus and compares every cycle with the response
   task automatic run_traffic();
@@ -550,7 +560,7 @@ module ashburton_mimo_tb;
                          case_name, cycle, got, expected));
       end
       core_rst_n = case_stim[cycle][50];
-      sample_frame = case_stim[cycle][49];
+      sample_frame = case_stim[cycle][49] | (frame_in_gaps & !case_stim[cycle][48]);
       sample_valid = case_stim[cycle][48];
       sample_data = case_stim[cycle][47:0];
     end
@@ -613,15 +623,21 @@ module ashburton_mimo_tb;
     return last;
   endfunction
 
+  function automatic int steady_start();
+    int start;
+    start = case_cycles / 3;
+    if (after_last_reset() + 400 > start)
+      start = after_last_reset() + 400;
+    return start;
+  endfunction
+
   // the decision error rate of a noisy case stays below one in a thousand
   task automatic check_steady_decisions();
     int start;
     int stop;
     int decisions;
     int wrong;
-    start = case_cycles / 3;
-    if (after_last_reset() + 400 > start)
-      start = after_last_reset() + 400;
+    start = steady_start();
     stop = last_valid_cycle() + 1;
     wrong = decision_errors(start, stop, decisions);
     if (decisions == 0 || wrong * 1000 > decisions)
@@ -629,6 +645,127 @@ module ashburton_mimo_tb;
                      case_name, wrong, decisions, start, stop - 1));
     else
       $display("case %s: %0d of %0d hard decisions differ in the steady part", case_name, wrong, decisions);
+  endtask
+
+  // The k-th output pair with soft_frame high must carry the transmitted signs
+  // of the k-th input pair with sample_frame high. Only cases whose steady
+  // decisions equal the transmitted ones can use this.
+  task automatic check_frame_markers();
+    int start;
+    int stop;
+    int marked_in [$];
+    int marked_out [$];
+    int wrong;
+    start = steady_start();
+    stop = last_valid_cycle() + 1;
+    for (int cycle = start; cycle < stop; cycle++)
+      if (case_stim[cycle][48] && case_stim[cycle][49])
+        marked_in.push_back(cycle);
+    for (int cycle = start + TRAFFIC_LATENCY; cycle < stop + TRAFFIC_LATENCY && cycle < case_cycles; cycle++)
+      if (case_got[cycle][49])
+        marked_out.push_back(cycle);
+    if (marked_in.size() == 0) begin
+      fail($sformatf("%s: no frame marker in cycles %0d to %0d", case_name, start, stop - 1));
+      return;
+    end
+    if (marked_out.size() != marked_in.size())
+      fail($sformatf("%s: %0d frame markers in, %0d out in the steady part", case_name, marked_in.size(),
+                     marked_out.size()));
+
+    wrong = 0;
+    for (int index = 0; index < marked_in.size() && index < marked_out.size(); index++) begin
+      logic [49:0] got;
+      got = case_got[marked_out[index]];
+      if (!got[48] || soft_signs(got[47:0]) != case_tx[marked_in[index]][7:0]) begin
+        wrong++;
+        if (wrong <= 4)
+          fail($sformatf("%s: frame marker %0d left in cycle %0d with valid %b signs %02h, its pair (cycle %0d) sent %02h",
+                         case_name, index, marked_out[index], got[48], soft_signs(got[47:0]), marked_in[index],
+                         case_tx[marked_in[index]][7:0]));
+      end
+    end
+    if (wrong == 0 && marked_out.size() == marked_in.size())
+      $display("case %s: %0d frame markers carry the decisions of their own pairs", case_name, marked_in.size());
+  endtask
+
+  // sign bits {Q, I} are set when negative, and a quarter turn takes (I, Q) to (-Q, I)
+  function automatic logic [1:0] quarter_turns(logic [1:0] signs, int turns);
+    logic [1:0] turned;
+    turned = signs;
+    for (int step = 0; step < turns; step++)
+      turned = {turned[0], ~turned[1]};
+    return turned;
+  endfunction
+
+  // In the last third of the valid pairs each output must follow one
+  // transmitted polarization up to a quarter turn, and the two outputs must
+  // follow different ones.
+  task automatic check_separated_outputs();
+    int total;
+    int seen;
+    int first;
+    int decisions;
+    int wrong [2][2][4];
+    int best_source [2];
+    int best_turns [2];
+    int best_wrong [2];
+    total = 0;
+    for (int cycle = 0; cycle < case_cycles; cycle++)
+      if (case_stim[cycle][48])
+        total++;
+
+    seen = 0;
+    first = -1;
+    decisions = 0;
+    for (int out = 0; out < 2; out++)
+      for (int source = 0; source < 2; source++)
+        for (int turns = 0; turns < 4; turns++)
+          wrong[out][source][turns] = 0;
+    for (int cycle = 0; cycle + TRAFFIC_LATENCY < case_cycles; cycle++) begin
+      logic [49:0] got;
+      logic [7:0] signs;
+      if (!case_stim[cycle][48])
+        continue;
+      seen++;
+      if (seen <= total - total / 3)
+        continue;
+      if (first < 0)
+        first = cycle;
+      got = case_got[cycle + TRAFFIC_LATENCY];
+      signs = soft_signs(got[47:0]);
+      decisions += 4;
+      for (int slot = 0; slot < 2; slot++)
+        for (int out = 0; out < 2; out++)
+          for (int source = 0; source < 2; source++)
+            for (int turns = 0; turns < 4; turns++)
+              wrong[out][source][turns] += got[48]
+                  ? $countones(signs[4 * slot + 2 * out +: 2]
+                               ^ quarter_turns(case_tx[cycle][4 * slot + 2 * source +: 2], turns))
+                  : 2;
+    end
+    if (decisions == 0) begin
+      fail($sformatf("%s: no valid pair in the last third", case_name));
+      return;
+    end
+
+    for (int out = 0; out < 2; out++) begin
+      best_wrong[out] = decisions + 1;
+      for (int source = 0; source < 2; source++)
+        for (int turns = 0; turns < 4; turns++)
+          if (wrong[out][source][turns] < best_wrong[out]) begin
+            best_wrong[out] = wrong[out][source][turns];
+            best_source[out] = source;
+            best_turns[out] = turns;
+          end
+      $display("case %s: output %s follows transmitted %s turned by %0d quarter turns, %0d of %0d decisions wrong from cycle %0d",
+               case_name, out ? "Y" : "X", best_source[out] ? "Y" : "X", best_turns[out], best_wrong[out],
+               decisions, first);
+      if (best_wrong[out] * 1000 >= decisions)
+        fail($sformatf("%s: output %s follows no transmitted polarization, best %0d of %0d decisions wrong",
+                       case_name, out ? "Y" : "X", best_wrong[out], decisions));
+    end
+    if (best_source[0] == best_source[1])
+      fail($sformatf("%s: both outputs follow transmitted %s", case_name, best_source[0] ? "Y" : "X"));
   endtask
 
   // expected STATUS after a case, from its configuration and stimulus
@@ -670,6 +807,7 @@ module ashburton_mimo_tb;
     if (case_cycles == 0)
       return;
     check_steady_decisions();
+    check_frame_markers();
     first = -1;
     last = -1;
     valid = 0;
@@ -693,11 +831,23 @@ module ashburton_mimo_tb;
     traffic_case("acquire");
   endtask
 
+  // sample_frame is also driven high in every cycle without a valid pair, where it must be ignored
   task automatic test_gaps();
     power_up();
+    frame_in_gaps = 1'b1;
     traffic_case("gaps");
+    frame_in_gaps = 1'b0;
+    if (case_cycles == 0)
+      return;
+    check_steady_decisions();
+    check_frame_markers();
+  endtask
+
+  task automatic test_rotation();
+    power_up();
+    traffic_case("rotation");
     if (case_cycles > 0)
-      check_steady_decisions();
+      check_separated_outputs();
   endtask
 
   // noiseless segments at fixed phases sit on the diagonals with the transmitted signs
@@ -805,6 +955,7 @@ module ashburton_mimo_tb;
              sent, first_cycle, last_cycle);
     check_case_status(1'b0);
     check_steady_decisions();
+    check_frame_markers();
   endtask
 
   // capture memories through MEM_REQUEST and MEM_DATA
@@ -914,6 +1065,7 @@ module ashburton_mimo_tb;
         wait_status(STATUS_CAPTURE_DONE | STATUS_CAPTURE_BUSY, STATUS_CAPTURE_DONE, "second capture", status);
       end
     join
+    check_frame_markers();
     read_capture_back();
     check_case_status(1'b1);
   endtask
@@ -999,6 +1151,7 @@ module ashburton_mimo_tb;
     traffic_case("taps_a");
     if (case_cycles == 0)
       return;
+    check_frame_markers();
     store_slot(TAP_SLOT);
     taps_a_set = case_tap_set();
     check_tap_slot(TAP_SLOT, taps_a_set, "taps_a store");
@@ -1007,6 +1160,7 @@ module ashburton_mimo_tb;
     traffic_case("taps_b");
     if (case_cycles == 0)
       return;
+    check_frame_markers();
 
     // freeze is set before the core reset, so the reset reaches gated accumulators
     load_case("taps_c", 1'b0);
@@ -1019,6 +1173,7 @@ module ashburton_mimo_tb;
     prepare_case();
     run_traffic();
     check_case_status(1'b0);
+    check_frame_markers();
     store_slot(TAP_SLOT + 1);
     check_tap_slot(TAP_SLOT + 1, case_tap_set(), "taps_c store");
     if (case_tap_set() == taps_a_set)
@@ -1532,6 +1687,163 @@ module ashburton_mimo_tb;
       fail("mgmt_reset: no management reset during the traffic");
     $display("case mgmt_reset: %0d management resets during the traffic", resets);
     check_case_status(1'b0);
+    check_frame_markers();
+  endtask
+
+  // reset crossings
+
+  // Asynchronous reset edges are moved 60 ps when they would fall within 30 ps
+  // of a rising edge of core_clk, so that no try depends on event order.
+  task automatic clear_of_core_edge();
+    realtime since;
+    since = $realtime - core_rise_ns;
+    if (since < 0.03 || since > core_period_ns - 0.03)
+      #(0.06);
+  endtask
+
+  // phase of the core reset seen in the core, against mgmt_clk, in eighths of a cycle
+  bit [7:0] core_reset_phases = '0;
+
+  function automatic void note_core_reset_phase();
+    realtime first_edge;
+    realtime phase;
+    first_edge = core_rise_ns + core_period_ns;
+    phase = first_edge - mgmt_rise_ns;
+    while (phase >= 4.0 * MGMT_HALF_NS)
+      phase -= 4.0 * MGMT_HALF_NS;
+    core_reset_phases[int'($floor(phase / (MGMT_HALF_NS / 4.0)))] = 1'b1;
+  endfunction
+
+  // A core reset of three core cycles falls `delay` management cycles after
+  // the cycle that takes the last byte of a CONTROL write, `phase` eighths of a
+  // management cycle in. The core runs the opposite force_dd before the write.
+  task automatic core_reset_during_transfer(input int delay, input int phase, input bit force_dd);
+    logic [31:0] control;
+    logic [31:0] value;
+    logic [31:0] status;
+    int unsigned start;
+    bit done;
+    string what;
+    control = CONTROL_RESET | (force_dd ? CONTROL_FORCE_DD : 32'h0);
+    what = $sformatf("core reset %0d and %0d/8 management cycles after a CONTROL write of %h", delay, phase, control);
+
+    reg_write(REG_CONTROL, control ^ CONTROL_FORCE_DD);
+    check_dd_mode(!force_dd, {what, ", the write before"});
+
+    mgmt_send(packet_of(8'h00, OP_WRITE, REG_CONTROL, control), 1, 1'b0, '0, start);
+    mgmt_idle(1 + delay);
+    #(MGMT_HALF_NS * phase / 4.0 + MGMT_HALF_NS / 8.0 - DRIVE_NS);
+    clear_of_core_edge();
+    note_core_reset_phase();
+    core_rst_n = 1'b0;
+    #(3.0 * core_period_ns);
+    core_rst_n = 1'b1;
+    mgmt_collect(start, done, value);
+
+    // the core restarts on its defaults and is sent the registers again
+    reg_read(REG_CONTROL, value);
+    if (value !== control)
+      fail($sformatf("%s: CONTROL reads %h", what, value));
+    repeat (CONFIG_CYCLES + MIRROR_CYCLES + 4)
+      mgmt_next();
+    reg_read(REG_STATUS, status);
+    if (status !== {31'h0, value[0]})
+      fail($sformatf("%s: STATUS %h, dd_mode should follow force_dd %0d", what, status, value[0]));
+  endtask
+
+  // A management reset of three cycles falls `delay` management cycles after
+  // the cycle that takes the last byte of a CONTROL write, `phase` eighths of
+  // a management cycle in. A core reset of `core_cycles` core cycles, if any,
+  // falls with it. Either way the core must end on the defaults.
+  task automatic resets_during_transfer(input int delay, input int phase, input int core_cycles);
+    logic [63:0] read_control;
+    logic [31:0] status;
+    int unsigned start;
+    int unsigned reset_cycle;
+    string what;
+    what = $sformatf("management reset %0d and %0d/8 management cycles after a CONTROL write, core reset of %0d cycles",
+                     delay, phase, core_cycles);
+
+    // a core that selects the DD error through switch_count 0
+    reg_write(REG_SWITCH_COUNT, 32'h0000_0000);
+    reg_write(REG_WEIGHTS, 32'h0001_2345);
+    reg_write(REG_CMA_RADIUS, 32'h0000_0345);
+    reg_write(REG_DD_AMPLITUDE, 32'h0000_0021);
+    check_dd_mode(1'b1, {what, ", switch count 0 before"});
+
+    // the forwarded write may be cut until the reset has acted, and nothing leaves after that
+    mgmt_send(packet_of(8'h00, OP_WRITE, REG_CONTROL, 32'h0000_0037), 1, 1'b0, '0, start);
+    reset_cycle = start + 8 + delay;
+    for (int index = 0; index < 8; index++) begin
+      int slot;
+      slot = int'((start + MGMT_LATENCY + index) % MGMT_RING);
+      mgmt_expect_valid[slot] = 1'b0;
+      mgmt_expect_free[slot] = start + MGMT_LATENCY + index <= reset_cycle + 2;
+    end
+    mgmt_idle(1 + delay);
+    #(MGMT_HALF_NS * phase / 4.0 + MGMT_HALF_NS / 8.0 - DRIVE_NS);
+    clear_of_core_edge();
+    core_rst_n = core_cycles == 0;
+    mgmt_rst_n = 1'b0;
+
+    // a read in the first management cycle after the reset ends
+    read_control = packet_of(8'h00, OP_READ, REG_CONTROL, 32'hFFFF_FFFF);
+    fork
+      if (core_cycles > 0) begin
+        #(core_cycles * core_period_ns);
+        core_rst_n = 1'b1;
+      end
+      begin
+        bit done;
+        logic [31:0] value;
+        #(6.0 * MGMT_HALF_NS);
+        mgmt_rst_n = 1'b1;
+        @(posedge mgmt_clk);
+        mgmt_send(read_control, 1, 1'b1, CONTROL_RESET, start);
+        mgmt_idle(1);
+        mgmt_collect(start, done, value);
+      end
+    join
+
+    check_register(REG_SWITCH_COUNT, SWITCH_COUNT_RESET, what);
+    check_register(REG_WEIGHTS, WEIGHTS_RESET, what);
+    check_register(REG_CMA_RADIUS, CMA_RADIUS_RESET, what);
+    check_register(REG_DD_AMPLITUDE, DD_AMPLITUDE_RESET, what);
+    repeat (CONFIG_CYCLES + MIRROR_CYCLES + 4)
+      mgmt_next();
+    reg_read(REG_STATUS, status);
+    if (status !== 32'h0)
+      fail($sformatf("%s: STATUS %h, the core should run the defaults", what, status));
+  endtask
+
+  task automatic test_reset_crossing();
+    int tries;
+    power_up();
+
+    // shortest core reset against a transfer in flight
+    tries = 0;
+    for (int delay = 0; delay <= 11; delay++)
+      for (int phase = 0; phase < 8; phase++) begin
+        core_reset_during_transfer(delay, phase, tries % 2 == 0);
+        tries++;
+      end
+    reg_write(REG_CONTROL, CONTROL_RESET | CONTROL_FORCE_DD);
+    check_dd_mode(1'b1, "CONTROL write after the last short core reset");
+    if (core_reset_phases != 8'hFF)
+      fail($sformatf("short core resets reached the core at phase eighths %b only", core_reset_phases));
+    $display("case reset_crossing: %0d short core resets during a configuration transfer", tries);
+
+    // both resets, the core released first or well after the management domain, and the management reset alone
+    tries = 0;
+    for (int delay = 0; delay <= 3; delay++)
+      for (int phase = 0; phase < 8; phase++) begin
+        resets_during_transfer(delay, phase, 3);
+        resets_during_transfer(delay, phase, phase % 2 == 0 ? 16 : 60);
+        resets_during_transfer(delay, phase, 0);
+        tries++;
+      end
+    $display("case reset_crossing: %0d resets of both domains and %0d of the management domain alone during a configuration transfer",
+             2 * tries, tries);
   endtask
 
   // watchdog and dispatch, at about three times the cycles of a passing run
@@ -1541,6 +1853,7 @@ module ashburton_mimo_tb;
       "mgmt": return 50000;
       "taps": return 40000;
       "mgmt_reset": return 30000;
+      "reset_crossing": return 500000;
       default: return 15000;
     endcase
   endfunction
@@ -1570,6 +1883,8 @@ module ashburton_mimo_tb;
       "taps": test_taps();
       "mgmt": test_mgmt();
       "mgmt_reset": test_mgmt_reset();
+      "rotation": test_rotation();
+      "reset_crossing": test_reset_crossing();
       default: fail($sformatf("unknown test '%s'", test));
     endcase
     repeat (4)

@@ -1,33 +1,57 @@
 Testbench and mutants
 =====================
 
-The sign-off command's ``bench`` and ``mutants`` checks on the RTL at
-``TAPS`` = 2, run as ``signoff run signoff/ashburton_mimo.toml --only
-bench`` and ``--only mutants`` on the tree of the commit that added the
-survivor checks.
+The sign-off command's ``bench``, ``coverage`` and ``mutants`` checks on the
+RTL at ``TAPS`` = 2, run as ``signoff run signoff/ashburton_mimo.toml --only
+lock,design,bench,coverage,mutants`` on the tree of the commit that added the
+rotation, frame-marker and reset-crossing tests (the RTL with the start of
+the Y filters).
 
 Bench
 -----
 
-All nine runs pass (13 items of 13). The nine runs take 3.9 to 4.6 s of
-simulation together. The workload run prints ``FIGURE symbols_per_cycle 2.0``
-over its steady window.
+All eleven runs pass (15 items of 15). The runs take about 5 s of simulation
+together, 2.2 s of it in ``test=reset_crossing``. The workload run prints
+``FIGURE symbols_per_cycle 2.0`` over its steady window.
 
-===================  ============================================================
-Run                  Main checks
-===================  ============================================================
-``test=workload``    DD tracking, bit for bit against the model, decisions
-``test=acquire``     CMA acquisition, switch to DD, mode and pair count
-``test=gaps``        gaps of 1 to 40 cycles (R1)
-``test=phases``      fixed phases (R2), and the ``axis`` case
-``test=core_reset``  core reset in mid-traffic, input in the first cycle (R6)
-``test=capture``     two captures, readback of the second (R9)
-``test=taps``        store, readback, restore with freeze, reset with freeze
-                     (R3, R11), busy bits with the core clock stopped
-``test=mgmt``        registers, hop counts, latency, arm against a core reset
-``test=mgmt_reset``  reset at each byte position, 7 and 9 byte sequences (R4),
-                     write then reset (R5)
-===================  ============================================================
+=========================  ============================================================
+Run                        Main checks
+=========================  ============================================================
+``test=workload``          DD tracking, bit for bit against the model, decisions
+``test=acquire``           CMA acquisition, switch to DD, mode and pair count
+``test=gaps``              gaps of 1 to 40 cycles (R1)
+``test=phases``            fixed phases (R2), and the ``axis`` case
+``test=core_reset``        core reset in mid-traffic, input in the first cycle (R6)
+``test=capture``           two captures, readback of the second (R9)
+``test=taps``              store, readback, restore with freeze, reset with freeze
+                           (R3, R11), busy bits with the core clock stopped
+``test=mgmt``              registers, hop counts, latency, arm against a core reset
+``test=mgmt_reset``        reset at each byte position, 7 and 9 byte sequences (R4),
+                           write then reset (R5)
+``test=rotation``          45 degree rotation, the two outputs on different
+                           polarizations, checked against the sent symbols (R15)
+``test=reset_crossing``    96 three-cycle core resets over 8 phases and 12 delays
+                           during a transfer (R17), 64 tries of both resets in both
+                           release orders (R18), 32 management resets alone
+=========================  ============================================================
+
+Every run whose steady decisions equal the sent symbols (workload, gaps,
+core_reset, capture, taps, mgmt_reset) also checks that the k-th output pair
+with ``soft_frame`` carries the sent signs of the k-th input pair with
+``sample_frame`` (R16), and ``test=gaps`` drives ``sample_frame`` high in
+every cycle without a valid pair.
+
+Each new check was seen to fail on a changed copy of the RTL or of the
+reference: the rotation run on the RTL before the start of the Y filters
+(both outputs follow the sent X), the frame check with the reference shifted
+by one symbol and with ``soft_frame`` one cycle late, and the reset sweep
+with the resend after a core reset removed (47 failures), with the
+management side seeing only the three-cycle reset without the hold after it
+(9 of 96 points fail, so the sweep is needed), and with no defaults sent
+after a management reset (32 failures). No single fault tried made the tries
+with both resets fail on their own. After a core reset the return of the
+core's copy of the configuration to its defaults cannot be seen at the
+ports, because the configuration is sent again within about 40 core cycles.
 
 Mutants
 -------
@@ -38,11 +62,11 @@ The first draw left six survivors. Four were answered by new checks:
 Survivor                                                   Answered by
 =========================================================  ==============================
 ``mgmt_handler.sv``: clear condition of ``read_busy``       ``test=taps``, core clock
-                                                           stopped
+                                                            stopped
 ``mgmt_handler.sv``: clear condition of ``command_busy``    ``test=taps``, core clock
-                                                           stopped
+                                                            stopped
 ``mgmt_handler.sv``: request hold after a core reset        ``test=mgmt``, arm against a
-                                                           short core reset
+                                                            short core reset
 ``quadrant_fold.sv``: zero real part of the window sum      ``test=phases``, ``axis`` case
 =========================================================  ==============================
 
@@ -65,9 +89,11 @@ it would create is a matter for static timing.
 Coverage
 --------
 
-``signoff run --only coverage`` on the same tree: 99.8% of lines (642 of
-643) and 98.1% of branches (256 of 261), against 90% for each. Not reached:
-the saturating arms of the FIR output, of the derotator's two limits and of
-the accumulators, and the branch of the packet receiver that holds its byte
-count in a sequence of ten bytes or more. The stimulus stays within the input range
-of a QPSK signal at amplitude 16, so no sum saturates.
+The same run: 99.8% of lines (662 of 663) and 97.7% of branches (259 of
+265), against 90% for each. Not reached: the saturating arms of the FIR
+output, of the derotator's two limits and of the accumulators, the branch of
+the packet receiver that holds its byte count in a sequence of ten bytes or
+more, and the saturating negation of -32768 in the orthogonal start of the Y
+filters, which the model's own test reaches and the bench does not. The
+stimulus stays within the input range of a QPSK signal at amplitude 16, so
+no sum saturates.

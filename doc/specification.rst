@@ -509,8 +509,8 @@ M1 and M2 carry the rails. Straps run on M5 and M6 (pitch 5.4 um), on M7
 (10.8 um) and on M8 (10.8 um, east to west), whose straps are the tile's power
 pins for the die's grid above. M5 straps are twice as dense over the FIR. The
 M8 pitch equals the M7 pitch because at twice that pitch the current of the
-west-edge memories ran too far along M7. Every macro is joined by M5 straps over its M4 supply pins. The
-project has one level, so the whole 2.5% static drop per rail is the tile's
+west-edge memories ran too far along M7. Every macro is joined by M5 straps
+over its M4 supply pins. The project has one level, so the whole 2.5% static drop per rail is the tile's
 own limit. The drop is computed with 3 mW for each 64x256 and 256x64 macro,
 2 mW for each 256x32 and 1 mW for each 32x46.
 
@@ -521,7 +521,10 @@ There is one tree for each clock, built from its west-edge pin. The SRAM clock
 pins are taken off the macro tree before the tree is built and hung on the
 register tree after it, so the macros are clocked with the flops. The skew on
 ``core_clk`` is held within 80 ps, and the port registers within 5% of the
-period of the mean arrival. Tree wires are estimated on M5.
+period of the mean arrival. Tree wires are estimated on M5. The leaf buffers
+of the bus flops stand 20 um west of their flops and hang one level above the
+register leaves, which makes up for the longer wire and keeps the bus flops
+within 25 ps of the mean arrival.
 
 Timing and cells
 ----------------
@@ -531,3 +534,33 @@ on cells and nets. LVT is the first threshold (flops and clock buffers), then
 RVT and SLVT, with SLVT at most 35% of the cells. Synthesis keeps the
 hierarchy and has ``DFFHQx4`` in the don't-use list, so every flop has a scan
 twin.
+
+Test plan
+---------
+
+The self-checking testbench runs each case below from reset, bit for bit
+against the reference model, and checks the listed property without the
+model as well. The project's own scan shift, four-state and measurement
+scripts are described with their results in the run records.
+
+==========================  ====================================================================
+Run                         Property
+==========================  ====================================================================
+``test=workload``           sustained DD tracking, throughput of two symbols a cycle
+``test=acquire``            CMA acquisition and the switch to DD
+``test=rotation``           a 45 degree rotation, each output on its own polarization
+``test=gaps``               gaps of 1 to 40 cycles, frame markers next to gaps
+``test=phases``             fixed carrier phases, decisions on the diagonals
+``test=core_reset``         core reset in mid-traffic, input in the first cycle after it
+``test=capture``            two captures and their readback
+``test=taps``               tap store, readback and restore, freeze, busy bits
+``test=mgmt``               registers, packet forwarding and hop counts
+``test=mgmt_reset``         management reset at each byte position, bad packet lengths
+``test=reset_crossing``     shortest core resets at swept phases during a transfer, both resets
+==========================  ====================================================================
+
+In every case whose decisions equal the transmitted symbols, the k-th output
+pair with ``soft_frame`` must carry the decisions of the k-th input pair with
+``sample_frame``. A build at ``TAPS`` = 3 or 4 must first add the look-ahead
+pair of the FIR (see Butterfly FIR) and then pass the same frame check with
+vectors written for that ``TAPS``.

@@ -54,3 +54,34 @@ R14  minor       Hold repair after the tree adds about 12% of instances, which  
                  the first count leaves out, so the wrong ``TAPS`` can be         and the first routed run confirms ``TAPS``.                      52,000.
                  chosen.
 ===  ==========  ===============================================================  ===============================================================  =====================================================
+
+Second review
+-------------
+
+A second review worked four more cases through the plan by reading, after the
+first layout. Each case was then run as a test on the design. The first case
+failed and was fixed. The plan's third and fourth cases were already closed
+by the specification, whose core reset hold and separate holding register go
+beyond the plan, and the tests confirm it. The second case holds at
+``TAPS`` = 3 or 4 only, which is not built.
+
+===  ==========  ===============================================================  ===============================================================  =====================================================
+Id   Severity    Failing case                                                     Fix                                                              Covered by
+===  ==========  ===============================================================  ===============================================================  =====================================================
+R15  serious     A 45 degree polarization rotation. The reset taps give each      The Y filters hold until half the switch count, then load the    ``+test=rotation`` (45 degrees, both outputs on
+                 output an equal mix of both polarizations, a saddle point of     orthogonal counterpart of the X filters and adapt from there     different polarizations), and the model's rotation
+                 the CMA cost, and nothing couples the two outputs. In the        (specification, Start of the Y filters). The model then lost     sweep from 0 to 90 degrees.
+                 model 22 of 40 starts at 45 degrees put both outputs on the      no polarization in 440 starts from 0 to 90 degrees.
+                 same polarization, and DD kept them there.
+R16  serious     ``TAPS`` = 3 puts the centre tap on the previous symbol, so the  Not built. At the built ``TAPS`` = 2 the centre tap is the       The frame check in ``+test=workload``, ``phases``
+     at 3 or 4   outputs marked by ``soft_frame`` are one symbol early. Fixing    newest symbol and the frame stays aligned. The specification     and ``gaps`` (gaps next to frame markers), and the
+                 it needs a pair of look-ahead in the FIR.                        states the look-ahead that ``TAPS`` = 3 or 4 would need.         model's frame test.
+R17  serious     A core reset of three core cycles falls between two management   Already handled. The core holds a reset level for 32 core        ``+test=reset_crossing``: three-cycle core resets at
+     in plan     edges, the management domain never sees it, and a transfer in    cycles after its reset, so the management domain sees every      swept phases and delays during a transfer, each
+                 flight is lost or the core keeps settings that readback no       legal reset, aborts the transfer and sends the configuration     followed by a readback, a mode check and a further
+                 longer shows.                                                    again.                                                           write.
+R18  serious     Both resets meet a transfer that has just started. The plan      Already handled. The configuration registers reset               ``+test=reset_crossing``: both resets at swept
+     in plan     waits for the transfer before clearing its source, the core      unconditionally, a transfer is sent from a holding register      offsets after a write, in both release orders, then
+                 cannot acknowledge while in reset, and the tile keeps its old    that the management reset does not clear, and the defaults are   readback of the defaults and the core's mode.
+                 settings.                                                        sent once both domains are out of reset.
+===  ==========  ===============================================================  ===============================================================  =====================================================

@@ -218,8 +218,18 @@ management reset alone    ``mgmt_in_valid`` is ignored and ``mgmt_out_valid`` is
                           with, and when the reset ends the defaults are sent to the core. The core runs
                           on the configuration that it last received until then. An action that the core
                           has already taken (capture, tap command, read) is completed in the core.
-both                      both of the above
+both                      Both of the above. The registers and the core's copy of the configuration both
+                          return to their defaults, whichever reset ends first, and a transfer that was
+                          in flight is dropped or completed with its starting values. When both resets
+                          have ended and the 32 core cycles after the core reset have passed, the
+                          defaults are sent to the core.
 ========================  =================================================================================
+
+The management domain learns of a core reset from a level that the core holds
+for 32 core cycles after its reset ends, so even the shortest legal core reset
+(three core cycles, shorter than one management cycle) is seen there at every
+clock phase. No configuration transfer starts while that level is seen, and a
+transfer that it cuts off is sent again.
 
 Neither reset stops the through-bus. A reset pulse must last at least three
 cycles of its clock with the clock running. The reset ends at the second rising

@@ -39,10 +39,10 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/measure.mk
 
-# every result from a clean checkout: the layout to GDS, the sign-off command, then the project's own checks;
-# -k lets the checks run and report even where sign-off or another check fails
+# every result from a clean checkout: the layout to GDS, the sign-off command, the project's own checks and
+# the hand-off views; -k lets the checks run and report even where sign-off or another check fails
 signoff:
-	$(MAKE) -k signoff-run own-checks
+	$(MAKE) -k signoff-run own-checks views
 
 signoff-run: gds
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES)

@@ -63,7 +63,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 
 FLOW_CTS_INPUTS = $(FLOW_ROOT)/flow/settings/clock_tree.mk $(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts_post.tcl \
   $(FLOW_ROOT)/flow/vt_share.tcl
-FLOW_ROUTE_INPUTS = $(FLOW_ROOT)/flow/settings/routing.mk
+FLOW_ROUTE_INPUTS = $(FLOW_ROOT)/flow/settings/routing.mk $(FLOW_ROOT)/flow/global_route_pre.tcl
 
 $(FLOW_STAMPS)/cts.hash: $(FLOW_RESULTS)/3_place.odb flow-force
 	$(call flow_hash,$(FLOW_STAMPS)/place.hash $(FLOW_CTS_INPUTS),$(FLOW_DONT_USE))
@@ -158,3 +158,20 @@ picture:
 	klayout -zz -r $(FLOW_ROOT)/scripts/layout_picture.py -rd def=$(FLOW_RESULTS)/6_final.def \
 	  -rd lefs="$(call flow_variable,TECH_LEF) $(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)" \
 	  -rd png=$(FLOW_NOTES)/layout.png
+
+# hand-off views of the final database, one OpenROAD session for each corner
+# the slow session also writes the abstract, netlist, constraints and SPEF, and the fast session reads the last two
+FLOW_VIEWS ?= $(FLOW_ROOT)/build/views
+flow_views = VIEWS_DATABASE=$(FLOW_RESULTS)/6_final.odb VIEWS_SDC=$(FLOW_RESULTS)/6_final.sdc VIEWS_DIR=$(FLOW_VIEWS) \
+  VIEWS_CORNER=$(1) VIEWS_SHARED=$(2) $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$(1)
+
+$(FLOW_VIEWS)/ashburton_mimo_fast.lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/views.tcl
+	rm -rf $(FLOW_VIEWS)
+	$(call flow_views,slow,1)
+	$(call flow_views,fast,0)
+	for view in .lef _slow.lib _fast.lib .v .sdc .spef; do \
+	  test -s $(FLOW_VIEWS)/ashburton_mimo$$view || { echo "views: ashburton_mimo$$view was not written"; rm -f $@; exit 1; }; \
+	done
+
+.PHONY: views
+views: $(FLOW_VIEWS)/ashburton_mimo_fast.lib

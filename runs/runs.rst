@@ -16,10 +16,14 @@ synthesis, TAPS = 2      synthesis                                              
 first placement          global placement        -1162.4      -3,766,154  +10.3                      125,827 cells                ``place_first.rst``
 ``place_base``           detailed placement      +23.8        0           +11.9                      92,284 cells, 42.6%          ``place_base.rst``
 clock tree trial         clock tree              -6.9         -22         +14.9                      ``place_base`` placement     ``clock_tree.rst``
-first route              detailed route, failed  +9.2         0           +14.8     0                                     ``route_first.rst``
+first route              detailed route, failed  +9.2         0           +14.8     0                                             ``route_first.rst``
 ``route_base`` tree      clock tree              +28.3        0           +12.5                      99,085 cells                 ``clock_tree.rst``
-``route_base`` global    global route            +11.0        0           +15.0     0                                     ``route_base.rst``
+``route_base`` global    global route            +11.0        0           +15.0     0                                             ``route_base.rst``
 ``route_base``           GDS, sign-off run       +28.3        0           +2.1      0          0     99,252 cells, 45.9%          ``route_base.rst``
+``route_rebuilt``        GDS, sign-off run       +17.0        0           +8.4      0          0     101,020 cells, 45.6%         ``route_rebuilt.rst``
+route repair             detailed route, halted                                                      30 nets rerouted             ``route_repair.rst``
+``route_final`` global   global route            +11.1        0                     0                                             ``route_final.rst``
+``route_final``          GDS, sign-off run       +21.7        0           +7.7      0          0     101,031 cells, 45.6%         ``route_final.rst``
 =======================  ======================  ===========  ==========  ========  =========  ====  ===========================  ==============================
 
 The testbench, coverage and mutant runs are recorded in

@@ -1,0 +1,133 @@
+Ashburton-MIMO integration notes
+================================
+
+``ashburton_mimo`` is delivered as one hardened block with eight SRAM macros
+inside. Thirty-two copies stand in a row on the die, each abutting its
+neighbours on the east and west edges, and the die's grid feeds each copy
+from above at its M8 supply pins. The ports and their timing are given in
+the interface specification (Ashburton-MIMO interface). This document gives
+what the top level needs to place, connect, feed and time the block.
+
+Outline
+-------
+
+The die is 140.40 um east to west by 278.64 um north to south, and the core
+sits 1.08 um inside it on every side. Signal pins lie on the die edge, and
+supply pins on the M8 straps over the whole block. Signal routing inside the
+block uses M2 to M7.
+
+Signal pins
+-----------
+
+Every signal pin is a 24 nm wide shape on its layer, on the manufacturing
+grid and on a routing track. The table gives the centre of the first and the
+last pin of each group. Positions are in um from the lower-left corner of the
+die.
+
+=================  =====  =====  ========================================  ======================  ========
+Group              Edge   Layer  Order                                     First and last pin      Pitch
+=================  =====  =====  ========================================  ======================  ========
+samples            west   M4     ``sample_frame``, ``sample_valid``,       y 142.908 to 135.852    0.144 um
+                                 ``sample_data[47]`` to ``[0]``
+core clock         west   M4     ``core_clk``, ``core_rst_n``              y 128.316 to 128.028    0.288 um
+management in      west   M4     ``mgmt_clk``, ``mgmt_rst_n``,             y 109.548 to 106.380    0.288 um
+                                 ``mgmt_in_last``, ``mgmt_in_valid``,
+                                 ``mgmt_in_data[7]`` to ``[0]``
+test in            west   M4     ``test_mode``, ``scan_en``,               y 102.540 to 93.036     0.288 um
+                                 ``scan_in[31]`` to ``[0]``
+soft decisions     east   M4     ``soft_frame``, ``soft_valid``,           y 142.908 to 135.852    0.144 um
+                                 ``soft_data[47]`` to ``[0]``
+management out     east   M4     ``mgmt_out_last``, ``mgmt_out_valid``,    y 266.460 to 263.868    0.288 um
+                                 ``mgmt_out_data[7]`` to ``[0]``
+test out           east   M4     ``scan_out[31]`` to ``[0]``               y 261.468 to 252.540    0.288 um
+through-bus in     north  M5     ``fec_bus_in[0]`` to ``[255]``            x 91.692 to 128.412     0.144 um
+through-bus out    south  M5     ``fec_bus_out[0]`` to ``[255]``           x 91.692 to 128.412     0.144 um
+=================  =====  =====  ========================================  ======================  ========
+
+The samples and soft decisions stand at the same height on the west and east
+edges. The management pins do not: the top level routes the chain from the
+east pins of one tile (y 263.868 to 266.460) to the west pins of the next
+(y 106.380 to 109.548). The through-bus pins of the north
+and south edges stand at the same x, bit 0 to the west, so the bus of the
+tiles above and below continues straight through. The ECO revision moves both
+bus bands 40 um west (x 51.692 to 88.412) and leaves every other pin in place.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are pins on M8 straps that run east to west across the
+whole width, 1.6 um wide. ``VSS`` lies at y = 5.08 um and every 10.8 um above
+it (26 straps), and ``VDD`` 3.2 um above each ``VSS`` strap up to y = 267.48
+um (25 straps). The die's grid must join every strap of both nets.
+
+The sustained workload (``test=workload``, 2.25 GBd on both polarizations)
+takes 96.2 mW at the typical corner (sign-off run of ``route_final``), of
+which 47.3 mW are the SRAM macros at their specified power. That is about
+137 mA on each rail at 0.7 V. With ideal supplies at every M8 pin the static
+drop inside the block is 2.06% on ``VSS`` and 1.64% on ``VDD``, both at the
+west-edge history memory. The whole 2.5% of the specification is taken as
+the block's own, so the drop of the die's grid comes on top and must be
+budgeted by the die.
+
+Clocks and resets
+-----------------
+
+``core_clk`` and ``mgmt_clk`` enter on the west edge and each has its own tree
+inside the block. The mean insertion delay from the pin to the registers of
+``core_clk`` is 299 ps at SS and 181 ps at FF, and that of ``mgmt_clk`` 165 ps
+and 97 ps (sign-off run of ``route_final``). The timing models carry these
+latencies, so the top level balances its clock to the pins with the models'
+arcs and does not add them again. The port budgets of the interface count from
+the mean arrival at the registers.
+
+``core_rst_n`` and ``mgmt_rst_n`` are asynchronous, active low, and must stay
+low for three cycles of their clock with the clock running. ``test_mode`` and
+``scan_en`` must be held at 0 in functional use.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final database into ``build/views``,
+and ``make gds`` the GDS. Each Liberty model is written in an OpenROAD session
+of its own in which only that corner's Liberty is loaded, because a session
+with both corners gives the fast model the slow clock-to-output. The slow
+session extracts the parasitics and also writes the abstract, the netlist and
+the constraints, and the fast session reads the same SPEF and constraints.
+The target fails when a view is missing, and the script stops on a database
+that has no routing.
+
+===========================  ===============================================================
+File                         Contents
+===========================  ===============================================================
+``ashburton_mimo.lef``       abstract with the outline, the 702 signal pins on M4 and M5,
+                             ``VDD`` and ``VSS`` as pins on the M8 straps, and every layer
+                             that the block uses obstructed over the whole outline
+``ashburton_mimo_slow.lib``  timing model at SS, 0.63 V, 100 C
+``ashburton_mimo_fast.lib``  timing model at FF, 0.77 V, 0 C
+``ashburton_mimo.v``         flat netlist without tap, fill and decap cells or supply pins
+``ashburton_mimo.spef``      parasitics extracted with the platform's OpenRCX rules
+``ashburton_mimo.sdc``       the final constraints of the flow without ``set_driving_cell``
+===========================  ===============================================================
+
+A timing model contains the setup and hold arcs of every input, the
+clock-to-output arc of every output and the tree latency of both clocks. The
+models are written from the flow's constraints, where ``test_mode`` and
+``scan_en`` are free, so they contain the scan arcs as well as the functional
+ones. Port delays, port loads and OCV derates are not part of a model, and the
+top level applies its own. The driving cells are left out because
+write_timing_model adds the clock port's driver to every arc, which
+lengthened clock-to-output by about 46 ps at the slow corner. ASAP7 has one
+set of extraction rules, so the single SPEF serves both corners. The SRAMs have
+only a typical Liberty view, so arcs through them are estimates in both
+models.
+
+The views of ``route_final`` were read back: both Liberty files load in
+OpenSTA with 712 pins each, and every one of the 348 clock-to-output arcs of
+the fast model is 0.58 to 0.64 of the slow one at the smallest load (352 to
+553 ps at SS). On the clock-tree database, where the views were first
+written, a session with both corners loaded gave the fast model the slow
+figures, and the netlist, constraints and SPEF read and linked together in
+OpenSTA. The abstract has not been used in a top-level flow, and its
+obstruction over the whole outline on M1 to M8 covers the supply pins as
+well, which a top-level router that must reach the M8 straps has to allow
+for.

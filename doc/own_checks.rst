@@ -67,19 +67,21 @@ agree bit for bit after the flush: an output that depends on a register that
 the shift did not load shows up as a difference. ``SCAN_SIM=icarus`` runs the
 same bench in four states and fails on any ``x`` or ``z`` after the flush.
 
-The final netlist does not exist yet. The check was run on two netlists
-written with ``write_verilog`` from earlier databases, the placed design of
-the lead's run and the design with its clock tree from the current flow:
+The check was run on the final netlists of the routed runs with Verilator,
+and on two earlier databases (a placement and a clock tree) with both
+simulators:
 
 =====================================  ==========================================  ============
 Database                               Chains                                      Simulators
 =====================================  ==========================================  ============
-``build/lead_flow2``, ``3_place.odb``  2 ``mgmt_clk`` chains of 200 and 201,       both pass
+an early placement, ``3_place.odb``    2 ``mgmt_clk`` chains of 200 and 201,       both pass
                                        30 ``core_clk`` chains of 250 and 251,
                                        7,909 registers, all the scan registers
-``build/flow``, ``4_cts.odb``          2 ``mgmt_clk`` chains of 200 and 201,       both pass
+an early tree, ``4_cts.odb``           2 ``mgmt_clk`` chains of 200 and 201,       both pass
                                        30 ``core_clk`` chains of 246 and 247,
                                        7,783 registers, all the scan registers
+``route_final``, ``6_final.v``         32 chains of 200 to 247, 7,791 registers,   Verilator
+                                       all the scan registers                      passes
 =====================================  ==========================================  ============
 
 Verilator compiles for about 4 minutes on 8 jobs (``SCAN_JOBS``, about 2 GB)

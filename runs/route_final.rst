@@ -47,8 +47,11 @@ power, ``test=workload`` at TT              96.2 mW             96.2 mW
 
 Every other check passed on the design. Crossings, clocks, gatesim and ir
 failed only because their pending rows were still listed, and record because
-``runs/signoff.csv`` held older figures; the rows are now gone, and the file
-was written again with ``signoff run --record``. The scan shift simulation
-passed on ``6_final.v`` (32 chains, 7,791 registers of 7,791), ``make
+``runs/signoff.csv`` held older figures. With the rows gone, ``signoff run
+--record`` on the same database wrote the file again and ended::
+
+    SIGNOFF OPEN ashburton_mimo (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The scan shift simulation passed on ``6_final.v`` (32 chains, 7,791 registers of 7,791), ``make
 measure`` passed every target but the instance count, and ``make views``
 wrote all six views.

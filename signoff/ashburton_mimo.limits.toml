@@ -96,3 +96,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 2.0
+
+# outline fixed at RTL freeze from 46% utilization, north-south twice east-west: die 139.86 x 279.72 um
+[[goal]]
+figure = "die_area_um2"
+max = 39121.7

@@ -1,7 +1,9 @@
 # floorplan
-# the outline follows from the synthesized area with scan flops until it is frozen with CORE_AREA and DIE_AREA
+# the outline follows from the synthesized area with scan flops until it is frozen with CORE_AREA and DIE_AREA;
+# the die is exactly twice as tall as wide (flow/outline.tcl); frozen at the RTL freeze, where 46% gave this die
 export OUTLINE_UTILIZATION = 46
-export OUTLINE_ASPECT      = 2
+export DIE_AREA  = 0 0 139.86 279.72
+export CORE_AREA = 1.08 1.08 138.78 278.64
 export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/outline.tcl
 export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_replace.tcl

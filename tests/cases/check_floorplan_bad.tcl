@@ -1,5 +1,6 @@
-# a placed database with four faults that check_floorplan must report: a history memory turned to face west,
-# the trace memory half a track off the M4 pitch, a bus pin moved to the west edge, and a chain cut after its first register
+# a placed database with five faults that check_floorplan must report: a history memory turned to face west,
+# the trace memory half a track off the M4 pitch, a bus pin moved to the west edge, a chain cut after its first register,
+# and a die one row short of twice its width
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 
@@ -39,4 +40,8 @@ foreach iterm [$net getITerms] {
     }
   }
 }
+set die [$block getDieArea]
+set row [expr {round(0.27 * [$block getDbUnitsPerMicron])}]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] - $row}]]
+
 write_db $::env(BAD_ODB)

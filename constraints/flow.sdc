@@ -41,6 +41,10 @@ set memory_cells [get_lib_cells {*/fakeram7_64x256 */fakeram7_256x32 */fakeram_2
 set_timing_derate -early -cell_delay 0.90 $memory_cells
 set_timing_derate -late -cell_delay 1.10 $memory_cells
 
+# no net drives more than 32 pins, so that repair before routing splits wide nets: each index bit of the
+# phase estimator's angle tables, for one, reaches about a hundred gates of the table's logic
+set_max_fanout 32 [current_design]
+
 # drivers and loads at every port
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -76,14 +80,31 @@ set mgmt_out_ports [get_ports {mgmt_out_data[*] mgmt_out_valid mgmt_out_last}]
 set_output_delay {*}$mgmt_arrival -max [expr {$shift ? 3000 : 1300}] $mgmt_out_ports
 set_output_delay {*}$mgmt_arrival -min 0 $mgmt_out_ports
 
-# test and scan ports, against core_clk; those of the management chains reach their registers
-# through the crossing bound below, which one core period covers with the budget
-set test_in_ports [get_ports {test_mode scan_en scan_in[*]}]
+# test ports, against core_clk
+set test_in_ports [get_ports {test_mode scan_en}]
 set_input_delay {*}$core_arrival -max [expr {0.3 * $core_period}] $test_in_ports
 set_input_delay {*}$core_arrival -min 0 $test_in_ports
-set test_out_ports [get_ports {scan_out[*]}]
-set_output_delay {*}$core_arrival -max [expr {0.3 * $core_period}] $test_out_ports
-set_output_delay {*}$core_arrival -min 0 $test_out_ports
+
+# scan ports, each against the clock of its own chain: the chains of the management domain stand on the
+# scan ports listed here (flow/scan_stitch.tcl reads this line and stitches them so), the rest are core_clk chains
+set mgmt_scan_chains {11 14}
+set core_scan_in {}
+set core_scan_out {}
+set mgmt_scan_in {}
+set mgmt_scan_out {}
+for {set chain 0} {$chain < 32} {incr chain} {
+  set domain [expr {$chain in $mgmt_scan_chains ? "mgmt" : "core"}]
+  lappend ${domain}_scan_in "scan_in\[$chain\]"
+  lappend ${domain}_scan_out "scan_out\[$chain\]"
+}
+foreach domain {core mgmt} {
+  set arrival [set ${domain}_arrival]
+  set period [set ${domain}_period]
+  set_input_delay {*}$arrival -max [expr {0.3 * $period}] [get_ports [set ${domain}_scan_in]]
+  set_input_delay {*}$arrival -min 0 [get_ports [set ${domain}_scan_in]]
+  set_output_delay {*}$arrival -max [expr {0.3 * $period}] [get_ports [set ${domain}_scan_out]]
+  set_output_delay {*}$arrival -min 0 [get_ports [set ${domain}_scan_out]]
+}
 
 # test_mode and scan_en change only in test, at the 100 MHz shift clock, and the sign-off modes hold them;
 # in the flow they stay free for the hold repair of the shift paths, and are given the shift period for setup

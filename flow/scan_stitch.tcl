@@ -177,18 +177,41 @@ foreach domain $domains {
 }
 if {[llength $chains] > $chain_count} { error "scan: [llength $chains] chains for $chain_count ports" }
 
-# scan ports from north to south, matched to the chains in the same order
-set ports {}
-for {set index 0} {$index < $chain_count} {incr index} {
-  set pin [lindex [[$block findBTerm "scan_in\[$index\]"] getBPins] 0]
-  lappend ports [list [[$pin getBBox] yMin] $index]
+# the constraints time each scan port against the clock of its chain, and name the ports of the management
+# domain's chains; the other chains take the other ports
+set sdc [open $::env(ASHBURTON_SDC)]
+set mgmt_ports ""
+while {[gets $sdc line] >= 0} {
+  regexp {^set mgmt_scan_chains \{([0-9 ]+)\}} $line -> mgmt_ports
 }
-set ports [lsort -integer -decreasing -index 0 $ports]
-set chains [lsort -integer -decreasing -index 0 $chains]
+close $sdc
+if {$mgmt_ports eq ""} { error "scan: $::env(ASHBURTON_SDC) names no scan ports for the management chains" }
+
+# within each domain, scan ports from north to south, matched to the chains in the same order
+set matched {}
+foreach domain $domains {
+  set ports {}
+  for {set index 0} {$index < $chain_count} {incr index} {
+    if {($index in $mgmt_ports) != ($domain eq "mgmt_clk")} continue
+    set pin [lindex [[$block findBTerm "scan_in\[$index\]"] getBPins] 0]
+    lappend ports [list [[$pin getBBox] yMin] $index]
+  }
+  set domain_chains {}
+  foreach chain $chains {
+    if {[lindex $chain 1] eq $domain} { lappend domain_chains $chain }
+  }
+  if {[llength $domain_chains] != [llength $ports]} {
+    error "scan: $domain has [llength $domain_chains] chains and [llength $ports] scan ports in the constraints"
+  }
+  foreach chain [lsort -integer -decreasing -index 0 $domain_chains] port [lsort -integer -decreasing -index 0 $ports] {
+    lappend matched [list $chain $port]
+  }
+}
 
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-foreach chain $chains port $ports {
+foreach pair $matched {
+  lassign $pair chain port
   set index [lindex $port 1]
   set scan_in [[$block findBTerm "scan_in\[$index\]"] getNet]
   set scan_out_port [$block findBTerm "scan_out\[$index\]"]

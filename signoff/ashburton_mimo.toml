@@ -23,6 +23,10 @@ model = ["macros/fakeram7_256x32.sv"]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]
 
+# the constraints hold every net to 32 loads
+[timing]
+max_fanout = 32
+
 # modes
 [[mode]]
 name = "func"
@@ -47,13 +51,6 @@ scheme = "synchroniser"
 from = ["u_mgmt_handler.u_*_crossing.*", "u_mgmt_handler.core_in_reset*", "u_mgmt_handler.core_hold*"]
 to = ["u_mgmt_handler.u_*_crossing.u_*_sync.stage1*", "u_mgmt_handler.u_core_*_seen_sync.stage1*"]
 reason = "single levels, each taken into the other domain by a sync_2ff"
-
-# chain ends on the scan outputs
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out*"]
-reason = "the chains of the management domain end on scan outputs that the SDC times against core_clk; a scan output is read only in shift mode, and in func mode nothing samples it"
 
 # words held still while their handshake is in flight, and loaded only after its synchronizer
 [[crossing]]

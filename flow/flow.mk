@@ -5,6 +5,7 @@ FLOW_WORK    ?= $(FLOW_ROOT)/build/flow
 FLOW_RTL     ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 FLOW_CORES   ?= 8
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/ashburton_mimo/base
+FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/ashburton_mimo/base
 FLOW_STAMPS   = $(FLOW_WORK)/stamps
 
 # the platform sets its own list, which drops DFFHQx4 unless it is given here
@@ -80,8 +81,20 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/route.hash
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(FLOW_ORFS) do-5_2_route
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
-	$(FLOW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb
+	$(FLOW_ORFS) do-5_3_fillcell
+
+# repair on the routed database: it runs on every build, and with nothing to repair writes the database back
+FLOW_REPAIR_INPUTS = $(FLOW_ROOT)/flow/route_repair.tcl
+
+$(FLOW_STAMPS)/repair.hash: $(FLOW_RESULTS)/5_3_fillcell.odb flow-force
+	$(call flow_hash,$(FLOW_STAMPS)/route.hash $(FLOW_REPAIR_INPUTS),$(FLOW_DONT_USE))
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/repair.hash
+	REPAIR_INPUT=5_3_fillcell.odb REPAIR_SDC=5_1_grt.sdc REPAIR_OUTPUT=5_route.odb \
+	  REPAIR_REPORT=$(FLOW_REPORTS)/5_4_route_repair.txt \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair
+	$(FLOW_ORFS) do-5_route.sdc
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -89,11 +102,12 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(FLOW_ORFS) do-gds
 
-.PHONY: cts global-route detail-route fill final gds
+.PHONY: cts global-route detail-route fill route-repair final gds
 cts: $(FLOW_RESULTS)/4_cts.odb
 global-route: $(FLOW_RESULTS)/5_1_grt.odb
 detail-route: $(FLOW_RESULTS)/5_2_route.odb
-fill: $(FLOW_RESULTS)/5_route.odb
+fill: $(FLOW_RESULTS)/5_3_fillcell.odb
+route-repair: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
 gds: $(FLOW_RESULTS)/6_final.gds
 
@@ -130,6 +144,7 @@ check-floorplan-bad: global-place
 ci-flow: flow-checks
 	cd $(FLOW_ROOT) && signoff run signoff/ashburton_mimo.toml --early $(FLOW_RESULTS)/$(FLOW_CHECK_DATABASE)
 	$(call flow_check_floorplan,$(FLOW_RESULTS)/$(FLOW_CHECK_DATABASE))
+	$(MAKE) -j1 -C $(FLOW_ROOT) check-floorplan-bad
 
 # setup repair at placement, and the worst paths for the notes
 $(FLOW_RESULTS)/3_6_place_repair_timing.odb: $(FLOW_RESULTS)/3_place.odb
@@ -157,7 +172,7 @@ picture:
 	mkdir -p $(FLOW_NOTES)
 	klayout -zz -r $(FLOW_ROOT)/scripts/layout_picture.py -rd def=$(FLOW_RESULTS)/6_final.def \
 	  -rd lefs="$(call flow_variable,TECH_LEF) $(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)" \
-	  -rd png=$(FLOW_NOTES)/layout.png
+	  -rd png=$(FLOW_NOTES)/layout.png -rd title="ashburton_mimo base"
 
 # hand-off views of the final database, one OpenROAD session for each corner
 # the slow session also writes the abstract, netlist, constraints and SPEF, and the fast session reads the last two

@@ -1,0 +1,186 @@
+# repair on the routed database, between detailed routing with fill and the final report
+# it extracts the routed wires for both corners, repairs what the extraction shows over the slew, capacitance
+# and fanout limits and any setup or hold miss, and routes again only the nets whose pins changed or moved;
+# with nothing to repair it writes the routed database back unchanged
+# REPAIR_INPUT and REPAIR_SDC name the routed database and its constraints in RESULTS_DIR, REPAIR_OUTPUT the
+# database that it writes there, and REPAIR_REPORT the summary that the run records quote
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(REPAIR_INPUT) $::env(REPAIR_SDC)
+set_propagated_clock [all_clocks]
+
+# margins: slew and capacitance aim 5% under the limits, since the signed-off extraction reads a few ps above
+# this one on long nets; hold aims 5 ps over zero at each corner
+set slew_margin 5
+set cap_margin 5
+set hold_margin 5
+set fanout_limit 32
+
+set start [clock seconds]
+set block [ord::get_db_block]
+set report [open $::env(REPAIR_REPORT) w]
+proc note {text} {
+  upvar #0 report report
+  puts $report $text
+  puts "route repair: $text"
+}
+note "input $::env(REPAIR_INPUT), [llength [$block getInsts]] instances with fill, [llength [$block getNets]] nets"
+
+# parasitics of the routed wires, one SPEF for both corners (the platform has one set of extraction rules)
+proc extract_routed {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+
+# pins over their limits, and the worst slacks, as the repair sees them
+# sta's own fanout check crashes here, so wide nets are counted in the database against the SDC's limit
+proc wide_nets {} {
+  set wide 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads > $::fanout_limit} { incr wide }
+  }
+  return $wide
+}
+
+proc repair_figures {stage} {
+  note [format "%s: %d slew, %d capacitance and %d fanout misses; setup %.1f ps at slow, hold %.1f ps at fast, %.1f ps at slow" \
+    $stage [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [wide_nets] \
+    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+extract_routed 5_4_route_repair_before
+repair_figures before
+
+# what each net connects to, and where, before the repair
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before [$net getName] [net_signature $net]
+}
+set masters [dict create]
+set locations [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set locations [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+}
+
+# the repair, with the routing of unchanged nets kept in the global router
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -hold -setup_margin 0 -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning
+
+# only new and resized cells may move: the rest are locked through legalization and then set back
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} continue
+  if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+# cells added, resized and moved; nets whose pins changed or moved lose their wires and are routed again
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[dict get $locations $name] ne [list [$inst getLocation] [$inst getOrient]]} {
+    incr moved
+  }
+}
+set rerouted 0
+set rerouted_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+  incr rerouted
+  dict set rerouted_nets $name 1
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+note "repair: $added cells added, $resized resized, $moved kept cells moved; $rerouted nets routed again"
+if {$moved} { error "route repair: $moved cells that the repair kept have moved" }
+global_route -end_incremental
+
+# the detailed router lays tracks for every net that has guides, so only the nets routed again keep theirs;
+# with all of them it set out to route the whole design again over its own wires
+foreach net [$block getNets] {
+  if {![dict exists $rerouted_nets [$net getName]]} { $net clearGuides }
+}
+
+if {$rerouted} {
+  set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  detailed_route {*}$arguments
+  if {![design_is_routed]} { error "route repair: the design has unrouted nets" }
+}
+
+# fill and supplies again, then the result as the repair sees it
+if {[env_var_exists_and_non_empty FILL_CELLS]} {
+  filler_placement $::env(FILL_CELLS)
+}
+global_connect
+check_placement
+extract_routed 5_4_route_repair_after
+repair_figures after
+note [format "run time %d s" [expr {[clock seconds] - $start}]]
+
+# the port, wire and hold buffers of the bus bands take the name of their band, so that the ECO, which moves
+# them with the bus flops, and its sign-off can find them
+set renamed 0
+foreach name {bus_stage1 bus_stage2} {
+  set box [lindex [[$block findRegion $name] getBoundaries] 0]
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {[string match u_bus_pipeline/* $inst_name] || [string match bus_stage* $inst_name]} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} continue
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock 1 }
+    }
+    if {$clock} continue
+    $inst rename ${name}_$inst_name
+    incr renamed
+  }
+}
+note "$renamed buffers in the bus bands named after their band"
+close $report
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(REPAIR_OUTPUT)

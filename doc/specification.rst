@@ -456,11 +456,41 @@ With about 7,000 um2 of standard cells with scan, the core is
 ``(7000 + 3867) / 0.46 = 23,624`` um2, so about 109 um east to west by 218 um
 north to south. The measured figures replace these estimates at RTL freeze.
 
-The first synthesis at ``TAPS`` = 2 gave 107,532 cells and 13,674 um2 of
-standard cells with scan twins, so the core at 46% is 138.24 um by 276.48 um
-(38,221 um2). ``TAPS`` = 2 is the value whose projected routed count comes
+The first synthesis at ``TAPS`` = 2 gave 107,532 cells and 13,708 um2 of
+standard cells with scan twins. The core at 46% must hold 38,207 um2, and the
+die, which is the block's outline, is exactly twice as tall as it is wide on
+the site and row grid (0.054 um and 0.27 um, with the core 1.08 um inside the
+die on every side, so the die width is a multiple of 0.27 um). The smallest
+such die is 139.86 um by 279.72 um, with a core of 137.70 um by 277.56 um
+(38,220 um2). ``TAPS`` = 2 is the value whose projected routed count comes
 nearest 52,000, although every value lies well above it. The counts behind
 the choice are kept with the runs (Trial synthesis and the choice of TAPS).
+
+The 52,000 instances of the plan were an estimate made before any synthesis.
+The planned size is corrected to 101,000 instances from the trial synthesis
+and the first routed runs at ``TAPS`` = 2, counted by kind below (run
+``route_final``, without taps and fill). The routed count must stay within 10%
+of it.
+
+==========================================  =========  ==========================================
+Kind                                        Instances  Source
+==========================================  =========  ==========================================
+arithmetic and table logic                  71,038     synthesis: full-width carry-save rows and
+                                                       the angle and unit-vector tables
+inverters and buffers of synthesis          7,924      synthesis
+constant ties                               1,640      synthesis, one a constant input
+registers with scan (and 7 clock gates)     7,798      synthesis; scan swaps flops in place
+clock tree buffers                          1,500      tree at about 20 sinks a leaf
+hold buffers                                6,889      hold repair at both corners
+repair, port and scan buffers               4,234      placement and routing repair
+SRAM macros                                 8          plan
+total                                       101,031
+==========================================  =========  ==========================================
+
+By unit, the tap update holds 29,369 instances, the phase estimator 20,291,
+the derotator 15,854, the two FIR halves 21,760 together, and the rest
+(management, capture, sample input, bus pipeline and top-level buffers)
+13,757.
 
 Floorplan
 ---------

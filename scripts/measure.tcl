@@ -183,7 +183,11 @@ set utilization_tolerance [setting MEASURE_UTILIZATION_TOLERANCE 0.5]
 set slvt_target [target slvt_share 35]
 set skew_target [target core_clk_skew 80]
 set bus_target [target bus_arrival 25]
-set instance_target [target instances 52000]
+# the planned size of the specification (Sizing), which the routed count must stay within 10% of
+set instance_plan [target instances 101000]
+set instance_low [expr {round(0.9 * $instance_plan)}]
+set instance_high [expr {round(1.1 * $instance_plan)}]
+set instance_target "${instance_low}..${instance_high}"
 
 # results: key, figure, target text, pass, unit
 set results {}
@@ -265,10 +269,10 @@ if {![file readable $floorplan] || ![file readable $synthesis]} {
 # cells of the measured database
 if {![file readable $database]} {
   unmeasured slvt_share "<=${slvt_target}%" "database $database is missing"
-  unmeasured instances "<=$instance_target" "database $database is missing"
+  unmeasured instances $instance_target "database $database is missing"
 } elseif {[catch {open_database $database} measured_db]} {
   unmeasured slvt_share "<=${slvt_target}%" "database $database can't be read: $measured_db"
-  unmeasured instances "<=$instance_target" "database $database can't be read: $measured_db"
+  unmeasured instances $instance_target "database $database can't be read: $measured_db"
 } else {
   set block [[$measured_db getChip] getBlock]
   set dbu [$block getDbUnitsPerMicron]
@@ -311,7 +315,7 @@ if {![file readable $database]} {
   }
 
   set instances [expr {$cells + $macros}]
-  record instances $instances "" "<=$instance_target" [expr {$instances <= $instance_target}]
+  record instances $instances "" $instance_target [expr {$instances >= $instance_low && $instances <= $instance_high}]
   note instances "$cells standard cells and $macros macros of $total instances, $physical taps, fill and decap left out, in [file tail $database], which is $state"
   odb::dbDatabase_destroy $measured_db
 }

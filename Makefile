@@ -6,8 +6,14 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: ci test model cases check-cases bench function signoff signoff-run own-checks clean
 
-# continuous integration
-ci: model check-cases function four-state four-state-bad dd-loop ci-flow
+# continuous integration: the function checks and the flow to global placement run side by side, on 8 and
+# 6 threads of the 15 cores, each in well under half of the memory
+.PHONY: ci-function
+ci:
+	$(MAKE) -j2 --output-sync=target ci-function ci-flow FLOW_CORES=6
+
+ci-function:
+	$(MAKE) -j1 model check-cases function four-state four-state-bad dd-loop
 
 test: ci
 

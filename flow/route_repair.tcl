@@ -160,23 +160,46 @@ extract_routed 5_4_route_repair_after
 repair_figures after
 note [format "run time %d s" [expr {[clock seconds] - $start}]]
 
-# the port, wire and hold buffers of the bus bands take the name of their band, so that the ECO, which moves
-# them with the bus flops, and its sign-off can find them
+# the port, wire and hold buffers of the bus flops take the name of their band, so that the ECO, which moves
+# them with the flops, and its sign-off can find them; they are the buffers and inverters in a band that reach a
+# bus flop through buffers and inverters in the same band
+proc in_box {inst box} {
+  lassign [$inst getLocation] x y
+  return [expr {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]}]
+}
+
+proc signal_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { lappend nets [$iterm getNet] }
+  }
+  return $nets
+}
+
 set renamed 0
 foreach name {bus_stage1 bus_stage2} {
   set box [lindex [[$block findRegion $name] getBoundaries] 0]
+  set pending {}
   foreach inst [$block getInsts] {
-    set inst_name [$inst getName]
-    if {[string match u_bus_pipeline/* $inst_name] || [string match bus_stage* $inst_name]} continue
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} continue
-    lassign [$inst getLocation] x y
-    if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} continue
-    set clock 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock 1 }
+    if {[string match u_bus_pipeline/* [$inst getName]]} { lappend pending {*}[signal_nets $inst] }
+  }
+  set seen [dict create]
+  set found {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $seen $inst] || [string match u_bus_pipeline/* [$inst getName]]} continue
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || ![in_box $inst $box]} continue
+      dict set seen $inst 1
+      lappend found $inst
+      lappend pending {*}[signal_nets $inst]
     }
-    if {$clock} continue
-    $inst rename ${name}_$inst_name
+  }
+  foreach inst $found {
+    $inst rename ${name}_[$inst getName]
     incr renamed
   }
 }

@@ -37,3 +37,19 @@ four-state-bad:
 	elif [ $$status -ne 1 ] || ! grep -q '^FAIL.*soft_valid x' $(CHECKS_WORK)/four_state_bad.log; then \
 	  tail -20 $(CHECKS_WORK)/four_state_bad.log; echo "four_state did not run on the bad RTL"; exit 1; \
 	else grep '^FAIL' $(CHECKS_WORK)/four_state_bad.log; echo "four_state failed the RTL without the reset of soft_valid, as it must"; fi
+
+# nets over the constraints' fanout limit after global routing; the synthesized netlist, before any repair, must fail
+WIDE_RESULTS ?= $(CHECKS_ROOT)/build/flow/results/asap7/ashburton_mimo/base
+wide_nets = WIDE_DB=$(1) openroad -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/wide_nets.tcl
+
+.PHONY: wide-nets wide-nets-bad
+wide-nets:
+	$(call wide_nets,$(WIDE_RESULTS)/5_1_grt.odb)
+
+wide-nets-bad:
+	mkdir -p $(CHECKS_WORK)
+	status=0; $(call wide_nets,$(WIDE_RESULTS)/1_synth.odb) > $(CHECKS_WORK)/wide_nets_bad.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "wide_nets passed the synthesized netlist"; exit 1; \
+	elif ! grep -q '^wide net ' $(CHECKS_WORK)/wide_nets_bad.log; then \
+	  tail -5 $(CHECKS_WORK)/wide_nets_bad.log; echo "wide_nets did not run on the synthesized netlist"; exit 1; \
+	else tail -1 $(CHECKS_WORK)/wide_nets_bad.log; echo "wide_nets failed the synthesized netlist, as it must"; fi

@@ -55,3 +55,43 @@ failed only because their pending rows were still listed, and record because
 The scan shift simulation passed on ``6_final.v`` (32 chains, 7,791 registers of 7,791), ``make
 measure`` passed every target but the instance count, and ``make views``
 wrote all six views.
+
+Worst paths
+-----------
+
+The five worst setup paths of ``func`` at SS and hold paths at FF, over all
+path groups, from the sign-off command's timing reports of this run
+(``scripts/worst_paths.py``). A stage is a cell on the data path, the
+launching flop included.
+
+Setup, func, SS
+
+==========  ======  =========================================================  ========================================================
+Slack (ps)  Stages  Startpoint                                                 Endpoint
+==========  ======  =========================================================  ========================================================
++21.7       17      ``u_phase_estimator/gen_argument[0].b_stage[13]$_DFF_P_``  ``u_phase_estimator/gen_argument[0].quarter[1]$_DFF_P_``
++24.3       17      ``u_phase_estimator/gen_argument[0].b_stage[13]$_DFF_P_``  ``u_phase_estimator/gen_argument[0].quarter[2]$_DFF_P_``
++26.3       22      ``u_mgmt_handler/cfg_weights[8]$_SDFF_PP0_``               ``u_phase_estimator/product[1][87]$_DFF_P_``
++28.0       15      ``u_phase_estimator/gen_argument[1].a_stage[10]$_DFF_P_``  ``u_phase_estimator/gen_argument[1].quarter[0]$_DFF_P_``
++30.2       22      ``u_mgmt_handler/cfg_weights[16]$_SDFF_PP0_``              ``u_phase_estimator/product[1][65]$_DFF_P_``
+==========  ======  =========================================================  ========================================================
+
+Hold, func, FF
+
+==========  ======  ============================================================  =========================================================================================
+Slack (ps)  Stages  Startpoint                                                    Endpoint
+==========  ======  ============================================================  =========================================================================================
++7.7        3       ``scan_in[0]``                                                ``u_bus_pipeline/bus_out[0]$_DFF_P_``
++10.3       2       ``u_fir_x/gen_slot[0].gen_part[0].first_stage[21]$_DFF_P_``   ``u_tap_update/gen_filter[1].u_filter/gen_tap[0].gen_part[0].accumulator[13]$_SDFF_PP0_``
++11.1       2       ``u_phase_estimator/gen_window[1].held_early[4][6]$_DFF_P_``  ``u_phase_estimator/gen_window[1].older_early[6]$_DFF_P_``
++11.4       1       ``u_capture_control/read_data[22]$_SDFF_PP0_``                ``u_tap_update/u_cma_y/gen_slot[0].distance_held[13]$_DFF_P_``
++11.4       5       ``u_capture_control/trace_addr[6]$_DFF_P_``                   ``u_capture_control/u_trace/u_macro``
+==========  ======  ============================================================  =========================================================================================
+
+Setup is limited by the phase estimator's argument step, where the table of
+the angle (``quarter``) takes 15 to 17 stages of table logic after
+``a_stage`` and ``b_stage``, and by the products of the window weights, which
+start at the configuration registers and cross a multiplier of 22 stages. Hold
+is limited by the first flop of a scan chain next to its pin, which the input
+reaches through the port buffer with no input delay, and by short flop-to-flop
+paths that the hold repair left about 10 ps over zero at FF.

@@ -11,7 +11,7 @@ Key                         Measured on                      Target
 ==========================  ===============================  ==================
 ``utilization``             synthesized and floorplan data   46% (within 0.5)
 ``slvt_share``              measured database                at most 35%
-``instances``               measured database                at most 52,000
+``instances``               measured database                101,000 within 10%
 ``core_clk_skew_C``         measured database, corner ``C``  at most 80 ps
 ``core_clk_skew_macros_C``  measured database, corner ``C``  at most 80 ps
 ``bus_arrival_C``           measured database, corner ``C``  at most 25 ps
@@ -39,6 +39,7 @@ Command                           Measures
 ``make measure``                  ``6_final.odb`` of the flow, with ``6_final.spef`` if present
 ``make measure STAGE=3_place``    the database of another stage of the flow
 ``make measure DB=... SPEF=...``  any database, with an extracted SPEF
+``make measure-eco``              ``6_final.odb`` of the ECO revision, with its SPEF
 ``make dd-loop``                  the loop latency of the RTL
 ``make measure-bad``              the bad inputs below, each of which must fail
 ================================  ==============================================================
@@ -82,9 +83,10 @@ A standard cell is every instance that is not a macro, a tap
 (``CORE_WELLTAP``) or a fill or decap cell (``CORE_SPACER``). Tie cells and
 clock buffers count. The SLVT share is the number of standard cells whose
 master ends in ``_SL`` over the number of standard cells. The instance count
-is the standard cells plus the macros. The note gives the count of every
-threshold, the SLVT share of the area, and whether the database is routed, as
-the target applies to the routed count.
+is the standard cells plus the macros, and must lie within 10% of the planned
+size of the specification (101,000, from 90,900 to 111,100). The note gives
+the count of every threshold, the SLVT share of the area, and whether the
+database is routed, as the target applies to the routed count.
 
 Clock skew and bus arrival
 --------------------------

@@ -565,6 +565,91 @@ RVT and SLVT, with SLVT at most 35% of the cells. Synthesis keeps the
 hierarchy and has ``DFFHQx4`` in the don't-use list, so every flop has a scan
 twin.
 
+ECO revision
+------------
+
+The ECO revision (configuration ``ashburton_mimo_eco``) is made from the routed
+base database by a script, on a copy, so the base and its GDS stay as the base
+flow built them. RTL and the clock tree are frozen. The revision changes the
+top-level budgets, the position of the through-bus pins and the place of the
+bus cells, and nothing else.
+
+==========================  ==================  ==================
+Interface                   Base budget         ECO budget
+==========================  ==================  ==================
+samples (input)             320 ps              420 ps
+soft decisions (output)     440 ps              485 ps
+through-bus, each side      400 ps              400 ps
+management, each way        1.3 ns              1.3 ns
+==========================  ==================  ==================
+
+Clocks, uncertainties, derates and the shift-mode budgets are the base's. The
+revision's constraints read the base's and set the two changed budgets again.
+
+The ``fec_bus_in`` pins on the north edge and the ``fec_bus_out`` pins on the
+south edge move west by 833 M5 tracks (39.984 um), the track nearest 40 um,
+since 40 um is not a whole number of 0.048 um tracks. Layer, pitch (0.144 um)
+and order stay as they are.
+
+The bus cells move west by 741 sites (40.014 um), the site nearest 40 um, and
+are legalized in the reserved ECO columns, whose placement blockages the
+revision removes. The bus cells are the 512 flops of both stages with the
+inverters on their outputs (``u_bus_pipeline``), and the buffers and inverters
+in the two bands that reach a bus flop through buffers and inverters in the
+same band: the input and output port buffers, the buffers that drive the
+stage-to-stage wires, and the hold buffers on the bus and scan inputs of the
+flops. The base's last stage (the repair on the routed database) finds them by
+that connection and names them after their band (``bus_stage1_*`` and
+``bus_stage2_*``), so the script and the sign-off find them by name, and a
+buffer of other logic that happens to stand in a band is not taken. In run
+``route_final`` the rule gives 2,648 cells (1,024 of ``u_bus_pipeline``, 889
+hold buffers, 249 input and 254 output port buffers, 230 wire buffers and two
+slew buffers). A bus buffer outside the bands stays where it is.
+
+The bus flops hang on their own leaf buffers, 16 flops a buffer. Each leaf
+buffer stands in the row next to its band, outside the band and its
+blockages, 20 um west of the mean position of its flops. After the move it is
+20 um east of that mean, so the leaf wire keeps its length, and the leaf
+buffers stay where they are.
+
+Every other cell keeps its place, the SRAMs included. Repair for the revised
+budgets may only add buffers and swap cells for cells of the same footprint,
+which keep their place (no pin swap, gate cloning or buffer removal). It runs
+for setup at the slow corner and for hold at both corners with no margin, on
+the parasitics extracted from the routed base, and its buffers are capped at
+1% of the instances. Every cell but the bus cells and the new buffers is
+locked while the new positions are legalized. The base leaves at least 170 ps
+of setup slack on every port path under the revised budgets (``route_final``
+timed with the revision's constraints: samples 209.6 ps, soft decisions
+171.6 ps, bus inputs 191.8 ps and bus outputs 272.9 ps at SS), so little or no
+repair is expected.
+
+Fill is removed before the move and placed again after routing. The
+disturbance counts cells added, resized and moved among the base's standard
+cells and macros, without taps and fill.
+
+At most 4% of the base's instances may be added, resized or moved. The bus
+cells take about 2,650 of the 4,041 that this allows for 101,031 instances,
+which leaves about 1,400 for repair.
+
+Nets with a moved, added or resized cell, and the nets of the moved pins, lose
+their wires and are routed again, by incremental global routing and detailed
+routing. Every other net keeps its wires, and its guides are cleared before
+detailed routing, because the router lays tracks for every net that has
+guides. The base halves the global-routing capacity of M7 over the columns for
+the whole height of the core, where the stage-to-stage wires run, and the
+revision routes with the full capacity, so the 256 wires find free M7 tracks
+beside the straps.
+
+The revision is signed off against the base's limits with its own budgets
+ahead of them, a goal on the cells added, resized and moved, and a frozen
+comparison with the routed base that keeps the logic, the clock tree, the
+outline, the pin order and the placement of every cell but the bus cells. The
+skew of ``core_clk`` must stay within 80 ps and the bus flops within 25 ps of
+the mean arrival, as measured on the revision's database. Its netlist is
+proved equivalent to the frozen RTL. Both revisions are handed over with the
+same views, and a listing of their clock cells shows them unchanged.
+
 Test plan
 ---------
 

@@ -42,19 +42,23 @@ function:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 include flow/flow.mk
+include eco/eco.mk
 include scripts/checks.mk
 include scripts/measure.mk
 
-# every result from a clean checkout: the layout to GDS, the sign-off command, the project's own checks and
-# the hand-off views; -k lets the checks run and report even where sign-off or another check fails
+# every result from a clean checkout: the base and the ECO revision to GDS, the sign-off command on both, the
+# project's own checks and the hand-off views; -k lets the checks run and report even where one fails
 signoff:
-	$(MAKE) -k signoff-run own-checks views
+	$(MAKE) -k signoff-run eco-signoff-run own-checks views
 
 signoff-run: gds
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
 
-own-checks: gds
-	$(MAKE) -k scan-shift scan-shift-bad four-state four-state-bad measure measure-bad dd-loop
+own-checks: gds eco
+	$(MAKE) -k scan-shift scan-shift-bad four-state four-state-bad wide-nets wide-nets-bad measure measure-eco measure-bad dd-loop
+
+.PHONY: views
+views: views-base views-eco $(FLOW_VIEWS)/clock_cells_compare.txt
 
 clean:
 	rm -rf build/*

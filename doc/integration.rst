@@ -2,7 +2,8 @@ Ashburton-MIMO integration notes
 ================================
 
 ``ashburton_mimo`` is delivered as one hardened block with eight SRAM macros
-inside. Thirty-two copies stand in a row on the die, each abutting its
+inside, in two revisions of one layout: the base, and the ECO revision for
+the revised top-level floorplan (configuration ``ashburton_mimo_eco``). Thirty-two copies stand in a row on the die, each abutting its
 neighbours on the east and west edges, and the die's grid feeds each copy
 from above at its M8 supply pins. The ports and their timing are given in
 the interface specification (Ashburton-MIMO interface). This document gives
@@ -11,8 +12,9 @@ what the top level needs to place, connect, feed and time the block.
 Outline
 -------
 
-The die is 140.40 um east to west by 278.64 um north to south, and the core
-sits 1.08 um inside it on every side. Signal pins lie on the die edge, and
+The die is 139.86 um east to west by 279.72 um north to south, exactly twice
+as tall as wide, and the core sits 1.08 um inside it on every side. Both
+revisions have the same outline. Signal pins lie on the die edge, and
 supply pins on the M8 straps over the whole block. Signal routing inside the
 block uses M2 to M7.
 
@@ -27,30 +29,31 @@ die.
 =================  =====  =====  ========================================  ======================  ========
 Group              Edge   Layer  Order                                     First and last pin      Pitch
 =================  =====  =====  ========================================  ======================  ========
-samples            west   M4     ``sample_frame``, ``sample_valid``,       y 142.908 to 135.852    0.144 um
+samples            west   M4     ``sample_frame``, ``sample_valid``,       y 143.436 to 136.380    0.144 um
                                  ``sample_data[47]`` to ``[0]``
-core clock         west   M4     ``core_clk``, ``core_rst_n``              y 128.316 to 128.028    0.288 um
-management in      west   M4     ``mgmt_clk``, ``mgmt_rst_n``,             y 109.548 to 106.380    0.288 um
+core clock         west   M4     ``core_clk``, ``core_rst_n``              y 128.892 to 128.604    0.288 um
+management in      west   M4     ``mgmt_clk``, ``mgmt_rst_n``,             y 110.076 to 106.908    0.288 um
                                  ``mgmt_in_last``, ``mgmt_in_valid``,
                                  ``mgmt_in_data[7]`` to ``[0]``
-test in            west   M4     ``test_mode``, ``scan_en``,               y 102.540 to 93.036     0.288 um
+test in            west   M4     ``test_mode``, ``scan_en``,               y 103.068 to 93.564     0.288 um
                                  ``scan_in[31]`` to ``[0]``
-soft decisions     east   M4     ``soft_frame``, ``soft_valid``,           y 142.908 to 135.852    0.144 um
+soft decisions     east   M4     ``soft_frame``, ``soft_valid``,           y 143.436 to 136.380    0.144 um
                                  ``soft_data[47]`` to ``[0]``
-management out     east   M4     ``mgmt_out_last``, ``mgmt_out_valid``,    y 266.460 to 263.868    0.288 um
+management out     east   M4     ``mgmt_out_last``, ``mgmt_out_valid``,    y 267.516 to 264.924    0.288 um
                                  ``mgmt_out_data[7]`` to ``[0]``
-test out           east   M4     ``scan_out[31]`` to ``[0]``               y 261.468 to 252.540    0.288 um
-through-bus in     north  M5     ``fec_bus_in[0]`` to ``[255]``            x 91.692 to 128.412     0.144 um
-through-bus out    south  M5     ``fec_bus_out[0]`` to ``[255]``           x 91.692 to 128.412     0.144 um
+test out           east   M4     ``scan_out[31]`` to ``[0]``               y 262.524 to 253.596    0.288 um
+through-bus in     north  M5     ``fec_bus_in[0]`` to ``[255]``            x 91.164 to 127.884     0.144 um
+through-bus out    south  M5     ``fec_bus_out[0]`` to ``[255]``           x 91.164 to 127.884     0.144 um
 =================  =====  =====  ========================================  ======================  ========
 
 The samples and soft decisions stand at the same height on the west and east
 edges. The management pins do not: the top level routes the chain from the
-east pins of one tile (y 263.868 to 266.460) to the west pins of the next
-(y 106.380 to 109.548). The through-bus pins of the north
+east pins of one tile (y 264.924 to 267.516) to the west pins of the next
+(y 106.908 to 110.076). The through-bus pins of the north
 and south edges stand at the same x, bit 0 to the west, so the bus of the
 tiles above and below continues straight through. The ECO revision moves both
-bus bands 40 um west (x 51.692 to 88.412) and leaves every other pin in place.
+bus bands 833 M5 tracks west (39.984 um, the track nearest 40 um, to x 51.180
+to 87.900) and leaves every other pin in place.
 
 Supplies
 --------

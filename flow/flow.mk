@@ -174,19 +174,24 @@ picture:
 	  -rd lefs="$(call flow_variable,TECH_LEF) $(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)" \
 	  -rd png=$(FLOW_NOTES)/layout.png -rd title="ashburton_mimo base"
 
-# hand-off views of the final database, one OpenROAD session for each corner
-# the slow session also writes the abstract, netlist, constraints and SPEF, and the fast session reads the last two
+# hand-off views of a final database, one OpenROAD session for each corner
+# the slow session also writes the abstract, netlist, constraints, SPEF, pin order and clock cells, and the
+# fast session reads the constraints and SPEF
 FLOW_VIEWS ?= $(FLOW_ROOT)/build/views
-flow_views = VIEWS_DATABASE=$(FLOW_RESULTS)/6_final.odb VIEWS_SDC=$(FLOW_RESULTS)/6_final.sdc VIEWS_DIR=$(FLOW_VIEWS) \
-  VIEWS_CORNER=$(1) VIEWS_SHARED=$(2) $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$(1)
+flow_views = VIEWS_DATABASE=$(1)/6_final.odb VIEWS_SDC=$(1)/6_final.sdc VIEWS_DIR=$(2) \
+  VIEWS_CORNER=$(3) VIEWS_SHARED=$(4) $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$(notdir $(2))_$(3)
 
-$(FLOW_VIEWS)/ashburton_mimo_fast.lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/views.tcl
-	rm -rf $(FLOW_VIEWS)
-	$(call flow_views,slow,1)
-	$(call flow_views,fast,0)
-	for view in .lef _slow.lib _fast.lib .v .sdc .spef; do \
-	  test -s $(FLOW_VIEWS)/ashburton_mimo$$view || { echo "views: ashburton_mimo$$view was not written"; rm -f $@; exit 1; }; \
+define flow_view_set
+	rm -rf $(2)
+	$(call flow_views,$(1),$(2),slow,1)
+	$(call flow_views,$(1),$(2),fast,0)
+	for view in .lef _slow.lib _fast.lib .v .sdc .spef _pins.txt _clock_cells.txt; do \
+	  test -s $(2)/ashburton_mimo$$view || { echo "views: $(2)/ashburton_mimo$$view was not written"; rm -f $@; exit 1; }; \
 	done
+endef
 
-.PHONY: views
-views: $(FLOW_VIEWS)/ashburton_mimo_fast.lib
+$(FLOW_VIEWS)/base/ashburton_mimo_fast.lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/views.tcl
+	$(call flow_view_set,$(FLOW_RESULTS),$(FLOW_VIEWS)/base)
+
+.PHONY: views-base
+views-base: $(FLOW_VIEWS)/base/ashburton_mimo_fast.lib

@@ -76,3 +76,50 @@ if {$shared} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
   write_verilog -remove_cells [find_physical_only_masters] $out/$design.v
 }
+
+# pin order and clock cells, for the top level and for the comparison of the two revisions
+if {$shared} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set die [$block getDieArea]
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set distances [list [expr {$x - [$die xMin]}] west [expr {[$die xMax] - $x}] east \
+          [expr {$y - [$die yMin]}] south [expr {[$die yMax] - $y}] north]
+        set edge [lindex [lsort -real -stride 2 -index 0 $distances] 1]
+        set along [expr {$edge in {north south} ? $x : $y}]
+        lappend pins [list $edge $along [$bterm getName] [[$box getTechLayer] getName] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+      }
+    }
+  }
+  set channel [open $out/${design}_pins.txt w]
+  puts $channel "# pin edge layer x_um y_um, by edge and along it from west or south"
+  foreach pin [lsort -real -index 1 [lsort -index 0 $pins]] {
+    lassign $pin edge along name layer x y
+    puts $channel [format "%s %s %s %.3f %.3f" $name $edge $layer $x $y]
+  }
+  close $channel
+
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        lassign [$inst getLocation] x y
+        lappend cells [format "%s %s %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] \
+          [expr {$x / $dbu}] [expr {$y / $dbu}] [$inst getOrient]]
+        break
+      }
+    }
+  }
+  set channel [open $out/${design}_clock_cells.txt w]
+  puts $channel "# instance master x_um y_um orientation"
+  puts $channel [join [lsort $cells] \n]
+  close $channel
+  puts "views: [llength $pins] pin shapes and [llength $cells] clock cells listed"
+}
+

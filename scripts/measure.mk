@@ -19,10 +19,18 @@ measure_run = MEASURE_SLOW_LIBS="$(call measure_libs,SLOW_LIB_FILES)" \
   MEASURE_PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   openroad -no_init -no_splash -exit $(MEASURE_ROOT)/scripts/measure.tcl
 
-.PHONY: measure dd-loop measure-bad
+.PHONY: measure measure-eco dd-loop measure-bad
 
 measure:
 	MEASURE_DB=$(DB) MEASURE_SPEF="$(SPEF)" MEASURE_STAGE=$(STAGE) MEASURE_OUT=$(MEASURE_WORK)/$(STAGE) $(measure_run)
+
+# the ECO revision's database, against the same targets
+ECO_MEASURE_RESULTS ?= $(MEASURE_ROOT)/build/flow/results/asap7/ashburton_mimo/eco
+
+measure-eco:
+	MEASURE_DB=$(ECO_MEASURE_RESULTS)/6_final.odb MEASURE_SPEF=$(ECO_MEASURE_RESULTS)/6_final.spef MEASURE_STAGE=eco \
+	  MEASURE_FLOORPLAN_DB=$(MEASURE_RESULTS)/2_floorplan.odb \
+	  MEASURE_OUT=$(MEASURE_WORK)/eco $(measure_run)
 
 dd-loop:
 	$(MEASURE_ROOT)/scripts/dd_loop --work $(MEASURE_WORK)/dd_loop

@@ -1,0 +1,45 @@
+# ECO revision: eco/eco.tcl on a copy of the routed base, then the flow's final report and GDS in a variant of
+# its own, so that the base's database and GDS stay as the base's stages built them
+ECO_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ECO_RESULTS  = $(FLOW_WORK)/results/asap7/ashburton_mimo/eco
+ECO_REPORTS  = $(FLOW_WORK)/reports/asap7/ashburton_mimo/eco
+ECO_INPUTS   = $(ECO_ROOT)/eco/eco.tcl $(ECO_ROOT)/eco/flow.sdc $(ECO_ROOT)/constraints/flow.sdc
+ECO_ORFS     = $(FLOW_ORFS) FLOW_VARIANT=eco
+
+$(FLOW_STAMPS)/eco.hash: $(FLOW_RESULTS)/6_final.odb flow-force
+	$(call flow_hash,$(FLOW_STAMPS)/repair.hash $(ECO_INPUTS),$(FLOW_DONT_USE))
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/eco.hash
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_base.odb
+	ECO_BASE=$(ECO_RESULTS)/5_eco_base.odb ECO_SDC=$(ECO_ROOT)/eco/flow.sdc ECO_REPORT=$(ECO_REPORTS)/5_eco.txt \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_ROOT)/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_final.sdc do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ECO_ORFS) do-gds
+
+.PHONY: eco eco-signoff-run
+eco: $(ECO_RESULTS)/6_final.gds
+
+eco-signoff-run: eco
+	signoff run signoff/ashburton_mimo_eco.toml -j $(SIGNOFF_CORES)
+
+# views of the revision, and its clock cells against the base's, which must be the same cells in the same places
+$(FLOW_VIEWS)/eco/ashburton_mimo_fast.lib: $(ECO_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/views.tcl
+	$(call flow_view_set,$(ECO_RESULTS),$(FLOW_VIEWS)/eco)
+
+$(FLOW_VIEWS)/clock_cells_compare.txt: $(FLOW_VIEWS)/base/ashburton_mimo_fast.lib $(FLOW_VIEWS)/eco/ashburton_mimo_fast.lib
+	{ echo "clock cells of the base and the ECO revision (instance master x_um y_um orientation)"; \
+	  echo "base: $$(grep -vc '^#' $(FLOW_VIEWS)/base/ashburton_mimo_clock_cells.txt), eco: $$(grep -vc '^#' $(FLOW_VIEWS)/eco/ashburton_mimo_clock_cells.txt)"; \
+	  diff $(FLOW_VIEWS)/base/ashburton_mimo_clock_cells.txt $(FLOW_VIEWS)/eco/ashburton_mimo_clock_cells.txt \
+	    && echo "unchanged: every clock cell has the same master, place and orientation"; } > $@.new \
+	  || { cat $@.new; echo "views: the clock cells of the revisions differ"; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+.PHONY: views-eco
+views-eco: $(FLOW_VIEWS)/eco/ashburton_mimo_fast.lib

@@ -1,0 +1,218 @@
+# ECO revision of the routed base: the through-bus follows its pins 40 um west into the reserved columns, and
+# the port paths are repaired for the revised budgets by sizing and added buffers alone
+# ECO_BASE is the base's routed database, ECO_SDC the revision's constraints and ECO_REPORT the summary for the
+# run record; the result is written as 6_1_fill.odb of this flow variant, for the final report and the GDS
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_BASE)
+source $::env(LAYER_PARASITICS_FILE)
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+set start [clock seconds]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report [open $::env(ECO_REPORT) w]
+proc note {text} {
+  upvar #0 report report
+  puts $report $text
+  puts "eco: $text"
+}
+
+# the shift is 40 um, to the nearest M5 track for the pins and the nearest site for the cells
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set pin_shift [expr {round(40.0 * $dbu / 48.0) * 48}]
+set cell_shift [expr {round(40.0 * $dbu / $site_width) * $site_width}]
+note [format "pins move %.3f um west, cells %.3f um" [expr {$pin_shift / double($dbu)}] [expr {$cell_shift / double($dbu)}]]
+
+# parasitics of the base's routed wires for both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_base.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_base.spef
+}
+
+proc port_paths {stage} {
+  foreach {name from to} {
+    samples "sample_*" ""
+    soft_decisions "" "soft_*"
+    bus_in "fec_bus_in*" ""
+    bus_out "" "fec_bus_out*"
+  } {
+    set arguments {}
+    if {$from ne ""} { lappend arguments -from [get_ports $from] }
+    if {$to ne ""} { lappend arguments -to [get_ports $to] }
+    set setup [get_property [lindex [find_timing_paths {*}$arguments -path_delay max -corner slow] 0] slack]
+    set hold [get_property [lindex [find_timing_paths {*}$arguments -path_delay min -corner fast] 0] slack]
+    note [format "%s: %s setup %.1f ps at slow, hold %.1f ps at fast" $stage $name $setup $hold]
+  }
+  note [format "%s: design setup %.1f ps at slow, hold %.1f ps at fast, %.1f ps at slow" $stage \
+    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
+}
+port_paths base
+
+# the base as it stands, and the bus cells that the ECO moves: the flops and inverters of u_bus_pipeline and the
+# port, wire and hold buffers that the base's last stage named after their band
+set masters [dict create]
+set locations [dict create]
+set bus_cells [dict create]
+set base_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} { incr base_cells }
+  dict set masters $name [[$inst getMaster] getName]
+  dict set locations $name [list [$inst getLocation] [$inst getOrient]]
+  if {[string match u_bus_pipeline/* $name] || [string match bus_stage* $name]} { dict set bus_cells $name $inst }
+}
+foreach name {bus_stage1 bus_stage2} {
+  set region [$block findRegion $name]
+  foreach inst [$region getRegionInsts] { $region removeInst $inst }
+}
+note "[dict size $bus_cells] bus cells"
+
+# the ECO columns are free for the bus cells; the soft blockages of the macro channels stay
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} { odb::dbBlockage_destroy $blockage }
+}
+
+# fill out, and the routing of every unchanged net kept in the global router
+remove_fillers
+source $::env(PLATFORM_DIR)/fastroute.tcl
+global_route -start_incremental
+
+# bus pins on the same layer, pitch and order, 40 um west
+foreach prefix {fec_bus_in fec_bus_out} {
+  for {set bit 0} {$bit < 256} {incr bit} {
+    set pin [lindex [[$block findBTerm "$prefix\[$bit\]"] getBPins] 0]
+    set box [lindex [$pin getBoxes] 0]
+    set layer [$box getTechLayer]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    odb::dbBox_destroy $box
+    odb::dbBox_create $pin $layer [expr {$x0 - $pin_shift}] $y0 [expr {$x1 - $pin_shift}] $y1
+  }
+}
+
+# bus cells after their pins, legalized in the columns
+dict for {name inst} $bus_cells {
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x - $cell_shift}] $y
+}
+
+# repair for the revised budgets, then hold at both corners, by added buffers and by swaps to cells of the same
+# footprint, which keep their place; the buffers are capped at 1% of the instances, so that a wide repair
+# stops rather than spends the disturbance budget
+repair_design -match_cell_footprint
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -match_cell_footprint \
+  -max_buffer_percent 1
+repair_timing -hold -hold_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -match_cell_footprint \
+  -max_buffer_percent 1
+
+# only the bus cells and the added buffers may move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $bus_cells $name] || ![dict exists $masters $name]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+# disturbance, and the nets whose pins changed or moved
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[dict get $locations $name] ne [list [$inst getLocation] [$inst getOrient]]} {
+    incr moved
+  }
+}
+set rerouted 0
+set rerouted_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set touched [expr {[llength [$net getBTerms]] && [string match fec_bus_* [[lindex [$net getBTerms] 0] getName]]}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set inst_name [$inst getName]
+    if {![dict exists $masters $inst_name] || [dict get $masters $inst_name] ne [[$inst getMaster] getName] ||
+        [dict get $locations $inst_name] ne [list [$inst getLocation] [$inst getOrient]]} {
+      set touched 1
+      break
+    }
+  }
+  if {!$touched} continue
+  incr rerouted
+  dict set rerouted_nets [$net getName] 1
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+# kept nets whose guides cross the bus cells' new place below M4 would take their pins' access, so they are
+# routed again inside their own guides
+set crossing 0
+foreach name {bus_stage1 bus_stage2} {
+  set box [lindex [[$block findRegion $name] getBoundaries] 0]
+  lappend new_areas [list [expr {[$box xMin] - $cell_shift}] [$box yMin] [expr {[$box xMax] - $cell_shift}] [$box yMax]]
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $rerouted_nets [$net getName]] || [$net getWire] eq "NULL"} continue
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getRoutingLevel] > 3} continue
+    set box [$guide getBox]
+    set hit 0
+    foreach area $new_areas {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} { set hit 1 }
+    }
+    if {$hit} {
+      odb::dbWire_destroy [$net getWire]
+      dict set rerouted_nets [$net getName] 1
+      incr crossing
+      break
+    }
+  }
+}
+note [format "disturbance: %d cells added, %d resized, %d moved, %.2f%% of the base's %d cells and macros" \
+  $added $resized $moved [expr {100.0 * ($added + $resized + $moved) / $base_cells}] $base_cells]
+note "$rerouted nets routed again with new guides, and $crossing kept nets that cross the new bus area inside their own"
+global_route -end_incremental
+
+# the detailed router lays tracks for every net that has guides, so only the nets routed again keep theirs;
+# with all of them it set out to route the whole design again over its own wires
+foreach net [$block getNets] {
+  if {![dict exists $rerouted_nets [$net getName]]} { $net clearGuides }
+}
+
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+detailed_route {*}$arguments
+if {![design_is_routed]} { error "eco: the design has unrouted nets" }
+
+# fill and supplies again, then the port paths on the new wires
+if {[env_var_exists_and_non_empty FILL_CELLS]} {
+  filler_placement $::env(FILL_CELLS)
+}
+global_connect
+check_placement
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_routed.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_routed.spef
+}
+port_paths eco
+note [format "run time %d s" [expr {[clock seconds] - $start}]]
+close $report
+
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

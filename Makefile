@@ -2,7 +2,7 @@ SHELL  := /bin/bash
 PYTHON ?= python3
 TOP    := ashburton_mimo
 CONFIG := signoff/$(TOP).toml
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 10
 
 .PHONY: ci test model cases check-cases bench function signoff signoff-run own-checks clean
 

@@ -10,7 +10,7 @@ SIGNOFF_CORES ?= 10
 # 6 threads of the 15 cores, each in well under half of the memory
 .PHONY: ci-function
 ci:
-	$(MAKE) -j2 --output-sync=target ci-function ci-flow FLOW_CORES=6
+	$(MAKE) -j2 --output-sync=target ci-function ci-flow FLOW_CORES=6 SIGNOFF_CORES=8
 
 ci-function:
 	$(MAKE) -j1 model check-cases function four-state four-state-bad dd-loop

@@ -58,7 +58,7 @@ own-checks: gds eco
 	$(MAKE) -k scan-shift scan-shift-bad four-state four-state-bad wide-nets wide-nets-bad measure measure-eco measure-bad dd-loop
 
 .PHONY: views
-views: views-base views-eco $(FLOW_VIEWS)/clock_cells_compare.txt
+views: views-base views-eco $(FLOW_VIEWS)/clock_cells_compare.txt clock-cells-bad $(FLOW_VIEWS)/pins_compare.txt compare-pins-bad
 
 clean:
 	rm -rf build/*

@@ -32,14 +32,40 @@ eco-signoff-run: eco
 $(FLOW_VIEWS)/eco/ashburton_mimo_fast.lib: $(ECO_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/views.tcl
 	$(call flow_view_set,$(ECO_RESULTS),$(FLOW_VIEWS)/eco)
 
+clock_compare = { echo "clock cells (instance master x_um y_um orientation) of $(1) and $(2)"; \
+  echo "$$(grep -vc '^\#' $(1)) and $$(grep -vc '^\#' $(2)) cells"; \
+  diff $(1) $(2) && echo "unchanged: every clock cell has the same master, place and orientation"; }
+
 $(FLOW_VIEWS)/clock_cells_compare.txt: $(FLOW_VIEWS)/base/ashburton_mimo_fast.lib $(FLOW_VIEWS)/eco/ashburton_mimo_fast.lib
-	{ echo "clock cells of the base and the ECO revision (instance master x_um y_um orientation)"; \
-	  echo "base: $$(grep -vc '^#' $(FLOW_VIEWS)/base/ashburton_mimo_clock_cells.txt), eco: $$(grep -vc '^#' $(FLOW_VIEWS)/eco/ashburton_mimo_clock_cells.txt)"; \
-	  diff $(FLOW_VIEWS)/base/ashburton_mimo_clock_cells.txt $(FLOW_VIEWS)/eco/ashburton_mimo_clock_cells.txt \
-	    && echo "unchanged: every clock cell has the same master, place and orientation"; } > $@.new \
-	  || { cat $@.new; echo "views: the clock cells of the revisions differ"; rm -f $@.new; exit 1; }
+	$(call clock_compare,$(FLOW_VIEWS)/base/ashburton_mimo_clock_cells.txt,$(FLOW_VIEWS)/eco/ashburton_mimo_clock_cells.txt) \
+	  > $@.new || { cat $@.new; echo "views: the clock cells of the revisions differ"; rm -f $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
 
+# one clock cell moved by a site must fail the comparison
+.PHONY: clock-cells-bad
+clock-cells-bad: $(FLOW_VIEWS)/base/ashburton_mimo_fast.lib
+	awk '!/^#/ && !done { $$3 = sprintf("%.3f", $$3 + 0.054); done = 1 } { print }' \
+	  $(FLOW_VIEWS)/base/ashburton_mimo_clock_cells.txt > $(FLOW_VIEWS)/clock_cells_bad.txt
+	if $(call clock_compare,$(FLOW_VIEWS)/base/ashburton_mimo_clock_cells.txt,$(FLOW_VIEWS)/clock_cells_bad.txt) \
+	  > $(FLOW_VIEWS)/clock_cells_compare_bad.txt; then \
+	  echo "the clock cell comparison passed a moved cell"; exit 1; \
+	else grep '^[<>]' $(FLOW_VIEWS)/clock_cells_compare_bad.txt; echo "the clock cell comparison failed a moved cell, as it must"; fi
+
 .PHONY: views-eco
 views-eco: $(FLOW_VIEWS)/eco/ashburton_mimo_fast.lib
+
+# pins of the revision against the base's: the through-bus pins 39.984 um west, every other pin in place
+$(FLOW_VIEWS)/pins_compare.txt: $(FLOW_VIEWS)/base/ashburton_mimo_fast.lib $(FLOW_VIEWS)/eco/ashburton_mimo_fast.lib
+	python3 $(ECO_ROOT)/scripts/compare_pins.py $(FLOW_VIEWS)/base/ashburton_mimo_pins.txt \
+	  $(FLOW_VIEWS)/eco/ashburton_mimo_pins.txt > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# the base compared with itself has no moved bus pin, and must fail
+.PHONY: compare-pins-bad
+compare-pins-bad: $(FLOW_VIEWS)/base/ashburton_mimo_fast.lib
+	if python3 $(ECO_ROOT)/scripts/compare_pins.py $(FLOW_VIEWS)/base/ashburton_mimo_pins.txt \
+	  $(FLOW_VIEWS)/base/ashburton_mimo_pins.txt > $(FLOW_VIEWS)/pins_compare_bad.txt 2>&1; then \
+	  echo "compare_pins passed the base against itself"; exit 1; \
+	else tail -1 $(FLOW_VIEWS)/pins_compare_bad.txt; echo "compare_pins failed the base against itself, as it must"; fi

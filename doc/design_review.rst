@@ -85,3 +85,43 @@ R18  serious     Both resets meet a transfer that has just started. The plan    
                  cannot acknowledge while in reset, and the tile keeps its old    that the management reset does not clear, and the defaults are   readback of the defaults and the core's mode.
                  settings.                                                        sent once both domains are out of reset.
 ===  ==========  ===============================================================  ===============================================================  =====================================================
+
+Review of the ECO plan
+----------------------
+
+The ECO plan in the specification was reviewed by a reviewer who had no part
+in it and read only the requirements and the plan. Five findings changed the
+plan or the script before the ECO was run (R19, R20, R22, R23 and R26). R21
+and R24 do not hold for the plan as built, and R25 was already covered by the
+constraints that the repair uses.
+
+===  ==========  ===============================================================  ===============================================================  =====================================================
+Id   Severity    Failing case                                                     Fix                                                              Covered by
+===  ==========  ===============================================================  ===============================================================  =====================================================
+R19  serious     The columns block placement only. Kept nets that cross them on   The revision also routes again every kept net whose guide on M1  The ECO run's routing and DRC checks, and its count
+                 M2 or M3 lie over the moved bus cells, take their pin access,    to M3 crosses the new place of the bus cells, inside its own     of such nets in ``eco_release.rst``.
+                 and have no guides left, so the router either leaves violations  guides (20 nets on the ``route_final`` database). Only the
+                 or rips up kept nets that it cannot route again.                 other kept nets lose their guides.
+R20  moderate    The routed base ends with fill. Fill removed and placed again    Fill is removed before the move and placed again after routing.  A trial on ``route_final`` with all fill removed and
+                 could count thousands of cells as added or moved, and fail the   The disturbance counts standard cells and macros without fill    placed again: the frozen check found no cell added,
+                 frozen placement.                                                or taps.                                                         removed, resized or moved.
+R21  moderate    A bus leaf buffer 20 um west of its flops would stand in a       Not a fault. Each bus leaf buffer stands in the row next to its  ``route_final``: all 32 bus leaf buffers 20.00 um
+                 column's blockage, be pushed east, and after the move drive its  band, outside the band and its blockages. The specification now  (within 0.03) west of their flops' mean; ``make
+                 flops over about 40 um more wire.                                says so.                                                         measure-eco`` for the bus arrival after the move.
+R22  moderate    A cell resized by repair must move if it no longer fits, which   Repair may only add buffers and swap cells for cells of the      The frozen check of the ECO run, and
+                 fails the frozen placement. Bus cells named by place take other  same footprint, and every other cell is locked. Bus buffers are  ``pins_compare.txt`` of ``make views`` (with a bad
+                 logic's buffers in the bands. The frozen check never checks the  named by their connection to the bus flops. The pin order of     case that must fail).
+                 new pin positions.                                               each revision is written from its database and compared.
+R23  moderate    Repair works on the whole design. With estimated parasitics or   The revision repairs on parasitics extracted from the routed     The ECO run's record and its disturbance goal.
+                 a margin above the base's, it reworks thousands of hold          base, with no hold margin, and caps its buffers at 1% of the
+                 endpoints far from the bus and spends the 1,300-cell budget.     instances. Its record gives the cells added and resized.
+R24  minor       Setting a budget again without ``-max`` replaces the minimum     Not a fault. The revision sets only ``-max`` again and keeps     The ECO run's sdc and slack checks.
+                 too, and a minimum output delay of 485 ps removes the output     the base's ``-min``.
+                 hold check.
+R25  minor       The move shortens the scan links into the bus flops by up to 40  The revision repairs with the flow's constraints, in which       The ECO run's shift-mode hold at FF.
+                 um, which removes wire delay from hold-critical Q to SI paths,   ``scan_en`` is free, so the shift paths are timed for hold.
+                 and functional constraints do not time SI.                       Sign-off times shift mode at both corners.
+R26  minor       The M7 reservation has no stated extent. If it covers only the   The specification states it: the base halves the M7 capacity     The ECO run's routing check.
+                 bands, the 256 stage-to-stage wires find M7 over the multiplier  over the columns for the whole height of the core.
+                 field taken.
+===  ==========  ===============================================================  ===============================================================  =====================================================

@@ -22,8 +22,11 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(ECO_ORFS) do-gds
 
-.PHONY: eco eco-signoff-run
+.PHONY: eco eco-signoff-run picture-eco
 eco: $(ECO_RESULTS)/6_final.gds
+
+picture-eco:
+	$(call flow_picture,$(ECO_RESULTS),layout_eco,ashburton_mimo ECO revision)
 
 eco-signoff-run: eco
 	signoff run signoff/ashburton_mimo_eco.toml -j $(SIGNOFF_CORES)

@@ -166,13 +166,14 @@ place-paths: place-repair
 flow_variable = $$(env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -s -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) print-$(1) | sed -n 's/^$(1): //p')
 
+flow_picture = test -f $(1)/6_final.def && mkdir -p $(FLOW_NOTES) && \
+  klayout -zz -r $(FLOW_ROOT)/scripts/layout_picture.py -rd def=$(1)/6_final.def \
+  -rd lefs="$(call flow_variable,TECH_LEF) $(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)" \
+  -rd png=$(FLOW_NOTES)/$(2).png -rd title="$(3)"
+
 .PHONY: picture
 picture:
-	test -f $(FLOW_RESULTS)/6_final.def
-	mkdir -p $(FLOW_NOTES)
-	klayout -zz -r $(FLOW_ROOT)/scripts/layout_picture.py -rd def=$(FLOW_RESULTS)/6_final.def \
-	  -rd lefs="$(call flow_variable,TECH_LEF) $(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)" \
-	  -rd png=$(FLOW_NOTES)/layout.png -rd title="ashburton_mimo base"
+	$(call flow_picture,$(FLOW_RESULTS),layout,ashburton_mimo base)
 
 # hand-off views of a final database, one OpenROAD session for each corner
 # the slow session also writes the abstract, netlist, constraints, SPEF, pin order and clock cells, and the

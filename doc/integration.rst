@@ -87,30 +87,64 @@ the mean arrival at the registers.
 low for three cycles of their clock with the clock running. ``test_mode`` and
 ``scan_en`` must be held at 0 in functional use.
 
+Revisions
+---------
+
+The base and the ECO revision are one layout. The ECO revision differs only
+where the revised top-level floorplan needs it:
+
+==========================  ==================================  ==================================
+Item                        Base                                ECO revision
+==========================  ==================================  ==================================
+through-bus pins            x 91.164 to 127.884 um              x 51.180 to 87.900 um
+bus flops and their         under the pins, east part of the    under the pins, in the columns
+port and hold buffers       north and south bands               that the base keeps free
+sample input budget         320 ps                              420 ps
+soft-decision budget        440 ps                              485 ps
+every other cell, clock     as placed and routed                unchanged (the frozen comparison
+cell, SRAM and pin                                              and the listings below show it)
+==========================  ==================================  ==================================
+
+The top level should take the base while the revised floorplan awaits
+approval, since its budgets are the tighter ones and the bus pins line up
+with the current floorplan. The ECO revision drops in at the same place once
+the revised floorplan is approved, because the outline, the supply pins and
+every other signal pin are the same.
+
 Hand-off views
 --------------
 
-``make views`` writes the views of the final database into ``build/views``,
-and ``make gds`` the GDS. Each Liberty model is written in an OpenROAD session
+``make views`` writes the views of both final databases into
+``build/views/base`` and ``build/views/eco``, and ``make gds`` and ``make
+eco`` the GDS of each. Each Liberty model is written in an OpenROAD session
 of its own in which only that corner's Liberty is loaded, because a session
 with both corners gives the fast model the slow clock-to-output. The slow
-session extracts the parasitics and also writes the abstract, the netlist and
-the constraints, and the fast session reads the same SPEF and constraints.
-The target fails when a view is missing, and the script stops on a database
-that has no routing.
+session extracts the parasitics and also writes the abstract, the netlist,
+the constraints, the pin order and the clock cells, and the fast session
+reads the same SPEF and constraints. The target fails when a view is
+missing, and the script stops on a database that has no routing.
 
-===========================  ===============================================================
-File                         Contents
-===========================  ===============================================================
-``ashburton_mimo.lef``       abstract with the outline, the 702 signal pins on M4 and M5,
-                             ``VDD`` and ``VSS`` as pins on the M8 straps, and every layer
-                             that the block uses obstructed over the whole outline
-``ashburton_mimo_slow.lib``  timing model at SS, 0.63 V, 100 C
-``ashburton_mimo_fast.lib``  timing model at FF, 0.77 V, 0 C
-``ashburton_mimo.v``         flat netlist without tap, fill and decap cells or supply pins
-``ashburton_mimo.spef``      parasitics extracted with the platform's OpenRCX rules
-``ashburton_mimo.sdc``       the final constraints of the flow without ``set_driving_cell``
-===========================  ===============================================================
+====================================  ===============================================================
+File                                  Contents
+====================================  ===============================================================
+``ashburton_mimo.lef``                abstract with the outline, the 702 signal pins on M4 and M5,
+                                      ``VDD`` and ``VSS`` as pins on the M8 straps, and every layer
+                                      that the block uses obstructed over the whole outline
+``ashburton_mimo_slow.lib``           timing model at SS, 0.63 V, 100 C
+``ashburton_mimo_fast.lib``           timing model at FF, 0.77 V, 0 C
+``ashburton_mimo.v``                  flat netlist without tap, fill and decap cells or supply pins
+``ashburton_mimo.spef``               parasitics extracted with the platform's OpenRCX rules
+``ashburton_mimo.sdc``                the final constraints of the flow without ``set_driving_cell``
+``ashburton_mimo_pins.txt``           every pin shape with its edge, layer and centre, written from
+                                      the database
+``ashburton_mimo_clock_cells.txt``    every clock cell with its master, place and orientation
+====================================  ===============================================================
+
+``build/views/clock_cells_compare.txt`` compares the clock cells of the two
+revisions and must show them unchanged, and ``build/views/pins_compare.txt``
+checks that only the through-bus pins moved, each 39.984 um west on its edge
+and layer. Both comparisons have a bad case that must fail (one clock cell
+moved by a site, and the base's pins against themselves).
 
 A timing model contains the setup and hold arcs of every input, the
 clock-to-output arc of every output and the tree latency of both clocks. The

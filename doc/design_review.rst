@@ -98,10 +98,10 @@ constraints that the repair uses.
 ===  ==========  ===============================================================  ===============================================================  =====================================================
 Id   Severity    Failing case                                                     Fix                                                              Covered by
 ===  ==========  ===============================================================  ===============================================================  =====================================================
-R19  serious     The columns block placement only. Kept nets that cross them on   The revision also routes again every kept net whose guide on M1  The ECO run's routing and DRC checks, and its count
-                 M2 or M3 lie over the moved bus cells, take their pin access,    to M3 crosses the new place of the bus cells, inside its own     of such nets in ``eco_release.rst``.
-                 and have no guides left, so the router either leaves violations  guides (20 nets on the ``route_final`` database). Only the
-                 or rips up kept nets that it cannot route again.                 other kept nets lose their guides.
+R19  serious     The columns block placement only. Kept nets that cross them on   Every signal wire is removed and the revision is routed again    The ECO run's routing and DRC checks
+                 M2 or M3 lie over the moved bus cells, take their pin access,    inside the guides, which incremental global routing renews for   (``eco_release.rst``).
+                 and have no guides left, so the router either leaves violations  the changed nets and keeps for the rest. The router kept no
+                 or rips up kept nets that it cannot route again.                 wires reliably around a change (run ``route_release``).
 R20  moderate    The routed base ends with fill. Fill removed and placed again    Fill is removed before the move and placed again after routing.  A trial on ``route_final`` with all fill removed and
                  could count thousands of cells as added or moved, and fail the   The disturbance counts standard cells and macros without fill    placed again: the frozen check found no cell added,
                  frozen placement.                                                or taps.                                                         removed, resized or moved.

@@ -632,12 +632,14 @@ At most 4% of the base's instances may be added, resized or moved. The bus
 cells take about 2,650 of the 4,041 that this allows for 101,031 instances,
 which leaves about 1,400 for repair.
 
-Nets with a moved, added or resized cell, and the nets of the moved pins, lose
-their wires and are routed again, by incremental global routing and detailed
-routing. Every other net keeps its wires, and its guides are cleared before
-detailed routing, because the router lays tracks for every net that has
-guides. The base halves the global-routing capacity of M7 over the columns for
-the whole height of the core, where the stage-to-stage wires run, and the
+Nets with a moved, added or resized cell, and the nets of the moved pins, are
+routed again globally, incrementally, and every other net keeps its global
+route. Detailed routing then starts from the guides of every net with all
+signal wires removed, because the detailed router does not keep the wires of
+unchanged nets around a change (the repair stage of the base met the same,
+run ``route_release``). This costs a whole detailed route, about 50 minutes on
+10 threads. The base halves the global-routing capacity of M7 over the columns
+for the whole height of the core, where the stage-to-stage wires run, and the
 revision routes with the full capacity, so the 256 wires find free M7 tracks
 beside the straps.
 

@@ -139,7 +139,6 @@ foreach inst [$block getInsts] {
   }
 }
 set rerouted 0
-set rerouted_nets [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set touched [expr {[llength [$net getBTerms]] && [string match fec_bus_* [[lindex [$net getBTerms] 0] getName]]}]
@@ -154,62 +153,33 @@ foreach net [$block getNets] {
   }
   if {!$touched} continue
   incr rerouted
-  dict set rerouted_nets [$net getName] 1
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-# kept nets whose guides cross the bus cells' new place below M4 would take their pins' access, so they are
-# routed again inside their own guides
-set crossing 0
-foreach name {bus_stage1 bus_stage2} {
-  set box [lindex [[$block findRegion $name] getBoundaries] 0]
-  lappend new_areas [list [expr {[$box xMin] - $cell_shift}] [$box yMin] [expr {[$box xMax] - $cell_shift}] [$box yMax]]
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $rerouted_nets [$net getName]] || [$net getWire] eq "NULL"} continue
-  foreach guide [$net getGuides] {
-    if {[[$guide getLayer] getRoutingLevel] > 3} continue
-    set box [$guide getBox]
-    set hit 0
-    foreach area $new_areas {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} { set hit 1 }
-    }
-    if {$hit} {
-      odb::dbWire_destroy [$net getWire]
-      dict set rerouted_nets [$net getName] 1
-      incr crossing
-      break
-    }
-  }
 }
 note [format "disturbance: %d cells added, %d resized, %d moved, %.2f%% of the base's %d cells and macros" \
   $added $resized $moved [expr {100.0 * ($added + $resized + $moved) / $base_cells}] $base_cells]
-note "$rerouted nets routed again with new guides, and $crossing kept nets that cross the new bus area inside their own"
+note "$rerouted nets changed"
 global_route -end_incremental
 
-# the detailed router lays tracks for every net that has guides, so only the nets routed again keep theirs;
-# with all of them it set out to route the whole design again over its own wires
+# every signal wire goes and the design is routed again inside its guides, which global routing renewed for
+# the changed nets and kept for the others; the detailed router does not keep the wires of unchanged nets
+# (flow/route_repair.tcl)
 foreach net [$block getNets] {
-  if {![dict exists $rerouted_nets [$net getName]]} { $net clearGuides }
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 detailed_route {*}$arguments
 if {![design_is_routed]} { error "eco: the design has unrouted nets" }
 
-# fill and supplies again, then the port paths on the new wires
+# fill and supplies again
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
   filler_placement $::env(FILL_CELLS)
 }
 global_connect
 check_placement
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_routed.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_routed.spef
-}
-port_paths eco
 note [format "run time %d s" [expr {[clock seconds] - $start}]]
 close $report
 

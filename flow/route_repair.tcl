@@ -8,11 +8,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPAIR_INPUT) $::env(REPAIR_SDC)
 set_propagated_clock [all_clocks]
 
-# margins: slew and capacitance aim 5% under the limits, since the signed-off extraction reads a few ps above
-# this one on long nets; hold aims 5 ps over zero at each corner
-set slew_margin 5
-set cap_margin 5
-set hold_margin 5
+# the repair acts on misses against the limits themselves, with no margin, because any change costs a whole
+# detailed route (below); the margins belong to the repair before routing
+set slew_margin 0
+set cap_margin 0
+set hold_margin 0
 set fanout_limit 32
 
 set start [clock seconds]
@@ -122,26 +122,25 @@ foreach inst [$block getInsts] {
   }
 }
 set rerouted 0
-set rerouted_nets [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
   incr rerouted
-  dict set rerouted_nets $name 1
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-note "repair: $added cells added, $resized resized, $moved kept cells moved; $rerouted nets routed again"
+note "repair: $added cells added, $resized resized, $moved kept cells moved; $rerouted nets changed"
 if {$moved} { error "route repair: $moved cells that the repair kept have moved" }
 global_route -end_incremental
 
-# the detailed router lays tracks for every net that has guides, so only the nets routed again keep theirs;
-# with all of them it set out to route the whole design again over its own wires
-foreach net [$block getNets] {
-  if {![dict exists $rerouted_nets [$net getName]]} { $net clearGuides }
-}
-
+# the detailed router does not keep the wires of unchanged nets here: with their guides it set out to route
+# the design again over its own wires, and with their guides cleared it broke them (2.4 million violations);
+# so once anything changed, every signal wire goes and the design is routed again inside its guides, which
+# global routing kept for every unchanged net
 if {$rerouted} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
   set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt -verbose 1 \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
   append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
@@ -156,8 +155,12 @@ if {[env_var_exists_and_non_empty FILL_CELLS]} {
 }
 global_connect
 check_placement
-extract_routed 5_4_route_repair_after
-repair_figures after
+if {$rerouted} {
+  extract_routed 5_4_route_repair_after
+  repair_figures after
+} else {
+  note "after: nothing was repaired, and the routing is the input's"
+}
 note [format "run time %d s" [expr {[clock seconds] - $start}]]
 
 # the port, wire and hold buffers of the bus flops take the name of their band, so that the ECO, which moves

@@ -48,11 +48,12 @@ include scripts/measure.mk
 
 # every result from a clean checkout: the base and the ECO revision to GDS, the sign-off command on both, the
 # project's own checks and the hand-off views; -k lets the checks run and report even where one fails
+# the sign-off runs record their figures in runs/signoff.csv, which is committed with the run's record
 signoff:
 	$(MAKE) -k signoff-run eco-signoff-run own-checks views
 
 signoff-run: gds
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record
 
 own-checks: gds eco
 	$(MAKE) -k scan-shift scan-shift-bad four-state four-state-bad wide-nets wide-nets-bad measure measure-eco measure-bad dd-loop

@@ -19,7 +19,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/eco.hash
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_final.sdc do-6_report
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(ECO_ROOT)/scripts/def_wire_ends.py
+	python3 $(ECO_ROOT)/scripts/def_wire_ends.py $(ECO_RESULTS)/6_final.def
 	$(ECO_ORFS) do-gds
 
 .PHONY: eco eco-signoff-run picture-eco

@@ -99,7 +99,10 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/repair.hash
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+# KLayout's DEF reader would draw some wire ends of the router short of the database, so the DEF is first
+# rewritten without the points that add no metal (scripts/def_wire_ends.py)
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/scripts/def_wire_ends.py
+	python3 $(FLOW_ROOT)/scripts/def_wire_ends.py $(FLOW_RESULTS)/6_final.def
 	$(FLOW_ORFS) do-gds
 
 .PHONY: cts global-route detail-route fill route-repair final gds

@@ -149,20 +149,6 @@ if {$rerouted} {
   if {![design_is_routed]} { error "route repair: the design has unrouted nets" }
 }
 
-# fill and supplies again, then the result as the repair sees it
-if {[env_var_exists_and_non_empty FILL_CELLS]} {
-  filler_placement $::env(FILL_CELLS)
-}
-global_connect
-check_placement
-if {$rerouted} {
-  extract_routed 5_4_route_repair_after
-  repair_figures after
-} else {
-  note "after: nothing was repaired, and the routing is the input's"
-}
-note [format "run time %d s" [expr {[clock seconds] - $start}]]
-
 # the port, wire and hold buffers of the bus flops take the name of their band, so that the ECO, which moves
 # them with the flops, and its sign-off can find them; they are the buffers and inverters in a band that reach a
 # bus flop through buffers and inverters in the same band
@@ -179,34 +165,56 @@ proc signal_nets {inst} {
   return $nets
 }
 
-set renamed 0
-foreach name {bus_stage1 bus_stage2} {
-  set box [lindex [[$block findRegion $name] getBoundaries] 0]
-  set pending {}
-  foreach inst [$block getInsts] {
-    if {[string match u_bus_pipeline/* [$inst getName]]} { lappend pending {*}[signal_nets $inst] }
-  }
-  set seen [dict create]
-  set found {}
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    if {[dict exists $seen $net]} continue
-    dict set seen $net 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[dict exists $seen $inst] || [string match u_bus_pipeline/* [$inst getName]]} continue
-      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || ![in_box $inst $box]} continue
-      dict set seen $inst 1
-      lappend found $inst
-      lappend pending {*}[signal_nets $inst]
+proc name_bus_cells {block} {
+  set renamed 0
+  foreach name {bus_stage1 bus_stage2} {
+    set box [lindex [[$block findRegion $name] getBoundaries] 0]
+    set pending {}
+    foreach inst [$block getInsts] {
+      if {[string match u_bus_pipeline/* [$inst getName]]} { lappend pending {*}[signal_nets $inst] }
+    }
+    set seen [dict create]
+    set found {}
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      if {[dict exists $seen $net]} continue
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[dict exists $seen $inst] || [string match u_bus_pipeline/* [$inst getName]]} continue
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || ![in_box $inst $box]} continue
+        dict set seen $inst 1
+        lappend found $inst
+        lappend pending {*}[signal_nets $inst]
+      }
+    }
+    foreach inst $found {
+      $inst rename ${name}_[$inst getName]
+      incr renamed
     }
   }
-  foreach inst $found {
-    $inst rename ${name}_[$inst getName]
-    incr renamed
-  }
+  note "$renamed buffers in the bus bands named after their band"
 }
-note "$renamed buffers in the bus bands named after their band"
-close $report
 
-orfs_write_db $::env(RESULTS_DIR)/$::env(REPAIR_OUTPUT)
+# fill and supplies again; the database is written before the extraction after the repair, because extraction
+# reorders every wire and drops the router's patches, and with nothing repaired the input is read again and
+# written with the new names alone, since the extraction before the repair has reordered its wires in memory
+if {$rerouted} {
+  if {[env_var_exists_and_non_empty FILL_CELLS]} {
+    filler_placement $::env(FILL_CELLS)
+  }
+  global_connect
+  check_placement
+  name_bus_cells $block
+  orfs_write_db $::env(RESULTS_DIR)/$::env(REPAIR_OUTPUT)
+  extract_routed 5_4_route_repair_after
+  repair_figures after
+} else {
+  set input [odb::dbDatabase_create]
+  odb::read_db $input $::env(RESULTS_DIR)/$::env(REPAIR_INPUT)
+  name_bus_cells [[$input getChip] getBlock]
+  odb::write_db $input $::env(RESULTS_DIR)/$::env(REPAIR_OUTPUT)
+  note "after: nothing was repaired, and the output is the input with the bus cells named"
+}
+note [format "run time %d s" [expr {[clock seconds] - $start}]]
+close $report

@@ -1,16 +1,19 @@
 #!/usr/bin/env python3
-"""Drop the last point of a routed path where it stops inside the extension of the point before it, so that
-KLayout's DEF reader draws the wire as the database has it: python3 scripts/def_wire_ends.py FINAL.def
+"""Rewrite router wire ends that KLayout's DEF reader would draw short of the database, so that the GDS has
+the database's metal: python3 scripts/def_wire_ends.py FINAL.def
 
 The detailed router ends some wires with a short straight piece that has no extension, such as
 ( 80940 * ) ( 80937 * 0 ) ; whose metal reaches 80931 by the 9 nm extension of the point before.
 KLayout forms one path of the points and takes the extension of the last point for its end, so the GDS
-stopped 6 nm short of the database there. The dropped point adds no metal, and the file is rewritten
-in place; a second run changes nothing."""
+stopped 6 nm short of the database there; such a point is dropped, since it adds no metal. A path of a
+single point, such as NEW M2 ( 60990 51255 ) ; is a square patch of the wire's width in the database,
+and KLayout draws nothing for it, so it becomes that square as a RECT. The file is rewritten in place,
+and a second run changes nothing."""
 import re
 import sys
 
 HALF_WIDTH = 9
+HALF_WIDTHS = {"M1": 9, "M2": 9, "M3": 9, "M4": 12, "M5": 12, "M6": 16, "M7": 16}
 POINT = re.compile(r"\(\s*(\*|-?\d+)\s+(\*|-?\d+)(?:\s+(-?\d+))?\s*\)")
 
 
@@ -59,9 +62,20 @@ def main():
 
     for left, right in reversed(cuts):
         nets = nets[:left] + nets[right:]
+
+    # single-point paths, on a line of their own
+    def square(match):
+        half = HALF_WIDTHS.get(match.group(2))
+        if half is None:
+            sys.exit(f"def_wire_ends: no wire width known for layer {match.group(2)}")
+        return f"{match.group(1)} RECT ( -{half} -{half} {half} {half} )"
+
+    single = re.compile(r"^(\s*NEW (\S+) \(\s*-?\d+\s+-?\d+\s*\))[ \t]*$", re.M)
+    nets, squares = single.subn(square, nets)
     with open(path, "w") as target:
         target.write(text[:start] + nets + text[end:])
-    print(f"def_wire_ends: {len(cuts)} wire ends in {path} drawn to the database's extension")
+    print(f"def_wire_ends: {len(cuts)} wire ends drawn to the database's extension and {squares} single points "
+          f"drawn as squares in {path}")
 
 
 if __name__ == "__main__":

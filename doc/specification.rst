@@ -604,7 +604,8 @@ that connection and names them after their band (``bus_stage1_*`` and
 buffer of other logic that happens to stand in a band is not taken. In run
 ``route_final`` the rule gives 2,648 cells (1,024 of ``u_bus_pipeline``, 889
 hold buffers, 249 input and 254 output port buffers, 230 wire buffers and two
-slew buffers). A bus buffer outside the bands stays where it is.
+slew buffers), and in ``route_release`` 2,656 (1,024 and 1,632 buffers). A
+bus buffer outside the bands stays where it is.
 
 The bus flops hang on their own leaf buffers, 16 flops a buffer. Each leaf
 buffer stands in the row next to its band, outside the band and its
@@ -618,11 +619,11 @@ which keep their place (no pin swap, gate cloning or buffer removal). It runs
 for setup at the slow corner and for hold at both corners with no margin, on
 the parasitics extracted from the routed base, and its buffers are capped at
 1% of the instances. Every cell but the bus cells and the new buffers is
-locked while the new positions are legalized. The base leaves at least 170 ps
-of setup slack on every port path under the revised budgets (``route_final``
-timed with the revision's constraints: samples 209.6 ps, soft decisions
-171.6 ps, bus inputs 191.8 ps and bus outputs 272.9 ps at SS), so little or no
-repair is expected.
+locked while the new positions are legalized. The base leaves at least 145 ps
+of setup slack on every port path under the revised budgets (``route_release``
+timed with the revision's constraints and its own extraction: samples
+152.3 ps, soft decisions 145.5 ps, bus inputs 145.2 ps and bus outputs
+280.6 ps at SS), so little or no repair is expected.
 
 Fill is removed before the move and placed again after routing. The
 disturbance counts cells added, resized and moved among the base's standard

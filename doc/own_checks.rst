@@ -1,11 +1,12 @@
 Own checks
 ==========
 
-Two short checks that the sign-off command does not make: a scan shift
-through every chain of the final netlist, and a four-state simulation of the
-RTL after reset. Both are make targets of ``scripts/checks.mk``, and each has a
-``-bad`` target that builds a broken input and passes only when the check
-fails on it.
+Three short checks that the sign-off command does not make: a scan shift
+through every chain of the final netlist, a four-state simulation of the
+RTL after reset, and a count of the nets over the fanout limit after global
+routing. They are make targets of ``scripts/checks.mk``, and each has a
+``-bad`` target that uses a broken input and passes only when the check fails
+on it.
 
 =====================  ==================================================================
 Target                 What it does
@@ -15,6 +16,9 @@ Target                 What it does
 ``scan-shift-bad``     the same on a copy of ``SCAN_NETLIST`` with one chain broken
 ``four-state``         RTL reset with four-state values in Icarus
 ``four-state-bad``     the same with the reset of ``soft_valid`` removed
+``wide-nets``          nets of ``5_1_grt.odb`` with more loads than the constraints'
+                       ``set_max_fanout`` (``scripts/wide_nets.tcl``)
+``wide-nets-bad``      the same on the synthesized netlist, before any repair
 =====================  ==================================================================
 
 Results go to ``build/checks`` (``CHECKS_WORK``). The scripts exit 0 on a
@@ -82,6 +86,9 @@ an early tree, ``4_cts.odb``           2 ``mgmt_clk`` chains of 200 and 201,    
                                        7,783 registers, all the scan registers
 ``route_final``, ``6_final.v``         32 chains of 200 to 247, 7,791 registers,   Verilator
                                        all the scan registers                      passes
+``route_release``, ``6_final.v``       32 chains of 200 to 247, 7,791 registers,   Verilator
+                                       all the scan registers, the management      passes
+                                       chains on ``scan_in[11]`` and ``[14]``
 =====================================  ==========================================  ============
 
 Verilator compiles for about 4 minutes on 8 jobs (``SCAN_JOBS``, about 2 GB)
@@ -162,3 +169,14 @@ Limits:
   resets in the middle of traffic are left to the testbench.
 * Only the control and data outputs are checked, not internal state. An
   unknown that has not reached a port within 800 cycles goes unseen.
+
+Wide nets
+---------
+
+``scripts/wide_nets.tcl`` reads the limit from ``set_max_fanout`` in
+``constraints/flow.sdc`` and counts the input pins and output ports on every
+signal and clock net of the database. Any net over the limit fails, and a
+missing limit or database stops the script. In run ``route_release`` no net of
+the 101,624 after global routing was over 32 loads, and the synthesized
+netlist of the same run failed with 84 such nets.
+

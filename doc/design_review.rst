@@ -93,7 +93,10 @@ The ECO plan in the specification was reviewed by a reviewer who had no part
 in it and read only the requirements and the plan. Five findings changed the
 plan or the script before the ECO was run (R19, R20, R22, R23 and R26). R21
 and R24 do not hold for the plan as built, and R25 was already covered by the
-constraints that the repair uses.
+constraints that the repair uses. The ECO run that is to cover most of these
+cases had not finished its detailed routing (``runs/eco_release.rst``), so
+only the fill trial of R20 and the leaf buffer positions of R21 have been
+checked so far.
 
 ===  ==========  ===============================================================  ===============================================================  =====================================================
 Id   Severity    Failing case                                                     Fix                                                              Covered by

@@ -638,11 +638,11 @@ routed again globally, incrementally, and every other net keeps its global
 route. Detailed routing then starts from the guides of every net with all
 signal wires removed, because the detailed router does not keep the wires of
 unchanged nets around a change (the repair stage of the base met the same,
-run ``route_release``). This costs a whole detailed route, about 50 minutes on
-10 threads. The base halves the global-routing capacity of M7 over the columns
-for the whole height of the core, where the stage-to-stage wires run, and the
-revision routes with the full capacity, so the 256 wires find free M7 tracks
-beside the straps.
+run ``route_release``). This costs a whole detailed route (47 minutes on
+10 threads for the base). The base halves the global-routing capacity of M7
+over the columns for the whole height of the core, where the stage-to-stage
+wires run, and the revision routes with the full capacity, so the 256 wires
+find free M7 tracks beside the straps.
 
 The revision is signed off against the base's limits with its own budgets
 ahead of them, a goal on the cells added, resized and moved, and a frozen

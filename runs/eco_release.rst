@@ -26,9 +26,15 @@ on every port path, so the repair for setup and hold found nothing
 (``No setup violations found``, ``No hold violations found``), and the only
 change is the move of the 2,656 bus cells. The 3,401 nets with a moved cell or
 a moved pin were routed again globally, and the whole design was then routed
-again inside its guides. Detailed routing started from 54,968 violations
-after its first iteration, more than the base's 20,055, and went down to 8,099
-and 4,553 in the next two (the base reached none in six).
+again inside its guides. Detailed routing converged far more slowly than the
+base's, from the same guides for every unchanged net::
+
+    iteration        0       1      2      3      4
+    base        20,055   2,650  1,647     40      3   (0 after iteration 5)
+    revision    54,968   8,099  4,553  2,306  2,124
+
+The iterations took about 25, 25, 10, 8 and 7 minutes. Where the markers
+stand was not read, because the router writes its report only at its end.
 
 The first attempt of this run was killed by the kernel for memory
 (26.7 GB resident, 20% into detailed routing) while the base's sign-off run
@@ -38,7 +44,11 @@ State
 -----
 
 Detailed routing of the revision had not finished when the run was stopped,
-so the revision has no final database, GDS, views or sign-off run yet. What
+after its fifth iteration, so the revision has no final database, GDS, views
+or sign-off run yet. The slow convergence is the first thing to look at in
+the next run: the markers of the router's report, and whether the moved bus
+cells, their 3,401 new global routes or the M7 reservation over the columns
+hold them. What
 stands from this run is the script's part: the selection of the 2,656 bus
 cells by name, the move of the pins by 833 M5 tracks and of the cells by 741
 sites, legalization with every other cell locked, no repair needed for the

@@ -33,8 +33,9 @@ base's, from the same guides for every unchanged net::
     base        20,055   2,650  1,647     40      3   (0 after iteration 5)
     revision    54,968   8,099  4,553  2,306  2,124
 
-The iterations took about 25, 25, 10, 8 and 7 minutes. Where the markers
-stand was not read, because the router writes its report only at its end.
+The iterations took 19, 18, 10, 12 and 8 minutes at about 35 GB. Where the
+markers stand was not read, because the router writes its report only at its
+end.
 
 The first attempt of this run was killed by the kernel for memory
 (26.7 GB resident, 20% into detailed routing) while the base's sign-off run

@@ -118,7 +118,7 @@ KLayout and Python 3. Only `SIGNOFF PASS` from `signoff` is a sign-off.
 
 `.ci/run` installs what CI needs and calls `make ci`. The function checks
 (8 threads) and the flow to global placement (6 threads) run side by side,
-and the whole took 21 minutes (1,256 s) on the 15 cores of the build machine,
-measured while a layout run used 10 of them. The flow stages of the OpenROAD
+and the whole took 19 minutes (1,137 s) on the 15 cores of the build machine
+with nothing else running, and 21 minutes while a layout run used 10 of them. The flow stages of the OpenROAD
 flow scripts run one at a time, whatever `-j` make is given, because they do
 not name each other as prerequisites.

@@ -3,7 +3,7 @@
 ECO_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 ECO_RESULTS  = $(FLOW_WORK)/results/asap7/ashburton_mimo/eco
 ECO_REPORTS  = $(FLOW_WORK)/reports/asap7/ashburton_mimo/eco
-ECO_INPUTS   = $(ECO_ROOT)/eco/eco.tcl $(ECO_ROOT)/eco/flow.sdc $(ECO_ROOT)/constraints/flow.sdc
+ECO_INPUTS   = $(ECO_ROOT)/eco/eco.tcl $(ECO_ROOT)/flow/reroute.tcl $(ECO_ROOT)/eco/flow.sdc $(ECO_ROOT)/constraints/flow.sdc
 ECO_ORFS     = $(FLOW_ORFS) FLOW_VARIANT=eco
 
 $(FLOW_STAMPS)/eco.hash: $(FLOW_RESULTS)/6_final.odb flow-force

@@ -4,6 +4,7 @@
 # run record; the result is written as 6_1_fill.odb of this flow variant, for the final report and the GDS
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_SCRIPTS)/reroute.tcl
 read_db $::env(ECO_BASE)
 source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
@@ -55,15 +56,12 @@ port_paths base
 
 # the base as it stands, and the bus cells that the ECO moves: the flops and inverters of u_bus_pipeline and the
 # port, wire and hold buffers that the base's last stage named after their band
-set masters [dict create]
-set locations [dict create]
+lassign [cell_state $block] masters locations
 set bus_cells [dict create]
 set base_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} { incr base_cells }
-  dict set masters $name [[$inst getMaster] getName]
-  dict set locations $name [list [$inst getLocation] [$inst getOrient]]
   if {[string match u_bus_pipeline/* $name] || [string match bus_stage* $name]} { dict set bus_cells $name $inst }
 }
 foreach name {bus_stage1 bus_stage2} {
@@ -77,10 +75,8 @@ foreach blockage [$block getBlockages] {
   if {![$blockage isSoft]} { odb::dbBlockage_destroy $blockage }
 }
 
-# fill out, and the routing of every unchanged net kept in the global router
+# fill out
 remove_fillers
-source $::env(PLATFORM_DIR)/fastroute.tcl
-global_route -start_incremental
 
 # bus pins on the same layer, pitch and order, 40 um west
 foreach prefix {fec_bus_in fec_bus_out} {
@@ -109,35 +105,10 @@ repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buf
 repair_timing -hold -hold_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -match_cell_footprint \
   -max_buffer_percent 1
 
-# only the bus cells and the added buffers may move
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $bus_cells $name] || ![dict exists $masters $name]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -global -left 0 -right 0
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement
-
-# disturbance, and the nets whose pins changed or moved
-set added 0
-set resized 0
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    incr added
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    incr resized
-  } elseif {[dict get $locations $name] ne [list [$inst getLocation] [$inst getOrient]]} {
-    incr moved
-  }
-}
+# only the bus cells and the added and resized cells may move; the disturbance, and the nets whose pins changed
+# or moved
+legalize_changed $block $masters $bus_cells
+lassign [cell_changes $block $masters $locations] added resized moved
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -153,26 +124,15 @@ foreach net [$block getNets] {
   }
   if {!$touched} continue
   incr rerouted
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 note [format "disturbance: %d cells added, %d resized, %d moved, %.2f%% of the base's %d cells and macros" \
   $added $resized $moved [expr {100.0 * ($added + $resized + $moved) / $base_cells}] $base_cells]
 note "$rerouted nets changed"
-global_route -end_incremental
 
-# every signal wire goes and the design is routed again inside its guides, which global routing renewed for
-# the changed nets and kept for the others; the detailed router does not keep the wires of unchanged nets
-# (flow/route_repair.tcl)
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-
-set arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route {*}$arguments
-if {![design_is_routed]} { error "eco: the design has unrouted nets" }
+# the whole design is routed again, with the platform's global-routing adjustments alone, since the columns
+# that the base kept free on M7 now carry the bus (flow/reroute.tcl)
+route_again $block $::env(PLATFORM_DIR)/fastroute.tcl $::env(REPORTS_DIR)/congestion_eco.rpt \
+  $::env(REPORTS_DIR)/5_eco_drc.rpt
 
 # fill and supplies again
 if {[env_var_exists_and_non_empty FILL_CELLS]} {

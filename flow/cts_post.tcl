@@ -30,10 +30,15 @@ proc driver_distance {net x y} {
   return [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
 }
 
-# macro clock pins on the nearest register leaf of their own clock
+# each macro clock pin on a leaf buffer of its own, beside the macro's edge, fed from the parent of the nearest
+# register leaf, so that it arrives one buffer below that parent as the registers' leaves do; hung directly on the
+# nearest register leaf, a memory's clock pin and the wire to it loaded that leaf to 72 ps of clock slew at TT
+# against a limit of 60 (runs/route_release.rst)
+set macro_index 0
 foreach pin $::macro_clock_pins {
   lassign $pin inst_name pin_name net_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set macro [$block findInst $inst_name]
+  set iterm [$macro findITerm $pin_name]
   lassign [$iterm getAvgXY] found x y
   set best ""
   foreach leaf [clock_leaves [$block findNet $net_name]] {
@@ -41,9 +46,34 @@ foreach pin $::macro_clock_pins {
     if {$best eq "" || $distance < $best_distance} { set best $leaf; set best_distance $distance }
   }
   if {$best eq ""} { error "clock tree: no register leaf below $net_name for $inst_name/$pin_name" }
-  $iterm connect $best
-  puts [format "clock tree: %s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$best getName] \
-    [expr {$best_distance / double($dbu)}]]
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    error "clock tree: leaf driver [$leaf_buffer getName] of $inst_name/$pin_name is no buffer"
+  }
+  set parent [[$leaf_buffer findITerm A] getNet]
+
+  # beside the macro's edge nearest the pin, 1 um out; detailed placement takes it to the nearest free site
+  set box [$macro getBBox]
+  set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+  set side [lindex [lsort -integer -indices $gaps] 0]
+  set out [expr {$dbu * 1}]
+  switch $side {
+    0 { set x [expr {[$box xMin] - $out - [[$leaf_buffer getMaster] getWidth]}] }
+    1 { set x [expr {[$box xMax] + $out}] }
+    2 { set y [expr {[$box yMin] - $out - [[$leaf_buffer getMaster] getHeight]}] }
+    3 { set y [expr {[$box yMax] + $out}] }
+  }
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_macro_$macro_index"]
+  set leaf [odb::dbNet_create $block "clknet_macro_$macro_index"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $leaf
+  $iterm connect $leaf
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "clock tree: %s/%s on %s below %s, beside the macro at %.1f %.1f um" $inst_name $pin_name \
+    [$buffer getName] [$parent getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  incr macro_index
 }
 
 # bus flops on leaf buffers of their own, midway between their base and ECO columns, so that the

@@ -85,7 +85,7 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb
 	$(FLOW_ORFS) do-5_3_fillcell
 
 # repair on the routed database: it runs on every build, and with nothing to repair writes the database back
-FLOW_REPAIR_INPUTS = $(FLOW_ROOT)/flow/route_repair.tcl
+FLOW_REPAIR_INPUTS = $(FLOW_ROOT)/flow/route_repair.tcl $(FLOW_ROOT)/flow/reroute.tcl
 
 $(FLOW_STAMPS)/repair.hash: $(FLOW_RESULTS)/5_3_fillcell.odb flow-force
 	$(call flow_hash,$(FLOW_STAMPS)/route.hash $(FLOW_REPAIR_INPUTS),$(FLOW_DONT_USE))

@@ -1,10 +1,11 @@
 # repair on the routed database, between detailed routing with fill and the final report
 # it extracts the routed wires for both corners, repairs what the extraction shows over the slew, capacitance
-# and fanout limits and any setup or hold miss, and routes again only the nets whose pins changed or moved;
-# with nothing to repair it writes the routed database back unchanged
+# and fanout limits and any setup or hold miss, legalizes only the new and resized cells, and, once anything
+# changed, routes the whole design again; with nothing to repair it writes the routed database back unchanged
 # REPAIR_INPUT and REPAIR_SDC name the routed database and its constraints in RESULTS_DIR, REPAIR_OUTPUT the
 # database that it writes there, and REPAIR_REPORT the summary that the run records quote
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_SCRIPTS)/reroute.tcl
 load_design $::env(REPAIR_INPUT) $::env(REPAIR_SDC)
 set_propagated_clock [all_clocks]
 
@@ -78,75 +79,30 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set before [$net getName] [net_signature $net]
 }
-set masters [dict create]
-set locations [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  dict set locations [$inst getName] [list [$inst getLocation] [$inst getOrient]]
-}
+lassign [cell_state $block] masters locations
 
-# the repair, with the routing of unchanged nets kept in the global router
+# the repair, on the extracted parasitics
 remove_fillers
-global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -hold -setup_margin 0 -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning
 
-# only new and resized cells may move: the rest are locked through legalization and then set back
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} continue
-  if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -global -left 0 -right 0
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement
-
-# cells added, resized and moved; nets whose pins changed or moved lose their wires and are routed again
-set added 0
-set resized 0
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    incr added
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    incr resized
-  } elseif {[dict get $locations $name] ne [list [$inst getLocation] [$inst getOrient]]} {
-    incr moved
-  }
-}
+# only new and resized cells may move; cells added, resized and moved, and the nets whose pins changed or moved
+legalize_changed $block $masters [dict create]
+lassign [cell_changes $block $masters $locations] added resized moved
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
   incr rerouted
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 note "repair: $added cells added, $resized resized, $moved kept cells moved; $rerouted nets changed"
 if {$moved} { error "route repair: $moved cells that the repair kept have moved" }
-global_route -end_incremental
 
-# the detailed router does not keep the wires of unchanged nets here: with their guides it set out to route
-# the design again over its own wires, and with their guides cleared it broke them (2.4 million violations);
-# so once anything changed, every signal wire goes and the design is routed again inside its guides, which
-# global routing kept for every unchanged net
+# once anything changed, the whole design is routed again with the base's global-routing adjustments
 if {$rerouted} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt -verbose 1 \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  detailed_route {*}$arguments
-  if {![design_is_routed]} { error "route repair: the design has unrouted nets" }
+  route_again $block $::env(FASTROUTE_TCL) $::env(REPORTS_DIR)/congestion_route_repair.rpt \
+    $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt
 }
 
 # the port, wire and hold buffers of the bus flops take the name of their band, so that the ECO, which moves

@@ -1,0 +1,73 @@
+# procedures shared by the repair stage on the routed database (flow/route_repair.tcl) and the ECO (eco/eco.tcl)
+
+# every cell's master, and its location with orientation, by name, before a change
+proc cell_state {block} {
+  set masters [dict create]
+  set locations [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set locations [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+  }
+  return [list $masters $locations]
+}
+
+# legalization in which only new cells, resized cells and the cells named in free may move: the rest are locked
+# through it and then set back to placed
+proc legalize_changed {block masters free} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict exists $free $name]} continue
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement
+}
+
+# cells added, resized and moved since cell_state
+proc cell_changes {block masters locations} {
+  set added 0
+  set resized 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      incr added
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr resized
+    } elseif {[dict get $locations $name] ne [list [$inst getLocation] [$inst getOrient]]} {
+      incr moved
+    }
+  }
+  return [list $added $resized $moved]
+}
+
+# the whole design routed again: every signal wire goes, global routing runs on the whole design with the
+# adjustments of the script named, and detailed routing follows inside the new guides
+# global routing of the changed nets alone, in a session that has not routed the rest, sees an empty die: in a
+# test on the routed base it reported 0.02% of the tracks in use, so the changed nets' guides ignored the
+# congestion of all the others, and the ECO's detailed routing converged far more slowly than the base's
+# (54,968 violations after its first iteration against 20,055); and the detailed router does not keep the wires
+# of unchanged nets here (runs/route_repair.rst)
+proc route_again {block adjustments congestion_report drc_report} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  source $adjustments
+  set arguments {}
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  pin_access {*}$arguments
+  set global_arguments "-congestion_iterations 30 -congestion_report_iter_step 5 -verbose"
+  if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} { set global_arguments $::env(GLOBAL_ROUTE_ARGS) }
+  global_route -congestion_report_file $congestion_report {*}$global_arguments
+  detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    {*}$arguments
+  if {![design_is_routed]} { error "the design has unrouted nets after detailed routing" }
+}

@@ -101,10 +101,11 @@ checked so far.
 ===  ==========  ===============================================================  ===============================================================  =====================================================
 Id   Severity    Failing case                                                     Fix                                                              Covered by
 ===  ==========  ===============================================================  ===============================================================  =====================================================
-R19  serious     The columns block placement only. Kept nets that cross them on   Every signal wire is removed and the revision is routed again    The ECO run's routing and DRC checks
-                 M2 or M3 lie over the moved bus cells, take their pin access,    inside the guides, which incremental global routing renews for   (``eco_release.rst``).
-                 and have no guides left, so the router either leaves violations  the changed nets and keeps for the rest. The router kept no
-                 or rips up kept nets that it cannot route again.                 wires reliably around a change (run ``route_release``).
+R19  serious     The columns block placement only. Kept nets that cross them on   Every signal wire is removed, the whole revision is routed       The ECO run's routing and DRC checks
+                 M2 or M3 lie over the moved bus cells, take their pin access,    globally again and then in detail. The router kept no wires      (``eco_release.rst``).
+                 and have no guides left, so the router either leaves violations  reliably around a change (run ``route_release``), and global
+                 or rips up kept nets that it cannot route again.                 routing of the changed nets alone saw an empty die (run
+                                                                                  ``eco_release``).
 R20  moderate    The routed base ends with fill. Fill removed and placed again    Fill is removed before the move and placed again after routing.  A trial on ``route_final`` with all fill removed and
                  could count thousands of cells as added or moved, and fail the   The disturbance counts standard cells and macros without fill    placed again: the frozen check found no cell added,
                  frozen placement.                                                or taps.                                                         removed, resized or moved.

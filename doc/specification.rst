@@ -604,8 +604,22 @@ that connection and names them after their band (``bus_stage1_*`` and
 buffer of other logic that happens to stand in a band is not taken. In run
 ``route_final`` the rule gives 2,648 cells (1,024 of ``u_bus_pipeline``, 889
 hold buffers, 249 input and 254 output port buffers, 230 wire buffers and two
-slew buffers), and in ``route_release`` 2,656 (1,024 and 1,632 buffers). A
-bus buffer outside the bands stays where it is.
+slew buffers), and in ``route_release`` 2,656 (1,024 and 1,632 buffers).
+
+The bus also has repeaters outside its bands: the two wire buffers on each
+stage-to-stage wire, about 110 um and 210 um up the die, and hold buffers
+beside the bands. Left in place, each of their nets gains two 40 um jogs
+across the middle of the die. In run ``eco_release`` global routing then gave
+M4 a demand of 88,875 units against the base's 51,386, and detailed routing
+still had 2,124 violations after its fifth iteration. The base's last stage
+therefore also names ``bus_repeater_*`` every buffer or inverter whose input
+comes from a bus cell, a bus input port or another repeater, and each of
+whose loads is a bus cell, a bus output port or another repeater; a buffer
+that also drives other logic, such as a scan-enable buffer, is none. On the
+database of ``route_release`` the rule gives 831 (547 wire buffers and 284
+hold and placement buffers). They move west by the same 741 sites, to the
+nearest free sites, since every other cell is locked, so that the
+stage-to-stage wires move with the pins and keep their shape.
 
 The bus flops hang on their own leaf buffers, 16 flops a buffer. Each leaf
 buffer stands in the row next to its band, outside the band and its
@@ -630,19 +644,24 @@ disturbance counts cells added, resized and moved among the base's standard
 cells and macros, without taps and fill.
 
 At most 4% of the base's instances may be added, resized or moved. The bus
-cells take about 2,650 of the 4,041 that this allows for 101,031 instances,
-which leaves about 1,400 for repair.
+cells and repeaters take about 3,490 of the 4,041 that this allows for
+101,031 instances, which leaves about 550 for repair.
 
 Nets with a moved, added or resized cell, and the nets of the moved pins, are
-routed again globally, incrementally, and every other net keeps its global
-route. Detailed routing then starts from the guides of every net with all
-signal wires removed, because the detailed router does not keep the wires of
-unchanged nets around a change (the repair stage of the base met the same,
-run ``route_release``). This costs a whole detailed route (47 minutes on
-10 threads for the base). The base halves the global-routing capacity of M7
-over the columns for the whole height of the core, where the stage-to-stage
-wires run, and the revision routes with the full capacity, so the 256 wires
-find free M7 tracks beside the straps.
+the changed nets. All signal wires are then removed, the whole design is routed
+globally again, and detailed routing starts from those guides. The detailed
+router does not keep the wires of unchanged nets around a change (the repair
+stage of the base met the same, run ``route_release``). Global routing of the
+changed nets alone, in a session that has not routed the others, works as if
+the die were empty: in a test on the routed base it counted 0.02% of the
+tracks in use, and its guides ignored the congestion of every other net. In
+run ``eco_release`` detailed routing then had 54,968 violations after its
+first iteration, against 20,055 for the base, and 2,124 after its fifth. This
+costs a whole global route (about 20 seconds) and detailed route (47 minutes
+on 10 threads for the base). The base halves the global-routing capacity of
+M7 over the columns for the whole height of the core, where the stage-to-stage
+wires run. The revision routes with the platform's adjustments alone, so the
+256 wires find free M7 tracks beside the straps.
 
 The revision is signed off against the base's limits with its own budgets
 ahead of them, a goal on the cells added, resized and moved, and a frozen

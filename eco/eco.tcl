@@ -54,15 +54,17 @@ proc port_paths {stage} {
 }
 port_paths base
 
-# the base as it stands, and the bus cells that the ECO moves: the flops and inverters of u_bus_pipeline and the
-# port, wire and hold buffers that the base's last stage named after their band
+# the base as it stands, and the bus cells that the ECO moves: the flops and inverters of u_bus_pipeline, the
+# port, wire and hold buffers that the base's last stage named after their band, and the bus's repeaters outside
+# the bands, which that stage named bus_repeater_*
 lassign [cell_state $block] masters locations
 set bus_cells [dict create]
 set base_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} { incr base_cells }
-  if {[string match u_bus_pipeline/* $name] || [string match bus_stage* $name]} { dict set bus_cells $name $inst }
+  if {[string match u_bus_pipeline/* $name] || [string match bus_stage* $name] ||
+      [string match bus_repeater_* $name]} { dict set bus_cells $name $inst }
 }
 foreach name {bus_stage1 bus_stage2} {
   set region [$block findRegion $name]

@@ -150,6 +150,73 @@ proc name_bus_cells {block} {
     }
   }
   note "$renamed buffers in the bus bands named after their band"
+  name_bus_repeaters $block
+}
+
+# the bus's repeaters outside its bands, such as the two wire buffers of each stage-to-stage wire and hold
+# buffers just outside a band, are named bus_repeater_*, so that the ECO moves them with the bus: left in place,
+# each stage-to-stage wire and each such hold buffer's net gained two 40 um jogs across the middle of the die
+# (run eco_release). A repeater is a buffer or inverter whose input comes from a bus cell, a bus port or another
+# repeater, and each of whose loads is a bus cell, a bus port or another repeater; a buffer that also drives other
+# logic, such as a scan-enable buffer, is none
+proc is_bus_cell {inst} {
+  set name [$inst getName]
+  return [expr {[string match u_bus_pipeline/* $name] || [string match bus_stage1_* $name] ||
+                [string match bus_stage2_* $name]}]
+}
+
+proc name_bus_repeaters {block} {
+  # buffers reached forward from the outputs of bus cells and bus input ports through buffers
+  set pending {}
+  foreach inst [$block getInsts] {
+    if {![is_bus_cell $inst]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend pending [$iterm getNet] }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[string match fec_bus_in* [$bterm getName]] && [$bterm getNet] ne "NULL"} { lappend pending [$bterm getNet] }
+  }
+  set candidates [dict create]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen $net] || [$net getSigType] ne "SIGNAL"} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_bus_cell $inst] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          dict set candidates $inst [$output getNet]
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  # those whose every load is a bus cell, a bus output port or another such buffer, to a fixed point
+  set changed 1
+  while {$changed} {
+    set changed 0
+    dict for {inst net} $candidates {
+      set pure 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {![is_bus_cell $load] && ![dict exists $candidates $load]} { set pure 0; break }
+      }
+      foreach bterm [$net getBTerms] {
+        if {![string match fec_bus_out* [$bterm getName]]} { set pure 0 }
+      }
+      if {!$pure} {
+        dict unset candidates $inst
+        set changed 1
+      }
+    }
+  }
+  dict for {inst net} $candidates { $inst rename bus_repeater_[$inst getName] }
+  note "[dict size $candidates] repeaters of the bus outside its bands named bus_repeater_*"
 }
 
 # fill and supplies again; the database is written before the extraction after the repair, because extraction

@@ -72,5 +72,5 @@ reason = "the flow replaces every register by its scan twin and stitches the cha
 [frozen]
 start = "build/flow/results/asap7/ashburton_mimo/base/6_final.odb"
 keep = ["logic", "clock_tree", "outline", "pin_order", "placement"]
-except = ["u_bus_pipeline/*", "bus_stage1_*", "bus_stage2_*"]
-reason = "the bus flops and inverters of u_bus_pipeline, and the port, wire and hold buffers that the base names after their bus band, follow the through-bus pins 40 um west into the reserved ECO columns"
+except = ["u_bus_pipeline/*", "bus_stage1_*", "bus_stage2_*", "bus_repeater_*"]
+reason = "the bus flops and inverters of u_bus_pipeline, the port, wire and hold buffers that the base names after their bus band, and the bus's repeaters outside the bands (the wire buffers of the stage-to-stage wires and hold buffers beside the bands), which the base names bus_repeater_*, follow the through-bus pins 40 um west: the bands' cells into the reserved ECO columns, the repeaters to the nearest free sites 40 um west of their places"

@@ -46,14 +46,50 @@ State
 
 Detailed routing of the revision had not finished when the run was stopped,
 after its fifth iteration, so the revision has no final database, GDS, views
-or sign-off run yet. The slow convergence is the first thing to look at in
-the next run: the markers of the router's report, and whether the moved bus
-cells, their 3,401 new global routes or the M7 reservation over the columns
-hold them. What
-stands from this run is the script's part: the selection of the 2,656 bus
-cells by name, the move of the pins by 833 M5 tracks and of the cells by 741
-sites, legalization with every other cell locked, no repair needed for the
-revised budgets, and a disturbance of 2.62% of the base's cells against the
-4% allowed. The frozen comparison, the equivalence proof, the clock-cell
-comparison, the bus arrival and the skew on the revision's database, and the
-DRC and LVS of its GDS were not run.
+or sign-off run from this run. The frozen comparison, the equivalence proof,
+the clock-cell comparison, the bus arrival and the skew on the revision's
+database, and the DRC and LVS of its GDS were not run. What stands from it is
+the script's part: the selection of the bus cells by name, the move of the
+pins by 833 M5 tracks and of the cells by 741 sites, legalization with every
+other cell locked, no repair needed for the revised budgets, and a
+disturbance of 2.62% of the base's cells against the 4% allowed.
+
+Cause
+-----
+
+Three trials on the same routed base (``route_release``), with the script run
+by hand outside make, found the cause. None was signed off.
+
+1. Incremental global routing in a new session. On the routed base, one bus
+   flop was moved 40 um and its five nets' wires removed between
+   ``global_route -start_incremental`` and ``-end_incremental``. The router
+   rerouted the five nets and reported 628 units of demand on 4.1 million,
+   0.02% of the tracks: it had not loaded the routing of the other nets, so
+   the changed nets were routed as on an empty die. The repair stage and the
+   ECO therefore now route the whole design globally again before detailed
+   routing (``flow/reroute.tcl``), in about 20 seconds.
+2. The ECO with a global route of the whole design (commit f99c107). Global
+   routing had no overflow, but detailed routing stood at 39,419 violations
+   at 60% of its first iteration, against 39,410 in this run and 6,791 for
+   the base, so the empty-die routing was not what held it. The trial was
+   stopped there to leave the memory to another run. Its global routing gave
+   M4 a demand of 88,875 units against the base's 51,386, M6 10,855 against
+   4,813, and 663,043 um of wire against 621,462. The excess markers of this
+   run were on M4 to M6 and the vias between them (M5 end-of-line keep-out
+   9,886, M6 shorts 4,827, via spacing on V4 and V5 5,333), and about
+   36,000 of them came between 50% and 60% of the first iteration, against
+   3,400 for the base in the same stretch; where that stretch lies on the
+   die was not read.
+3. The bus's other cells. The bus nets have 547 wire buffers on the
+   stage-to-stage wires, at about 110 um and 210 um up the die, and hold and
+   placement buffers just outside the bands, which the script left in place.
+   With the bus 40 um west, each of their nets gained two 40 um jogs across
+   the middle of the die, about 20,000 um of horizontal wire. The base's last
+   stage now names them ``bus_repeater_*`` (831 on this database: 547
+   BUFx16f, 272 BUFx2 and 12 BUFx3) and the ECO moves them too. On this
+   database the script then moved 3,487 cells (3.44%), legalized them within
+   9.0 um (2,695 um in all), and global routing gave M4 68,994, M6 9,982 and
+   644,917 um of wire. Detailed routing was not run in this trial.
+
+The revision is built again from the repeater change in run ``release``
+(``release.rst``).

@@ -26,7 +26,9 @@ route repair             detailed route, halted                                 
 ``route_final``          GDS, sign-off run       +21.7        0           +7.7      0          0     101,031 cells, 45.6%         ``route_final.rst``
 ``route_release``        repair stage, failed                                                        8 nets, 2.4 M violations     ``route_release.rst``
 ``route_release``        GDS, sign-off run       +26.3        0           +0.5      0          0     101,363 cells, 45.6%         ``route_release.rst``
-``eco_release``          ECO, detailed route                                                          2,656 cells moved            ``eco_release.rst``
+``eco_release``          ECO, detailed route                                                         2,656 cells moved            ``eco_release.rst``
+ECO trial, whole GRT     ECO, detailed route                                        0                2,656 cells moved            ``eco_release.rst``
+ECO trial, repeaters     ECO, global route                                          0                3,487 cells moved            ``eco_release.rst``
 =======================  ======================  ===========  ==========  ========  =========  ====  ===========================  ==============================
 
 The testbench, coverage and mutant runs are recorded in

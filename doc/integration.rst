@@ -64,11 +64,12 @@ it (26 straps), and ``VDD`` 3.2 um above each ``VSS`` strap up to y = 267.48
 um (25 straps). The die's grid must join every strap of both nets.
 
 The sustained workload (``test=workload``, 2.25 GBd on both polarizations)
-takes 96.2 mW at the typical corner (sign-off run of ``route_final``), of
-which 47.3 mW are the SRAM macros at their specified power. That is about
-137 mA on each rail at 0.7 V. With ideal supplies at every M8 pin the static
-drop inside the block is 2.06% on ``VSS`` and 1.64% on ``VDD``, both at the
-west-edge history memory. The whole 2.5% of the specification is taken as
+takes 96.1 mW at the typical corner (sign-off run of the base in run
+``release``), of which 47.3 mW are the SRAM macros at their specified power.
+That is about 137 mA on each rail at 0.7 V. With ideal supplies at every M8
+pin the largest static drop inside the block is 2.01% (14.1 mV) in the same
+run; in run ``route_final`` it was 2.06% on ``VSS`` and 1.64% on ``VDD``,
+both at the west-edge history memory. The whole 2.5% of the specification is taken as
 the block's own, so the drop of the die's grid comes on top and must be
 budgeted by the die.
 
@@ -77,8 +78,9 @@ Clocks and resets
 
 ``core_clk`` and ``mgmt_clk`` enter on the west edge and each has its own tree
 inside the block. The mean insertion delay from the pin to the registers of
-``core_clk`` is 299 ps at SS and 181 ps at FF, and that of ``mgmt_clk`` 165 ps
-and 97 ps (sign-off run of ``route_final``). The timing models carry these
+``core_clk`` is 303 ps at SS and 184 ps at FF, and that of ``mgmt_clk`` 165 ps
+and 96 ps (sign-off run of the base in run ``release``). Each SRAM clock pin
+has a leaf buffer of its own beside its macro. The timing models carry these
 latencies, so the top level balances its clock to the pins with the models'
 arcs and does not add them again. The port budgets of the interface count from
 the mean arrival at the registers.
@@ -99,6 +101,9 @@ Item                        Base                                ECO revision
 through-bus pins            x 91.164 to 127.884 um              x 51.180 to 87.900 um
 bus flops and their         under the pins, east part of the    under the pins, in the columns
 port and hold buffers       north and south bands               that the base keeps free
+bus repeaters (wire and     on the stage-to-stage wires and     40 um west of their base places,
+hold buffers outside the    beside the bands                    at the nearest free sites
+bands)
 sample input budget         320 ps                              420 ps
 soft-decision budget        440 ps                              485 ps
 every other cell, clock     as placed and routed                unchanged (the frozen comparison

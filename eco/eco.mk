@@ -9,12 +9,27 @@ ECO_ORFS     = $(FLOW_ORFS) FLOW_VARIANT=eco
 $(FLOW_STAMPS)/eco.hash: $(FLOW_RESULTS)/6_final.odb flow-force
 	$(call flow_hash,$(FLOW_STAMPS)/repair.hash $(ECO_INPUTS),$(FLOW_DONT_USE))
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/eco.hash
+$(ECO_RESULTS)/5_eco_route.odb: $(FLOW_STAMPS)/eco.hash
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_base.odb
 	ECO_BASE=$(ECO_RESULTS)/5_eco_base.odb ECO_SDC=$(ECO_ROOT)/eco/flow.sdc ECO_REPORT=$(ECO_REPORTS)/5_eco.txt \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_ROOT)/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	mv $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/5_eco_route.odb
+	mv $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_eco_route.sdc
+
+# repair of the routed revision on its own extraction, rerouting only the changed nets (eco/eco_repair.tcl)
+ECO_REPAIR_INPUTS = $(ECO_ROOT)/eco/eco_extract.tcl $(ECO_ROOT)/eco/eco_repair.tcl $(ECO_ROOT)/flow/reroute.tcl
+
+$(FLOW_STAMPS)/eco_repair.hash: $(ECO_RESULTS)/5_eco_route.odb flow-force
+	$(call flow_hash,$(FLOW_STAMPS)/eco.hash $(ECO_REPAIR_INPUTS),$(FLOW_DONT_USE))
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/eco_repair.hash
+	ECO_REPAIR_INPUT=5_eco_route.odb ECO_REPAIR_SPEF=$(ECO_RESULTS)/5_eco_route.spef \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_ROOT)/eco/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract
+	ECO_REPAIR_INPUT=5_eco_route.odb ECO_REPAIR_SPEF=$(ECO_RESULTS)/5_eco_route.spef ECO_SDC=$(ECO_ROOT)/eco/flow.sdc \
+	  ECO_REPAIR_REPORT=$(ECO_REPORTS)/5_eco_repair.txt \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_ROOT)/eco/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco_repair
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_final.sdc do-6_report

@@ -1,0 +1,96 @@
+# repair of the routed ECO revision: the script (eco/eco.tcl) repairs before it routes every wire again, clock
+# nets included, on the base's parasitics, so it misses what the new routing changes; in run release the routed
+# revision missed hold at 4 endpoints by up to 13.4 ps and slew at 4 pins by up to 59 ps, on nets that the move
+# had lengthened. This stage times the routed revision on its extracted parasitics, repairs slew, capacitance
+# and hold by added buffers and same-footprint swaps only, legalizes only the new cells, and, once anything
+# changed, routes the whole design again from the same global routing (flow/reroute.tcl): a trial that kept the
+# other wires, in a session that had not extracted, still routed every net again (runs/release.rst).
+# ECO_REPAIR_INPUT is the routed revision and ECO_REPAIR_SPEF its parasitics (eco/eco_extract.tcl); ECO_SDC the
+# revision's constraints and ECO_REPAIR_REPORT the summary; the result is 6_1_fill.odb of the ECO variant
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_SCRIPTS)/reroute.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_REPAIR_INPUT)
+source $::env(LAYER_PARASITICS_FILE)
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_REPAIR_SPEF)
+}
+
+# margins: the routing after the repair moves hold by up to about 20 ps on a few paths (run release: 8 ps at SS
+# and 13.4 ps at FF of miss where the base had 3 to 7 ps), and the extraction here reads hold at the fast corner
+# 5.7 ps worse than sign-off does (eco.tcl's timing of the base in run release); so hold keeps 15 ps, which on the
+# base's extraction took in 223 endpoints at the fast corner and 2 at the slow one, and slew and capacitance 5%
+set hold_margin 15
+set slew_margin 5
+set cap_margin 5
+
+set start [clock seconds]
+set block [ord::get_db_block]
+set report [open $::env(ECO_REPAIR_REPORT) w]
+proc note {text} {
+  upvar #0 report report
+  puts $report $text
+  puts "eco repair: $text"
+}
+proc figures {stage} {
+  note [format "%s: %d slew and %d capacitance misses; setup %.1f ps at slow, hold %.1f ps at fast, %.1f ps at slow" \
+    $stage [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
+}
+figures before
+
+# what each net connects to, and where, before the repair
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { dict set before [$net getName] [net_signature $net] }
+}
+lassign [cell_state $block] masters locations
+
+# the repair
+remove_fillers
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+  -match_cell_footprint -max_buffer_percent 0.4
+legalize_changed $block $masters [dict create]
+lassign [cell_changes $block $masters $locations] added resized moved
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+  incr rerouted
+}
+note "repair: $added cells added, $resized resized, $moved kept cells moved; $rerouted nets changed"
+if {$moved} { error "eco repair: $moved cells that the repair kept have moved" }
+figures after
+if {$rerouted} {
+  route_again $block $::env(PLATFORM_DIR)/fastroute.tcl $::env(REPORTS_DIR)/congestion_eco_repair.rpt \
+    $::env(REPORTS_DIR)/5_eco_repair_drc.rpt
+}
+
+if {[env_var_exists_and_non_empty FILL_CELLS]} {
+  filler_placement $::env(FILL_CELLS)
+}
+global_connect
+check_placement
+note [format "run time %d s" [expr {[clock seconds] - $start}]]
+close $report
+
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

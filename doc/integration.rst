@@ -106,13 +106,18 @@ hold buffers outside the    beside the bands                    at the nearest f
 bands)
 sample input budget         320 ps                              420 ps
 soft-decision budget        440 ps                              485 ps
+added cells                 none                                buffers only: 2 hold buffers in
+                                                                run ``release``; the repair of the
+                                                                routed revision adds more (245 in
+                                                                its first run)
 every other cell, clock     as placed and routed                unchanged (the frozen comparison
 cell, SRAM and pin                                              and the listings below show it)
 ==========================  ==================================  ==================================
 
 The top level should take the base while the revised floorplan awaits
-approval, since its budgets are the tighter ones and the bus pins line up
-with the current floorplan. The ECO revision drops in at the same place once
+approval, since its budgets are the tighter ones, the bus pins line up
+with the current floorplan, and it is signed off; the ECO revision is not
+signed off yet (it misses hold and slew in run ``release``). The ECO revision drops in at the same place once
 the revised floorplan is approved, because the outline, the supply pins and
 every other signal pin are the same.
 

@@ -19,10 +19,11 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_REPAIR_SPEF)
 }
 
-# margins: the routing after the repair moves hold by up to about 20 ps on a few paths (run release: 8 ps at SS
-# and 13.4 ps at FF of miss where the base had 3 to 7 ps), and the extraction here reads hold at the fast corner
-# 5.7 ps worse than sign-off does (eco.tcl's timing of the base in run release); so hold keeps 15 ps, which on the
-# base's extraction took in 223 endpoints at the fast corner and 2 at the slow one, and slew and capacitance 5%
+# margins: routing the design again moved the hold of a few short paths by 20 ps or more in run release
+# (scan_in[28] from at least +13.9 ps at SS on the base to -8.0 ps), and the extraction here read hold at the
+# fast corner 5.7 ps worse than sign-off did on the base (eco.tcl's timing of it in run release); hold keeps
+# 15 ps, which on the base's extraction took in 223 endpoints at the fast corner and 2 at the slow one, and
+# slew and capacitance keep 5%
 set hold_margin 15
 set slew_margin 5
 set cap_margin 5

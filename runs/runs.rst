@@ -29,6 +29,9 @@ route repair             detailed route, halted                                 
 ``eco_release``          ECO, detailed route                                                         2,656 cells moved            ``eco_release.rst``
 ECO trial, whole GRT     ECO, detailed route                                        0                2,656 cells moved            ``eco_release.rst``
 ECO trial, repeaters     ECO, global route                                          0                3,487 cells moved            ``eco_release.rst``
+``release`` base         GDS, sign-off run       +32.9        0           +3.2      0          0     100,951 cells, 45.6%         ``release.rst``
+``release`` ECO          GDS, sign-off run       +20.1        0           -13.4     0          0     3,505 cells changed          ``release.rst``
+ECO trial, kept wires    ECO repair, halted                                                          7 cells added                ``release.rst``
 =======================  ======================  ===========  ==========  ========  =========  ====  ===========================  ==============================
 
 The testbench, coverage and mutant runs are recorded in

@@ -239,6 +239,8 @@ misses: ``repair_design`` found one net over and buffered it, and the other
 pins were not repaired; why was not read.
 
 The stage was stopped at the start of its detailed routing while the base's
-release run used the machine, resumed after it, and was still routing when
+release run used the machine, and resumed after it. Its detailed routing had
+20,222 violations after the first iteration and 2,743 after the second, close
+to the script's own route (20,547 and 2,670), and it was still routing when
 the work stopped, so the repaired revision has no database, sign-off,
 measurement or views yet.

@@ -46,14 +46,22 @@ include eco/eco.mk
 include scripts/checks.mk
 include scripts/measure.mk
 
-# every result from a clean checkout: the base and the ECO revision to GDS, the sign-off command on both, the
-# project's own checks and the hand-off views; -k lets the checks run and report even where one fails
-# the sign-off runs record their figures in runs/signoff.csv, which is committed with the run's record
+# every result from a clean checkout: the base and the ECO revision to GDS, then the sign-off command on both
+# side by side (7 cores and about 14 GB each; a sign-off beside a detailed routing ran out of memory), then the
+# project's own checks and the hand-off views; -k lets the checks run and report even where one fails, and the
+# target fails if any step failed
+# the sign-off runs apply the release bars (SIGNOFF_BARS; empty for a working run that may leave items open) and
+# record their figures in runs/signoff.csv, which is committed with the run's record
+SIGNOFF_BARS ?= --release
 signoff:
-	$(MAKE) -k signoff-run eco-signoff-run own-checks views
+	status=0; \
+	$(MAKE) -k gds eco || status=1; \
+	$(MAKE) -k -j2 signoff-run eco-signoff-run SIGNOFF_CORES=7 || status=1; \
+	$(MAKE) -k own-checks views || status=1; \
+	exit $$status
 
 signoff-run: gds
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record $(SIGNOFF_BARS)
 
 own-checks: gds eco
 	$(MAKE) -k scan-shift scan-shift-bad four-state four-state-bad wide-nets wide-nets-bad measure measure-eco measure-bad dd-loop

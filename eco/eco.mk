@@ -18,7 +18,8 @@ $(ECO_RESULTS)/5_eco_route.odb: $(FLOW_STAMPS)/eco.hash
 	mv $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/5_eco_route.odb
 	mv $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_eco_route.sdc
 
-# repair of the routed revision on its own extraction, rerouting only the changed nets (eco/eco_repair.tcl)
+# repair of the routed revision on its own extraction, routing the whole design again once anything changed
+# (eco/eco_repair.tcl)
 ECO_REPAIR_INPUTS = $(ECO_ROOT)/eco/eco_extract.tcl $(ECO_ROOT)/eco/eco_repair.tcl $(ECO_ROOT)/flow/reroute.tcl
 
 $(FLOW_STAMPS)/eco_repair.hash: $(ECO_RESULTS)/5_eco_route.odb flow-force
@@ -45,7 +46,7 @@ picture-eco:
 	$(call flow_picture,$(ECO_RESULTS),layout_eco,ashburton_mimo ECO revision)
 
 eco-signoff-run: eco
-	signoff run signoff/ashburton_mimo_eco.toml -j $(SIGNOFF_CORES) --record
+	signoff run signoff/ashburton_mimo_eco.toml -j $(SIGNOFF_CORES) --record $(SIGNOFF_BARS)
 
 # views of the revision, and its clock cells against the base's, which must be the same cells in the same places
 $(FLOW_VIEWS)/eco/ashburton_mimo_fast.lib: $(ECO_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/views.tcl

@@ -1,10 +1,15 @@
 # repair of the routed ECO revision: the script (eco/eco.tcl) repairs before it routes every wire again, clock
 # nets included, on the base's parasitics, so it misses what the new routing changes; in run release the routed
-# revision missed hold at 4 endpoints by up to 13.4 ps and slew at 4 pins by up to 59 ps, on nets that the move
-# had lengthened. This stage times the routed revision on its extracted parasitics, repairs slew, capacitance
-# and hold by added buffers and same-footprint swaps only, legalizes only the new cells, and, once anything
-# changed, routes the whole design again from the same global routing (flow/reroute.tcl): a trial that kept the
-# other wires, in a session that had not extracted, still routed every net again (runs/release.rst).
+# revision missed hold at 4 endpoints by up to 13.4 ps and slew at 4 pins by up to 59 ps. The slew misses were
+# all on one net that no moved cell touches, u_derotator/_1590_: the last register of scan chain 19 drives two
+# gates beside it and the scan_out[19] port buffer 104 um north, and routed again it carried 22 fF of wire.
+# This stage times the routed revision on its extracted parasitics, repairs slew, capacitance and hold by added
+# buffers and same-footprint swaps only, legalizes only the new cells, and, once anything changed, routes the
+# whole design again from the same global routing (flow/reroute.tcl): a trial that kept the other wires, in a
+# session that had not extracted, still routed every net again (runs/release.rst).
+# The figures after the repair read, for each net that the repair split, the extracted parasitics of the whole
+# net before it (there is no estimate for the new pieces), so they overstate what is left; the sign-off of the
+# result is the measure.
 # ECO_REPAIR_INPUT is the routed revision and ECO_REPAIR_SPEF its parasitics (eco/eco_extract.tcl); ECO_SDC the
 # revision's constraints and ECO_REPAIR_REPORT the summary; the result is 6_1_fill.odb of the ECO variant
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -22,11 +27,12 @@ foreach corner {slow fast} {
 # margins: routing the design again moved the hold of a few short paths by 20 ps or more in run release
 # (scan_in[28] from at least +13.9 ps at SS on the base to -8.0 ps), and the extraction here read hold at the
 # fast corner 5.7 ps worse than sign-off did on the base (eco.tcl's timing of it in run release); hold keeps
-# 15 ps, which on the base's extraction took in 223 endpoints at the fast corner and 2 at the slow one, and
-# slew and capacitance keep 5%
+# 15 ps, which on the revision's extraction took in 232 endpoints for 243 buffers in run release; slew and
+# capacitance keep 10%, since routing again can lengthen a net that ends near the limit (the worst slew on the
+# base at SS was 287.6 ps against 320 in run release, 10% under it)
 set hold_margin 15
-set slew_margin 5
-set cap_margin 5
+set slew_margin 10
+set cap_margin 10
 
 set start [clock seconds]
 set block [ord::get_db_block]

@@ -50,9 +50,8 @@ include scripts/measure.mk
 # side by side (7 cores and about 14 GB each; a sign-off beside a detailed routing ran out of memory), then the
 # project's own checks and the hand-off views; -k lets the checks run and report even where one fails, and the
 # target fails if any step failed
-# the sign-off runs apply the release bars (SIGNOFF_BARS; empty for a working run that may leave items open) and
-# record their figures in runs/signoff.csv, which is committed with the run's record
-SIGNOFF_BARS ?= --release
+# the sign-off runs record their figures in runs/signoff.csv, which is committed with the run's record; the
+# release bars compare figures with that record, so they run in a run of their own, after it (make release)
 signoff:
 	status=0; \
 	$(MAKE) -k gds eco || status=1; \
@@ -61,7 +60,15 @@ signoff:
 	exit $$status
 
 signoff-run: gds
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record $(SIGNOFF_BARS)
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record
+
+# the release bars on both revisions, on what make signoff built and recorded; nothing may be open
+.PHONY: release release-run
+release:
+	$(MAKE) -k -j2 release-run eco-release-run SIGNOFF_CORES=7
+
+release-run: gds
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release/$(TOP)
 
 own-checks: gds eco
 	$(MAKE) -k scan-shift scan-shift-bad four-state four-state-bad wide-nets wide-nets-bad measure measure-eco measure-bad dd-loop

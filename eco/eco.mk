@@ -46,7 +46,11 @@ picture-eco:
 	$(call flow_picture,$(ECO_RESULTS),layout_eco,ashburton_mimo ECO revision)
 
 eco-signoff-run: eco
-	signoff run signoff/ashburton_mimo_eco.toml -j $(SIGNOFF_CORES) --record $(SIGNOFF_BARS)
+	signoff run signoff/ashburton_mimo_eco.toml -j $(SIGNOFF_CORES) --record
+
+.PHONY: eco-release-run
+eco-release-run: eco
+	signoff run signoff/ashburton_mimo_eco.toml -j $(SIGNOFF_CORES) --release --out build/signoff/release/ashburton_mimo_eco
 
 # views of the revision, and its clock cells against the base's, which must be the same cells in the same places
 $(FLOW_VIEWS)/eco/ashburton_mimo_fast.lib: $(ECO_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/views.tcl

@@ -128,7 +128,8 @@ KLayout and Python 3. Only `SIGNOFF PASS` from `signoff` is a sign-off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model self-test, vectors, lock, design, bench, coverage and mutants, the four-state check and the DD loop measurement, side by side with synthesis, floorplan and global placement with their checks (the floorplan check with its bad database) and `signoff run --early` |
-| `make signoff` | every result from a clean checkout: the base and the ECO revision to GDS, then `signoff run --record --release` on both side by side (`SIGNOFF_BARS=` for a working run that may leave items open), the scan shift, four-state, fanout and measurement checks with their bad cases, and the hand-off views of both revisions (about four hours) |
+| `make signoff` | every result from a clean checkout: the base and the ECO revision to GDS, then `signoff run --record` on both side by side, the scan shift, four-state, fanout and measurement checks with their bad cases, and the hand-off views of both revisions (about four hours) |
+| `make release` | `signoff run --release` on both revisions side by side, on what `make signoff` built and recorded (the release bars compare figures with the record, so they run after it) |
 | `make cases` | writes the test vectors from the model |
 | `make bench` | the testbench through the sign-off command |
 | `make place`, `cts`, `global-route`, `detail-route`, `fill`, `route-repair`, `final`, `gds` | the base flow up to that stage; each stage restarts only when the content of its inputs changed |

@@ -93,10 +93,10 @@ The ECO plan in the specification was reviewed by a reviewer who had no part
 in it and read only the requirements and the plan. Five findings changed the
 plan or the script before the ECO was run (R19, R20, R22, R23 and R26). R21
 and R24 do not hold for the plan as built, and R25 was already covered by the
-constraints that the repair uses. The ECO run that is to cover most of these
-cases had not finished its detailed routing (``runs/eco_release.rst``), so
-only the fill trial of R20 and the leaf buffer positions of R21 have been
-checked so far.
+constraints that the repair uses. Run ``release_1_0`` (``runs/release_1_0.rst``)
+routed the revision clean and signed it off on every check but hold, which it
+misses at one endpoint of the trace memory by 11.9 ps at FF: the frozen,
+goals, routing, DRC and slack checks named in the table ran on it.
 
 ===  ==========  ===============================================================  ===============================================================  =====================================================
 Id   Severity    Failing case                                                     Fix                                                              Covered by
@@ -116,9 +116,11 @@ R22  moderate    A cell resized by repair must move if it no longer fits, which 
                  fails the frozen placement. Bus cells named by place take other  same footprint, and every other cell is locked. Bus buffers are  ``pins_compare.txt`` of ``make views`` (with a bad
                  logic's buffers in the bands. The frozen check never checks the  named by their connection to the bus flops. The pin order of     case that must fail).
                  new pin positions.                                               each revision is written from its database and compared.
-R23  moderate    Repair works on the whole design. With estimated parasitics or   The revision repairs on parasitics extracted from the routed     The ECO run's record and its disturbance goal.
-                 a margin above the base's, it reworks thousands of hold          base, with no hold margin, and caps its buffers at 1% of the
-                 endpoints far from the bus and spends the 1,300-cell budget.     instances. Its record gives the cells added and resized.
+R23  moderate    Repair works on the whole design. With estimated parasitics or   The revision repairs on parasitics extracted from the routed     The ECO run's record and its disturbance goal
+                 a margin above the base's, it reworks thousands of hold          base, with no hold margin, and caps its buffers at 1% of the     (``release_1_0``: 3,750 cells, 3.71%, of which
+                 endpoints far from the bus and spends the 1,300-cell budget.     instances; the repair of the routed revision keeps 15 ps of      244 added and 1 resized by the second stage).
+                                                                                  hold margin on its own extraction and caps its buffers at
+                                                                                  0.4%. The records give the cells added and resized.
 R24  minor       Setting a budget again without ``-max`` replaces the minimum     Not a fault. The revision sets only ``-max`` again and keeps     The ECO run's sdc and slack checks.
                  too, and a minimum output delay of 485 ps removes the output     the base's ``-min``.
                  hold check.

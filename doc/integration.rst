@@ -65,7 +65,7 @@ um (25 straps). The die's grid must join every strap of both nets.
 
 The sustained workload (``test=workload``, 2.25 GBd on both polarizations)
 takes 96.1 mW at the typical corner (sign-off run of the base in run
-``release``), of which 47.3 mW are the SRAM macros at their specified power.
+``release_1_0``), of which 47.3 mW are the SRAM macros at their specified power.
 That is about 137 mA on each rail at 0.7 V. With ideal supplies at every M8
 pin the largest static drop inside the block is 2.01% (14.1 mV) in the same
 run; in run ``route_final`` it was 2.06% on ``VSS`` and 1.64% on ``VDD``,
@@ -79,7 +79,7 @@ Clocks and resets
 ``core_clk`` and ``mgmt_clk`` enter on the west edge and each has its own tree
 inside the block. The mean insertion delay from the pin to the registers of
 ``core_clk`` is 303 ps at SS and 184 ps at FF, and that of ``mgmt_clk`` 165 ps
-and 96 ps (sign-off run of the base in run ``release``). Each SRAM clock pin
+and 96 ps (sign-off run of the base in run ``release_1_0``). Each SRAM clock pin
 has a leaf buffer of its own beside its macro. The timing models carry these
 latencies, so the top level balances its clock to the pins with the models'
 arcs and does not add them again. The port budgets of the interface count from
@@ -106,10 +106,10 @@ hold buffers outside the    beside the bands                    at the nearest f
 bands)
 sample input budget         320 ps                              420 ps
 soft-decision budget        440 ps                              485 ps
-added cells                 none                                buffers only: 2 hold buffers in
-                                                                run ``release``; the repair of the
-                                                                routed revision adds more (245 in
-                                                                its first run)
+added cells                 none                                buffers only: 246 in run
+                                                                ``release_1_0`` (2 by the script,
+                                                                244 by the repair of the routed
+                                                                revision), and 1 cell resized
 every other cell, clock     as placed and routed                unchanged (the frozen comparison
 cell, SRAM and pin                                              and the listings below show it)
 ==========================  ==================================  ==================================
@@ -117,7 +117,8 @@ cell, SRAM and pin                                              and the listings
 The top level should take the base while the revised floorplan awaits
 approval, since its budgets are the tighter ones, the bus pins line up
 with the current floorplan, and it is signed off; the ECO revision is not
-signed off yet (it misses hold and slew in run ``release``). The ECO revision drops in at the same place once
+signed off yet (it misses hold at one endpoint of the trace memory by 11.9 ps
+at FF in run ``release_1_0``). The ECO revision drops in at the same place once
 the revised floorplan is approved, because the outline, the supply pins and
 every other signal pin are the same.
 

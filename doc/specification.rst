@@ -663,6 +663,16 @@ M7 over the columns for the whole height of the core, where the stage-to-stage
 wires run. The revision routes with the platform's adjustments alone, so the
 256 wires find free M7 tracks beside the straps.
 
+The repair before routing reads the base's parasitics and cannot see what
+the new routing changes. A second stage therefore repairs the routed
+revision: it extracts it in a session of its own, repairs slew and
+capacitance with 10% margin and hold at both corners with 15 ps, by the same
+means and with its buffers capped at 0.4% of the instances, legalizes the new
+cells alone, and, once anything changed, routes the whole design again in
+the same way. That last routing is not timed before sign-off: in run
+``release_1_0`` it moved a write-data path of the trace memory by 37 ps,
+from +25.1 ps to -11.9 ps of hold at FF.
+
 The revision is signed off against the base's limits with its own budgets
 ahead of them, a goal on the cells added, resized and moved, and a frozen
 comparison with the routed base that keeps the logic, the clock tree, the

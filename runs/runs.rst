@@ -32,6 +32,8 @@ ECO trial, repeaters     ECO, global route                                      
 ``release`` base         GDS, sign-off run       +32.9        0           +3.2      0          0     100,951 cells, 45.6%         ``release.rst``
 ``release`` ECO          GDS, sign-off run       +20.1        0           -13.4     0          0     3,505 cells changed          ``release.rst``
 ECO trial, kept wires    ECO repair, halted                                                          7 cells added                ``release.rst``
+``release_1_0`` base     GDS, sign-off run       +32.9        0           +3.2      0          0     100,943 cells, 45.6%         ``release_1_0.rst``
+``release_1_0`` ECO      GDS, sign-off run       +20.7        0           -11.9     0          0     3,750 cells changed          ``release_1_0.rst``
 =======================  ======================  ===========  ==========  ========  =========  ====  ===========================  ==============================
 
 The testbench, coverage and mutant runs are recorded in

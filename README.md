@@ -10,21 +10,23 @@ through-bus of other tiles crosses it with two register stages. Eight SRAM
 macros hold the input history, 64 tap sets, four constellation captures and a
 trace.
 
-<img src="runs/release/layout.png" width="400" alt="routed layout of the base, cells coloured by unit">
+<img src="runs/release_1_0/layout.png" width="400" alt="routed layout of the base, cells coloured by unit">
 
-The picture is the routed base of run `release`, with the cells coloured by
-unit, the SRAMs named, the two bus register bands outlined in black and the
-ECO columns, which the base keeps free, in red.
+The picture is the routed base of run `release_1_0`, with the cells coloured
+by unit, the SRAMs named, the two bus register bands outlined in black and
+the ECO columns, which the base keeps free, in red.
 
 The tile is delivered in two revisions of one layout: the base
 (`signoff/ashburton_mimo.toml`) and the ECO revision for the revised top-level
 floorplan (`signoff/ashburton_mimo_eco.toml`), which moves the through-bus
 pins and bus cells 40 um west and takes the revised sample and soft-decision
-budgets. The base is signed off: `signoff run --release` gave `SIGNOFF PASS`
-on the database that `make signoff` built in run `release` (below). The ECO
-revision is not signed off: after its move and routing it missed hold at 4
-endpoints (up to 13.4 ps at FF) and slew at 4 pins (up to 379 ps against 320
-at SS), both listed in `signoff/pending`. Release 1.0 is therefore not made.
+budgets. The base is signed off: in run `release_1_0`, built by `make signoff`
+at commit 6312605 from a clone with `build/` empty, `signoff run --record`
+and then `signoff run --release` (`make release-run`, the base's half of
+`make release`) both gave `SIGNOFF PASS`
+for `ashburton_mimo`. The ECO revision is not signed off: its slew misses are
+repaired, and it misses hold at one endpoint by 11.9 ps at FF, listed in
+`signoff/pending`. Release 1.0 is therefore not made.
 
 ## RTL freeze
 
@@ -42,44 +44,44 @@ same.
 
 | Target | Specification | Base | ECO revision | Run |
 |---|---|---|---|---|
-| Core clock | 0.889 ns at SS with 5% OCV | setup +32.9 ps at SS | +20.1 ps at SS | sign-off |
-| Hold | SS and FF | +3.2 ps at FF, +13.9 ps at SS | -13.4 ps at FF, -8.0 ps at SS (open) | sign-off |
-| Slew, capacitance, fanout | 320 ps, Liberty, 32 loads | all pass | 4 pins up to 379 ps at SS (open) | sign-off |
-| Clock slew | 60 ps at TT | 43.35 ps | passes | sign-off |
+| Core clock | 0.889 ns at SS with 5% OCV | setup +32.9 ps at SS | +20.7 ps at SS | sign-off |
+| Hold | SS and FF | +3.2 ps at FF, +13.9 ps at SS | -11.9 ps at FF (one endpoint, open), +37.4 ps at SS | sign-off |
+| Slew, capacitance, fanout | 320 ps, Liberty, 32 loads | all pass | all pass | sign-off |
+| Clock slew | 60 ps at TT | 43.35 ps | 46.03 ps | sign-off |
 | Port budgets | samples 320 ps (ECO 420), soft decisions 440 ps (ECO 485), bus 400 ps, management 1.3 ns | met | met | sign-off |
 | Scan shift | every chain | 32 chains, 7,791 registers pass | same scan netlist | `make scan-shift` |
 | Throughput | 2 symbols a cycle | 2.0 | same RTL | bench, `test=workload` |
 | DD loop | at most 28 cycles | 25 cycles | same RTL | `make dd-loop` |
-| Instances | 52,000 (plan's estimate); 101,000 within 10% (planned size) | 100,951 routed | 100,953 | `make measure` |
-| Utilization | 46% | 45.98% | | `make measure` |
+| Instances | 52,000 (plan's estimate); 101,000 within 10% (planned size) | 100,951 routed | 101,197 | `make measure` |
+| Utilization | 46% | 45.98% | 45.98% | `make measure` |
 | Outline | exactly 2:1 | die 139.86 x 279.72 um, core 137.70 x 277.56 um | kept by the script | sign-off |
-| SLVT share | at most 35% of cells | 32.5% | 32.5% | `make measure` |
-| core_clk skew | at most 80 ps | 56.1 ps at SS, 47.5 ps at FF | 65.7 ps at SS, 52.1 ps at FF | `make measure` |
-| Bus flops | within 25 ps of the mean arrival | 8.4 ps at SS, 19.2 ps at FF | 7.8 ps at SS, 16.7 ps at FF | `make measure` |
-| Static drop | 2.5% per rail | 2.01% | passes | sign-off |
+| SLVT share | at most 35% of cells | 32.5% | 32.4% | `make measure` |
+| core_clk skew | at most 80 ps | 56.1 ps at SS, 47.5 ps at FF | 64.1 ps at SS, 50.8 ps at FF | `make measure` |
+| Bus flops | within 25 ps of the mean arrival | 8.4 ps at SS, 19.2 ps at FF | 8.4 ps at SS, 17.8 ps at FF | `make measure` |
+| Static drop | 2.5% per rail | 2.01% | 2.01% | sign-off |
 | Power | | 96.1 mW on the workload at TT | 96.2 mW | sign-off |
-| ECO disturbance | at most 4% of the base's instances | | 3,505 cells (3.47%): 3,503 bus cells moved, 2 hold buffers added | sign-off goal |
-| Clock cells | unchanged by the ECO | | frozen `clock_tree` passes | sign-off |
+| ECO disturbance | at most 4% of the base's instances | | 3,750 cells (3.71%): 3,503 bus cells moved, 246 buffers added, 1 cell resized | sign-off goal |
+| Clock cells | unchanged by the ECO | | the same 1,501 cells, masters, places and orientations | sign-off frozen, `make views` |
 | Testbench | every run passes | 11 of 11 | same RTL | bench |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | | mutants |
 | Coverage | 90% of lines and branches | 99.8% of lines, 97.7% of branches | | coverage |
 
-All figures come from run `release` (`runs/release.rst`), which built both
-revisions with one `make signoff` from a clone with `build/` empty, started at
-commit f99c107. Two later commits were pulled into the clone before the first
-stage that reads what they changed: 413478a (the naming of the bus's repeaters
-in the repair stage, the ECO script and the ECO's frozen exceptions) before
-the repair stage, and 86dfc46 (the emptied `signoff/pending`) before the ECO
-revision's sign-off. The base's sign-off inside `make signoff` had read the
-old pending file, and failed `clocks` only on its own stale row, with every
-clock item passing. `signoff run signoff/ashburton_mimo.toml --release` at
-commit 7fd2809, which adds only the ECO revision's repair stage to 86dfc46,
-then gave `SIGNOFF PASS ashburton_mimo: 28 passed` on the same build; a first
-such run beside other runs had lost its routing check to the memory limit (a
-rules tile was killed) and was run again alone. So the figures are those of a
-build at 86dfc46, but not of one `make signoff` started at one commit.
-`runs/signoff.csv` holds the recorded figures of both revisions. The runs are
-listed in `runs/runs.rst`.
+All figures come from run `release_1_0` (`runs/release_1_0.rst`). Its `make
+signoff` started at commit 6312605 in a clone with `build/` empty, and no
+commit was pulled into it while the flow, the own checks and the views ran.
+The databases are the same files as those of the earlier run `release` (the
+same SHA-1 at synthesis, placement, the final base and the ECO script's
+routing). Its two sign-off runs stopped at once with `SIGNOFF ERROR`, since
+`signoff` refuses `--release` together with `--record`; the own checks and
+views went on and passed. The recording runs were then started by hand in the
+same build: the ECO revision's at 6312605, the base's at 8bbbeda (a first
+base run, beside the ECO's and the own checks, was stopped by the kernel for
+want of memory). 8bbbeda changes only the Makefile: `make signoff` records,
+and `make release` applies the release bars after it. `signoff run --release`
+on the base ran at 8bbbeda on the same build. So `make signoff` has built
+every result from a clean checkout at one commit, but its own sign-off step
+did not run; `runs/signoff.csv` holds the recorded figures of both
+revisions. The runs are listed in `runs/runs.rst`.
 
 ## What is closed and what is open
 
@@ -89,31 +91,30 @@ interface (`doc/interface.rst`), the integration notes for both revisions
 (`doc/design_review.rst`), the bit-exact model and its vectors, the RTL at
 full size, the testbench with its mutant answers, the constraints of both
 modes and of the ECO revision, the flow from RTL to GDS with scan, clock tree,
-routing and the repair stage on the routed database, the ECO script with its
-sign-off configuration, and the base: `SIGNOFF PASS` with `--release`, and
-the project's own checks (scan shift, four-state, wide nets, measurements,
-DD loop, each with its bad case) passing on its database. The clock slew of `route_release` is fixed at the
-tree step: each SRAM clock pin has a leaf buffer of its own. The ECO's slow
-detailed routing is fixed: the bus's repeaters now move with the bus
-(`runs/eco_release.rst`), and the revision routed clean in 48 minutes.
+routing and the repair stage on the routed database, the ECO script and the
+repair stage of the routed revision with their sign-off configuration, the
+base (`SIGNOFF PASS` with `--record` and with `--release`, and the project's
+own checks passing on its database: scan shift, four-state, wide nets,
+measurements, DD loop, each with its bad case), and the hand-off views of
+both revisions with the clock-cell and pin comparisons (`make views`).
 
 Open:
 
-- The ECO revision misses hold and slew (`signoff/pending`). Its script
-  repairs before it routes every wire again, on the base's parasitics, so it
-  does not see what the new routing changes. A repair stage on the routed
-  revision (`eco/eco_repair.tcl`, `make eco`) extracts it in a session of its
-  own, repairs with a hold margin of 15 ps and routes the design again.
-  Its first run on this build added 245 cells (2 slew and 243 hold buffers,
-  3.71% of the base's instances with the move) and was routing the revision
-  again when the work stopped, so it has no result or sign-off yet. Its own
-  timing still read 4 slew misses after its repair.
-- Release 1.0 is not made, and `signoff run --release` was run on the base
-  only (above).
-- The hand-off views: `make views-base` built those of the base in run
-  `release`; the ECO revision's views and the clock-cell and pin comparisons
-  of both wait for its repaired database.
-- `make signoff` has not run start to end at one commit (above).
+- The ECO revision misses hold at one endpoint at FF: the trace memory's
+  write data `wd_in[24]`, by 11.9 ps (`signoff/pending`). The trace memory's
+  clock arrives 58 ps after that of its data registers, so these paths need
+  about 115 ps of delay, and each routing of the whole revision moves their
+  last long wire by tens of picoseconds. The repair stage read this path at
+  +25.1 ps, over its 15 ps margin, before its own routing took 37 ps off it.
+  Every other ECO check passes, the slew misses of run `release` included.
+  A timing of all 568 SRAM input pins before and after that routing shows
+  the margin holding for every other pin (median change 1.4 ps). The next
+  step is a repair stage that repeats extraction, repair and routing until a
+  round changes nothing: a second round, tried before its routing, added 59
+  cells (3,809 in all, 3.77%), at about 45 minutes a round.
+- Release 1.0 is not made, and `signoff run --release` was not run on the
+  ECO revision, which has an open item.
+- `make signoff` has not ended in its sign-off step at one commit (above).
 - Known weakness: `eco/eco_repair.tcl` repeats the net signature and report
   procedures of `flow/route_repair.tcl`, and its last lines those of
   `eco/eco.tcl` (found by `duplicates`).

@@ -243,9 +243,9 @@ parasitics, compared pin by pin: the hold slack changed by 1.4 ps in the
 median and by at most 8.0 ps for nine pins in ten (the pins whose paths got
 a hold buffer counted too). The largest drops were ``wd_in[24]`` of the trace memory by 37.0 ps
 and ``wd_in[46]`` by 17.5 ps; every other pin lost less than 13 ps. Pins
-under 15 ps of slack fell from 42 to 6, and under 0 from 2 to 1. So the 15
-ps margin holds all but one outlier, a wire that the script's routing had
-taken round a detour.
+under 15 ps of slack fell from 42 to 6, and under 0 from 2 to 1. Two pins lost more than the 15 ps margin, and one of
+them went below zero: the outlier, a wire that the script's routing had taken
+round a detour.
 
 What is next
 ------------

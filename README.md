@@ -108,7 +108,7 @@ Open:
   +25.1 ps, over its 15 ps margin, before its own routing took 37 ps off it.
   Every other ECO check passes, the slew misses of run `release` included.
   A timing of all 568 SRAM input pins before and after that routing shows
-  the margin holding for every other pin (median change 1.4 ps). The next
+  only this pin going below zero (median change 1.4 ps). The next
   step is a repair stage that repeats extraction, repair and routing until a
   round changes nothing: a second round, tried before its routing, added 59
   cells (3,809 in all, 3.77%), at about 45 minutes a round.

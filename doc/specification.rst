@@ -671,7 +671,15 @@ means and with its buffers capped at 0.4% of the instances, legalizes the new
 cells alone, and, once anything changed, routes the whole design again in
 the same way. That last routing is not timed before sign-off: in run
 ``release_1_0`` it moved a write-data path of the trace memory by 37 ps,
-from +25.1 ps to -11.9 ps of hold at FF.
+from +25.1 ps to -11.9 ps of hold at FF, where no other memory input lost
+more than 13 ps. The trace memory's clock arrives 58 ps after its data
+registers', so its write-data paths carry the longest hold delay and move
+the most when the design is routed again. The stage therefore keeps 40 ps
+of hold margin at that memory's inputs, as a hold uncertainty on its clock
+pin in the stage's own session, taken off before the constraints are
+written. On the script's routing of run ``release_1_0`` this took 292 cells
+where 15 ps everywhere took 244, and left the trace memory's worst input at
++41.0 ps before the last routing.
 
 The revision is signed off against the base's limits with its own budgets
 ahead of them, a goal on the cells added, resized and moved, and a frozen

@@ -33,6 +33,41 @@ foreach corner {slow fast} {
 set hold_margin 15
 set slew_margin 10
 set cap_margin 10
+# the trace memory's inputs keep 40 ps: its clock arrives 58 ps after its data registers' (208.3 against 149.6
+# ps at FF in run release_1_0), so its write-data paths carry the longest hold delay, and routing the whole
+# design again moved them most: trace_data[39] to wd_in[39] missed in run release, and in run release_1_0
+# wd_in[24] fell by 37.0 ps (+25.1 to -11.9), wd_in[46] by 17.5 and wd_in[40] by 12.5, where no other memory
+# input fell by more than 13 ps. The extra margin is a hold uncertainty on that memory's clock pin in this
+# session only, taken off before the constraints are written.
+# A pin's uncertainty takes the place of its clock's in OpenSTA, so the stage finds the clock's hold uncertainty
+# from the timing (the change when the pin gets the extra margin alone), gives the pin that and the extra
+# margin, and stops unless the worst hold path into the memory then reads the extra margin less.
+set trace_clock_pin u_capture_control/u_trace/u_macro/clk
+set trace_extra_margin 25
+proc trace_worst_hold {} {
+  upvar #0 trace_clock_pin clock_pin
+  set macro [file dirname $clock_pin]
+  set pins {}
+  foreach pin [get_pins -filter "direction == input" $macro/*] {
+    if {[get_full_name $pin] ne $clock_pin} { lappend pins $pin }
+  }
+  set path [lindex [find_timing_paths -path_delay min -corner fast -to $pins] 0]
+  if {$path eq ""} { error "eco repair: no hold path into $macro" }
+  return [get_property $path slack]
+}
+proc trace_margin_on {} {
+  upvar #0 trace_clock_pin clock_pin trace_extra_margin extra
+  set slack [trace_worst_hold]
+  set_clock_uncertainty -hold $extra [get_pins $clock_pin]
+  set clock_hold [expr {$extra - ($slack - [trace_worst_hold])}]
+  set_clock_uncertainty -hold [expr {$clock_hold + $extra}] [get_pins $clock_pin]
+  set change [expr {$slack - [trace_worst_hold]}]
+  if {abs($change - $extra) > 0.05} {
+    error "eco repair: the trace memory's hold moved by $change ps, not by $extra"
+  }
+  note [format "trace memory: hold %.1f ps at fast; the clock's hold uncertainty reads %.1f ps, and the pin gets %.1f" \
+    $slack $clock_hold [expr {$clock_hold + $extra}]]
+}
 
 set start [clock seconds]
 set block [ord::get_db_block]
@@ -70,6 +105,7 @@ lassign [cell_state $block] masters locations
 
 # the repair
 remove_fillers
+trace_margin_on
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
   -match_cell_footprint -max_buffer_percent 0.4
@@ -85,6 +121,7 @@ foreach net [$block getNets] {
 note "repair: $added cells added, $resized resized, $moved kept cells moved; $rerouted nets changed"
 if {$moved} { error "eco repair: $moved cells that the repair kept have moved" }
 figures after
+note [format "trace memory after: hold %.1f ps at fast with the extra margin" [trace_worst_hold]]
 if {$rerouted} {
   route_again $block $::env(PLATFORM_DIR)/fastroute.tcl $::env(REPORTS_DIR)/congestion_eco_repair.rpt \
     $::env(REPORTS_DIR)/5_eco_repair_drc.rpt
@@ -98,6 +135,7 @@ check_placement
 note [format "run time %d s" [expr {[clock seconds] - $start}]]
 close $report
 
+unset_clock_uncertainty -hold [get_pins $trace_clock_pin]
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/5_route.sdc
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

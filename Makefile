@@ -46,16 +46,17 @@ include eco/eco.mk
 include scripts/checks.mk
 include scripts/measure.mk
 
-# every result from a clean checkout: the base and the ECO revision to GDS, then the sign-off command on both
-# side by side (7 cores and about 14 GB each; a sign-off beside a detailed routing ran out of memory), then the
-# project's own checks and the hand-off views; -k lets the checks run and report even where one fails, and the
-# target fails if any step failed
+# every result from a clean checkout: the base and the ECO revision to GDS, then the sign-off command on each,
+# one after the other on 12 cores (two side by side on 7 cores each ran out of memory in run release_1_0b, where
+# the kernel stopped the ECO revision's at its timing step, and a sign-off beside a detailed routing did too),
+# then the project's own checks and the hand-off views; -k lets the checks run and report even where one fails,
+# and the target fails if any step failed
 # the sign-off runs record their figures in runs/signoff.csv, which is committed with the run's record; the
 # release bars compare figures with that record, so they run in a run of their own, after it (make release)
 signoff:
 	status=0; \
 	$(MAKE) -k gds eco || status=1; \
-	$(MAKE) -k -j2 signoff-run eco-signoff-run SIGNOFF_CORES=7 || status=1; \
+	$(MAKE) -k signoff-run eco-signoff-run SIGNOFF_CORES=12 || status=1; \
 	$(MAKE) -k own-checks views || status=1; \
 	exit $$status
 
@@ -65,7 +66,7 @@ signoff-run: gds
 # the release bars on both revisions, on what make signoff built and recorded; nothing may be open
 .PHONY: release release-run
 release:
-	$(MAKE) -k -j2 release-run eco-release-run SIGNOFF_CORES=7
+	$(MAKE) -k release-run eco-release-run SIGNOFF_CORES=12
 
 release-run: gds
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release/$(TOP)

@@ -95,8 +95,10 @@ plan or the script before the ECO was run (R19, R20, R22, R23 and R26). R21
 and R24 do not hold for the plan as built, and R25 was already covered by the
 constraints that the repair uses. Run ``release_1_0`` (``runs/release_1_0.rst``)
 routed the revision clean and signed it off on every check but hold, which it
-misses at one endpoint of the trace memory by 11.9 ps at FF: the frozen,
-goals, routing, DRC and slack checks named in the table ran on it.
+missed at one endpoint of the trace memory by 11.9 ps at FF; the repair stage
+then kept 40 ps of hold margin at that memory's inputs, and run
+``release_1_0b`` (``runs/release_1_0b.rst``) signed the revision off, with the
+frozen, goals, routing, DRC and slack checks named in the table passing.
 
 ===  ==========  ===============================================================  ===============================================================  =====================================================
 Id   Severity    Failing case                                                     Fix                                                              Covered by
@@ -117,10 +119,11 @@ R22  moderate    A cell resized by repair must move if it no longer fits, which 
                  logic's buffers in the bands. The frozen check never checks the  named by their connection to the bus flops. The pin order of     case that must fail).
                  new pin positions.                                               each revision is written from its database and compared.
 R23  moderate    Repair works on the whole design. With estimated parasitics or   The revision repairs on parasitics extracted from the routed     The ECO run's record and its disturbance goal
-                 a margin above the base's, it reworks thousands of hold          base, with no hold margin, and caps its buffers at 1% of the     (``release_1_0``: 3,750 cells, 3.71%, of which
-                 endpoints far from the bus and spends the 1,300-cell budget.     instances; the repair of the routed revision keeps 15 ps of      244 added and 1 resized by the second stage).
-                                                                                  hold margin on its own extraction and caps its buffers at
-                                                                                  0.4%. The records give the cells added and resized.
+                 a margin above the base's, it reworks thousands of hold          base, with no hold margin, and caps its buffers at 1% of the     (``release_1_0b``: 3,798 cells, 3.76%, of which
+                 endpoints far from the bus and spends the 1,300-cell budget.     instances; the repair of the routed revision keeps 15 ps of      292 added and 1 resized by the second stage).
+                                                                                  hold margin on its own extraction, 40 ps at the trace memory's
+                                                                                  inputs, and caps its buffers at 0.4%. The records give the
+                                                                                  cells added and resized.
 R24  minor       Setting a budget again without ``-max`` replaces the minimum     Not a fault. The revision sets only ``-max`` again and keeps     The ECO run's sdc and slack checks.
                  too, and a minimum output delay of 485 ps removes the output     the base's ``-min``.
                  hold check.

@@ -106,19 +106,18 @@ hold buffers outside the    beside the bands                    at the nearest f
 bands)
 sample input budget         320 ps                              420 ps
 soft-decision budget        440 ps                              485 ps
-added cells                 none                                buffers only: 246 in run
-                                                                ``release_1_0`` (2 by the script,
-                                                                244 by the repair of the routed
+added cells                 none                                buffers only: 294 in run
+                                                                ``release_1_0b`` (2 by the script,
+                                                                292 by the repair of the routed
                                                                 revision), and 1 cell resized
 every other cell, clock     as placed and routed                unchanged (the frozen comparison
 cell, SRAM and pin                                              and the listings below show it)
 ==========================  ==================================  ==================================
 
 The top level should take the base while the revised floorplan awaits
-approval, since its budgets are the tighter ones, the bus pins line up
-with the current floorplan, and it is signed off; the ECO revision is not
-signed off yet (it misses hold at one endpoint of the trace memory by 11.9 ps
-at FF in run ``release_1_0``). The ECO revision drops in at the same place once
+approval, since its budgets are the tighter ones and the bus pins line up
+with the current floorplan. Both revisions are signed off in release 1.0
+(run ``release_1_0b``). The ECO revision drops in at the same place once
 the revised floorplan is approved, because the outline, the supply pins and
 every other signal pin are the same.
 

@@ -679,7 +679,8 @@ of hold margin at that memory's inputs, as a hold uncertainty on its clock
 pin in the stage's own session, taken off before the constraints are
 written. On the script's routing of run ``release_1_0`` this took 292 cells
 where 15 ps everywhere took 244, and left the trace memory's worst input at
-+41.0 ps before the last routing.
++41.0 ps before the last routing; in run ``release_1_0b`` the routed revision
+then met hold at FF by 12.2 ps, on a one-stage register path.
 
 The revision is signed off against the base's limits with its own budgets
 ahead of them, a goal on the cells added, resized and moved, and a frozen

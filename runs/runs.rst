@@ -34,6 +34,8 @@ ECO trial, repeaters     ECO, global route                                      
 ECO trial, kept wires    ECO repair, halted                                                          7 cells added                ``release.rst``
 ``release_1_0`` base     GDS, sign-off run       +32.9        0           +3.2      0          0     100,943 cells, 45.6%         ``release_1_0.rst``
 ``release_1_0`` ECO      GDS, sign-off run       +20.7        0           -11.9     0          0     3,750 cells changed          ``release_1_0.rst``
+``release_1_0b`` base    GDS, sign-off run       +32.9        0           +3.2      0          0     100,943 cells, 45.6%         ``release_1_0b.rst``
+``release_1_0b`` ECO     GDS, sign-off run       +20.6        0           +12.2     0          0     3,798 cells changed          ``release_1_0b.rst``
 =======================  ======================  ===========  ==========  ========  =========  ====  ===========================  ==============================
 
 The testbench, coverage and mutant runs are recorded in

@@ -16,17 +16,17 @@ ashburton_mimo,timed_endpoints,32481
 ashburton_mimo,wire_length_um,478263
 ashburton_mimo_eco,bench_cycles,3000
 ashburton_mimo_eco,bench_symbols_per_cycle,2
-ashburton_mimo_eco,cell_area_um2,13428.8
+ashburton_mimo_eco,cell_area_um2,13433.7
 ashburton_mimo_eco,core_area_um2,38220
 ashburton_mimo_eco,die_area_um2,39121.6
-ashburton_mimo_eco,eco_disturbance,3750
+ashburton_mimo_eco,eco_disturbance,3798
 ashburton_mimo_eco,excepted_endpoints,608
 ashburton_mimo_eco,exceptions,11
-ashburton_mimo_eco,hold_slack_ns,-0.011895
+ashburton_mimo_eco,hold_slack_ns,0.012196
 ashburton_mimo_eco,max_delays_ns,14.089
 ashburton_mimo_eco,period_ns,0.889
-ashburton_mimo_eco,power_mw,96.2063
-ashburton_mimo_eco,setup_slack_ns,0.020679
+ashburton_mimo_eco,power_mw,96.2043
+ashburton_mimo_eco,setup_slack_ns,0.020645
 ashburton_mimo_eco,synth_cells,107826
 ashburton_mimo_eco,timed_endpoints,32481
-ashburton_mimo_eco,wire_length_um,480762
+ashburton_mimo_eco,wire_length_um,480758

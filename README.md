@@ -81,7 +81,8 @@ the same commit on the same build, and passed. `make release-run` and then
 `make eco-release-run`, the two halves of `make release`, ran `signoff run
 --release` on each at the same commit on the same build, and both passed.
 Commit 83f7caf, after the run, makes `make signoff` and `make release` run
-the two sign-offs one after the other. The flow repeats exactly at 10
+the two sign-offs one after the other; that order has not yet been run in a
+whole `make signoff`. The flow repeats exactly at 10
 threads: the logs of `release_1_0b` and of the earlier run `release_1_0` have the same figures
 line for line, and the base's sign-off figures are the same to the last
 digit. The runs are listed in `runs/runs.rst`.

@@ -57,7 +57,7 @@ Variable                              Meaning
 ``MEASURE_FAST_LIBS``                 Liberty files of the fast corner
 ``MEASURE_SPEF``                      SPEF of both corners (``MEASURE_SPEF_SLOW``, ``_FAST`` for one)
 ``MEASURE_CORNERS``                   corners to measure, ``slow fast`` by default
-``MEASURE_MISSES``                    known misses, by default ``signoff/pending``
+``MEASURE_MISSES``                    known misses, by default ``tb/pending``
 ``MEASURE_TARGET_KEY``                another target for a key (``MEASURE_TARGET_SLVT_SHARE``)
 ``MEASURE_STAGE``, ``MEASURE_OUT``    run name and folder of the report
 ====================================  ====================================================================
@@ -142,7 +142,7 @@ earlier figure as well.
 Known misses
 ------------
 
-``signoff/pending`` holds one row for each measurement known to miss its
+``tb/pending`` holds one row for each measurement known to miss its
 target, under the measurement's key (which has no colon, unlike the sign-off
 command's items), and then the figure and the reason. A key may hold ``*`` to cover several
 corners. A listed miss is printed as ``MISS (listed)`` with its figure and

@@ -362,7 +362,7 @@ foreach corner {slow fast} {
 }
 
 # known misses
-set misses_file [setting MEASURE_MISSES $root/signoff/pending]
+set misses_file [setting MEASURE_MISSES $root/tb/pending]
 set listed {}
 set misses_error ""
 if {![file readable $misses_file]} {

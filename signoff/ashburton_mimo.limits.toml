@@ -101,3 +101,9 @@ min = 2.0
 [[goal]]
 figure = "die_area_um2"
 max = 39121.7
+
+# power of the sustained workload at the typical corner, for the power recovery of release 1.1: the ten macro
+# clock pins draw about 30 mW at 1.125 GHz, six of them on memories that are idle in the workload
+[[goal]]
+figure = "power_mw"
+max = 80.0

@@ -134,3 +134,37 @@ R26  minor       The M7 reservation has no stated extent. If it covers only the 
                  bands, the 256 stage-to-stage wires find M7 over the multiplier  over the columns for the whole height of the core.
                  field taken.
 ===  ==========  ===============================================================  ===============================================================  =====================================================
+
+Review of the memory clocks
+---------------------------
+
+The memory clock gates of release 1.1 change the architecture, so the change
+to the specification (Memory clocks, Clock tree) was reviewed before the RTL
+by a reviewer who had no part in it. The reviewer worked the enables against
+the access edge and the gate's latch, core and management resets, the tap
+store's priorities, captures against reads, gaps in the 32-word history ring,
+shift mode and the clock-gating checks by reading, and ran cases on copies of
+the RTL. Those areas held. The four findings below changed the plan before
+the RTL was committed.
+
+===  ==========  ===============================================================  ===============================================================  =====================================================
+Id   Severity    Failing case                                                     Fix                                                              Covered by
+===  ==========  ===============================================================  ===============================================================  =====================================================
+R27  serious     The memory clock gate stands in the place of a macro's leaf      Each gate drives a leaf buffer of its own beside the macro,      The base run's clock slew and macro skew after the
+                 buffer and drives the 25 fF macro clock pin itself. An ICGx1     and hangs on the parent of the nearest register leaf or one      tree (``make measure``) and the sign-off's
+                 gives 371 ps of slew at SS and 228 at TT, which fails the clock  level higher, whichever brings the macro's clock nearest the     ``electrical`` and ``clocks`` checks.
+                 slew limit on all ten pins, and each macro clock arrives 146 ps  mean arrival of the registers that drive its inputs
+                 later than its registers at SS.                                  (``flow/cts_post.tcl``).
+R28  serious     The planned checker sees only a gate closed on an access. With   The checker reads the macro's own pins and requires the clock    ``make memory-gates``, and ``make memory-gates-bad``
+                 every memory gate forced open, or an enable set in every cycle   pin to rise exactly when the enable pins request an access,      with a capture gate opened only for writes.
+                 on an idle memory, the bench passes and no power is saved. A     outside scan. In the workload run the tap store, capture and
+                 bind into the wrappers is also refused by the sign-off bench     trace memories must stay unclocked. The checker runs as an
+                 rules and is lost on the flat netlist.                           extra bench of the sign-off (coverage and mutants) and in the
+                                                                                  project's own check, on the RTL.
+R29  minor       In the workload every pair is valid, so the history gates open   Not changed, because a tile whose subcarrier is unused or        The power tables of the release run record.
+                 on every edge and save none of the history memories' 12.1 mW.    gapped does save it. The specification states that the history
+                                                                                  gates save power only while ``sample_valid`` is low.
+R30  minor       The history read enable is named as one stage ahead of the       The enable is named by its edge: the derotator's valid bit       ``+test=gaps`` and ``+test=workload``, bit for bit
+                 gradient stage, which is e+22, while the edge given is e+20. An  loaded at e+20, for the read at e+21.                            against the model.
+                 enable taken by that name reads the wrong slot.
+===  ==========  ===============================================================  ===============================================================  =====================================================

@@ -351,6 +351,58 @@ others OR each write into the old word. The project's models in ``macros/``
 have the macros' pin names, write the whole word, and give read data after the
 clock edge.
 
+Memory clocks
+~~~~~~~~~~~~~
+
+Every macro clock pin is driven by a ``clock_gate`` inside the macro's
+wrapper, so a macro is clocked only in the cycles in which it is read or
+written. A macro draws its clock energy on every edge that reaches its clock
+pin, whether or not it is enabled (1.345 pJ an edge in its Liberty view), so
+an idle macro whose clock runs costs as much as a busy one. The tap store, the
+capture memories and the trace memory are idle in normal traffic. The history
+memories have a gate for each of their two clock pins, and the other macros
+have one gate each. The history memories are written and read for every valid
+pair, so their gates save power only while ``sample_valid`` is low, in gaps and
+in a tile whose subcarrier is not used.
+
+=====================  ===========================  ==========================================
+Gate                   Enable                       Set in the cycle before the access by
+=====================  ===========================  ==========================================
+``sram_hist`` write    ``wr_enable``                the valid bit of the fan-out stage,
+                                                    loaded at edge e+1 for the write at e+2
+``sram_hist`` read     ``rd_enable``                the derotator's valid bit loaded at edge
+                                                    e+20, for the read at e+21
+``sram_tap_store``     ``ce``                       a granted restore, store or management read
+``sram_capture``       ``ce``                       a capture write or an issued management read
+``sram_trace``         ``ce``                       a trace write or an issued management read
+=====================  ===========================  ==========================================
+
+A gate's enable is the same signal that drives the macro's enable pins
+(``ce_in``, or ``wen_in`` and ``ren_in``). It is set from register outputs in
+the cycle before the edge that makes the access, so it is stable while the
+clock is low and the gate's latch is open, and a gate passes whole clock pulses
+only. In ``shift`` mode every memory gate is open through its test enable, as
+the other gates are; the macros' enable pins then follow the scan flops, so the
+contents of the memories are lost in scan. Unlike the register gates, a memory
+gate is not opened by a reset. A macro has no reset state, and the core reset
+clears every register that requests an access, so no macro is clocked from
+the second cycle of a core reset until the first request after it.
+
+Read data is defined only in the cycle after the read edge, and every reader
+takes it in that cycle. While a gate is closed the macro holds its output, but
+no reader relies on that. The history memories skip the write of a slot that
+carries no valid pair and the read of a slot whose pipeline valid bit is
+clear. A skipped slot is never used: the word of a valid pair is read 19
+cycles after its write, the next write to that address comes 32 cycles after
+it, and the gradient stage qualifies every word read by the same valid bit.
+
+In the testbench a checker is bound into every wrapper and reads the macro's
+own pins. At each rising edge of ``core_clk`` outside scan it requires the
+macro's clock pin to rise exactly when the macro's enable pins request a read
+or a write, every history write to carry a valid pair, and, in the workload
+run, the tap store, the capture memories and the trace memory to stay
+unclocked.
+
 Tap sets
 ~~~~~~~~
 
@@ -413,10 +465,12 @@ zero, so no unknown value from power-up or from before a reset reaches an
 output or an accumulator. What a reset of each domain alone does is given in
 the interface specification.
 
-Every clock gate is enabled while its domain's reset is active, so synchronous
-resets reach the gated registers. The accumulator gate also opens in a restore
-cycle. The gates sit on the tap accumulators (adaptation enable), the capture
-and trace pipelines (capture running) and the configuration registers (write).
+Every register clock gate is enabled while its domain's reset is active, so
+synchronous resets reach the gated registers. The accumulator gate also opens
+in a restore cycle. The register gates sit on the tap accumulators (adaptation
+enable), the capture and trace pipelines (capture running) and the
+configuration registers (write). The memory gates open only for an access
+(Memory clocks).
 
 Modes
 -----
@@ -547,11 +601,19 @@ own limit. The drop is computed with 3 mW for each 64x256 and 256x64 macro,
 Clock tree
 ----------
 
-There is one tree for each clock, built from its west-edge pin. The SRAM clock
-pins are taken off the macro tree before the tree is built and hung on the
-register tree after it, so the macros are clocked with the flops. The skew on
-``core_clk`` is held within 80 ps, and the port registers within 5% of the
-period of the mean arrival. Tree wires are estimated on M5. The leaf buffers
+There is one tree for each clock, built from its west-edge pin. The memory
+clock gates are taken off the tree before it is built, so that the tree
+builder neither gives the macros a tree of their own nor balances the gates as
+registers. After it each gate is placed beside its macro's clock pin with a
+leaf buffer of its own between the gate and the pin. The macro's clock pin
+takes 25 fF, into which the wrapper's ``ICGx1_ASAP7_75t_R`` would give about
+230 ps of slew at TT against the limit of 60 ps, and the gate then drives only
+the buffer. The gate hangs on the parent net of the nearest register leaf or
+one level higher, whichever brings the macro's clock nearest the mean arrival
+of the registers that drive the macro's inputs at the slow corner, so the
+macros are clocked with the flops that feed them. The skew on ``core_clk`` is
+held within 80 ps, and the port registers within 5% of the period of the mean
+arrival. Tree wires are estimated on M5. The leaf buffers
 of the bus flops stand 20 um west of their flops and hang one level above the
 register leaves, which makes up for the longer wire and keeps the bus flops
 within 25 ps of the mean arrival.

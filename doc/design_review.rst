@@ -158,9 +158,9 @@ R27  serious     The memory clock gate stands in the place of a macro's leaf    
 R28  serious     The planned checker sees only a gate closed on an access. With   The checker reads the macro's own pins and requires the clock    ``make memory-gates``, and ``make memory-gates-bad``
                  every memory gate forced open, or an enable set in every cycle   pin to rise exactly when the enable pins request an access,      with a capture gate opened only for writes.
                  on an idle memory, the bench passes and no power is saved. A     outside scan. In the workload run the tap store, capture and
-                 bind into the wrappers is also refused by the sign-off bench     trace memories must stay unclocked. The checker runs as an
-                 rules and is lost on the flat netlist.                           extra bench of the sign-off (coverage and mutants) and in the
-                                                                                  project's own check, on the RTL.
+                 bind into the wrappers is also refused by the sign-off bench     trace memories must stay unclocked. The checker is bound into
+                 rules and is lost on the flat netlist.                           the locked bench by the project's own check, on the RTL, and
+                                                                                  not into the sign-off's bench.
 R29  minor       In the workload every pair is valid, so the history gates open   Not changed, because a tile whose subcarrier is unused or        The power tables of the release run record.
                  on every edge and save none of the history memories' 12.1 mW.    gapped does save it. The specification states that the history
                                                                                   gates save power only while ``sample_valid`` is low.

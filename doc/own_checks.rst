@@ -1,9 +1,10 @@
 Own checks
 ==========
 
-Three short checks that the sign-off command does not make: a scan shift
+Four short checks that the sign-off command does not make: a scan shift
 through every chain of the final netlist, a four-state simulation of the
-RTL after reset, and a count of the nets over the fanout limit after global
+RTL after reset, every testbench run with the memory clock checker bound into
+the memory wrappers, and a count of the nets over the fanout limit after global
 routing. They are make targets of ``scripts/checks.mk``, and each has a
 ``-bad`` target that uses a broken input and passes only when the check fails
 on it.
@@ -16,6 +17,8 @@ Target                 What it does
 ``scan-shift-bad``     the same on a copy of ``SCAN_NETLIST`` with one chain broken
 ``four-state``         RTL reset with four-state values in Icarus
 ``four-state-bad``     the same with the reset of ``soft_valid`` removed
+``memory-gates``       every testbench run with ``tb/memory_clock_checker.sv`` bound in
+``memory-gates-bad``   run ``capture`` with the capture memory gate opened by ``we`` alone
 ``wide-nets``          nets of ``5_1_grt.odb`` with more loads than the constraints'
                        ``set_max_fanout`` (``scripts/wide_nets.tcl``)
 ``wide-nets-bad``      the same on the synthesized netlist, before any repair
@@ -169,6 +172,58 @@ Limits:
   resets in the middle of traffic are left to the testbench.
 * Only the control and data outputs are checked, not internal state. An
   unknown that has not reached a port within 800 cycles goes unseen.
+
+Memory clock gates
+------------------
+
+``scripts/memory_gates.py`` builds the testbench ``ashburton_mimo_tb`` with
+``tb/memory_clock_checker.sv``, the files of ``design.json``, the macro models
+and the ``ICGx1_ASAP7_75t_R`` model of ``scripts/cell_models.v``, using
+``verilator --binary --timing --timescale 1ns/1ps`` on 4 jobs. The checker is
+bound into ``sram_hist``, ``sram_tap_store``, ``sram_capture`` and
+``sram_trace`` and holds each macro's own pins to the rules of the
+specification (Memory clocks). A miss is an ``$error``, which stops the
+Verilator run.
+
+The bench runs from the project's root once for each ``plusargs`` entry of
+``design.json``, with ``+period_ns=0.889`` added last, as the sign-off command
+runs it. The sign-off command's bench is not given the checker, because its rules
+refuse a bench that reaches inside the design, and its mutant runs read a
+flattened netlist in which no wrapper is left to bind to.
+``--run`` gives other runs, and ``--replace`` swaps one RTL file for a copy.
+A run passes when its last line, ahead of the notes that Verilator adds, is
+``BENCH PASS`` and no line holds ``BENCH FAIL``, ``%Error``, ``%Fatal`` or a
+failed assertion. The script prints a ``PASS`` or ``FAIL`` line for each run. A
+build error gives exit 2, and so does a run that crashes without a failure line,
+has not ended after 120 s or ends without a verdict.
+
+The bench's test tasks compile into one C++ function of about 19 MB, which
+takes about four minutes to compile with optimization. The model is therefore
+built with ``OPT_FAST=-O0``. It then builds in about 30 s and runs the 11
+runs in about 20 s, of which ``capture`` and ``reset_crossing`` take 7 s and
+8 s.
+
+=============================================  ==============  ============================================
+Input                                          Runs            Result
+=============================================  ==============  ============================================
+the RTL                                        all 11          pass
+``sram_capture``, gate enabled by ``we``       ``capture``     ``FAIL`` at 2432 ns, the first read of
+                                                               ``u_cap_pre_x``
+=============================================  ==============  ============================================
+
+``tests/cases/memory_gates_bad.py`` writes a copy of ``rtl/sram_capture.sv``
+whose clock gate is enabled by ``we`` instead of ``ce``. A read then reaches the
+macro with its gate closed, and the checker stops the ``capture`` run at the
+first read of a capture memory.
+
+Limits:
+
+* ``test_mode`` stays 0 in every run, so the test enable of the gates is not
+  exercised.
+* Verilator has two states. An enable that is unknown in four-state
+  simulation is 0 or 1 here.
+* A miss stops the run at the first ``$error``, so a failing run reports only
+  its first miss.
 
 Wide nets
 ---------

@@ -180,6 +180,7 @@ module ashburton_mimo #(
   // derotator, slicer and soft-decision pin registers
   logic [31:0] post_x;
   logic [31:0] post_y;
+  logic        loop_valid_next;
   logic        loop_valid;
   logic        loop_frame;
   logic [19:0] loop_phase;
@@ -201,6 +202,7 @@ module ashburton_mimo #(
     .soft_valid       (soft_valid),
     .soft_frame       (soft_frame),
     .soft_data        (soft_data),
+    .loop_valid_next  (loop_valid_next),
     .loop_valid       (loop_valid),
     .loop_frame       (loop_frame),
     .loop_phase       (loop_phase),
@@ -227,6 +229,7 @@ module ashburton_mimo #(
     .history_y        ({south_data[47:36], south_data[23:12]}),
     .fir_x            (fir_x),
     .fir_y            (fir_y),
+    .loop_valid_next  (loop_valid_next),
     .loop_valid       (loop_valid),
     .loop_frame       (loop_frame),
     .loop_phase       (loop_phase),

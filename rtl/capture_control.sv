@@ -197,48 +197,53 @@ module capture_control (
   logic [63:0] trace_read;
 
   sram_capture u_cap_pre_x (
-    .clk   (clk),
-    .ce    (pre_ce),
-    .we    (pre_we),
-    .addr  (pre_addr),
-    .wdata (pre_x_data),
-    .rdata (pre_x_read)
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (pre_ce),
+    .we        (pre_we),
+    .addr      (pre_addr),
+    .wdata     (pre_x_data),
+    .rdata     (pre_x_read)
   );
 
   sram_capture u_cap_pre_y (
-    .clk   (clk),
-    .ce    (pre_ce),
-    .we    (pre_we),
-    .addr  (pre_addr),
-    .wdata (pre_y_data),
-    .rdata (pre_y_read)
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (pre_ce),
+    .we        (pre_we),
+    .addr      (pre_addr),
+    .wdata     (pre_y_data),
+    .rdata     (pre_y_read)
   );
 
   sram_capture u_cap_post_x (
-    .clk   (clk),
-    .ce    (post_ce),
-    .we    (post_we),
-    .addr  (post_addr),
-    .wdata (post_x_data),
-    .rdata (post_x_read)
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (post_ce),
+    .we        (post_we),
+    .addr      (post_addr),
+    .wdata     (post_x_data),
+    .rdata     (post_x_read)
   );
 
   sram_capture u_cap_post_y (
-    .clk   (clk),
-    .ce    (post_ce),
-    .we    (post_we),
-    .addr  (post_addr),
-    .wdata (post_y_data),
-    .rdata (post_y_read)
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (post_ce),
+    .we        (post_we),
+    .addr      (post_addr),
+    .wdata     (post_y_data),
+    .rdata     (post_y_read)
   );
 
   sram_trace u_trace (
-    .clk   (clk),
-    .ce    (trace_ce),
-    .we    (trace_we),
-    .addr  (trace_addr),
-    .wdata (trace_data),
-    .rdata (trace_read)
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (trace_ce),
+    .we        (trace_we),
+    .addr      (trace_addr),
+    .wdata     (trace_data),
+    .rdata     (trace_read)
   );
 
   // read response

@@ -14,6 +14,7 @@ module derotator (
   output logic        soft_valid,
   output logic        soft_frame,
   output logic [47:0] soft_data,
+  output logic        loop_valid_next,
   output logic        loop_valid,
   output logic        loop_frame,
   output logic [19:0] loop_phase,
@@ -54,6 +55,7 @@ module derotator (
     end
   end
 
+  assign loop_valid_next = valid_stage[3];
   assign loop_valid = valid_stage[4];
   assign loop_frame = frame_stage[4];
   assign loop_phase = phase_line[4];

@@ -1,5 +1,6 @@
 module sram_capture (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -7,12 +8,22 @@ module sram_capture (
   output logic [31:0] rdata
 );
 
+  // the macro is clocked only in a cycle that reads or writes it
+  logic memory_clock;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_mode),
+    .gated_clk   (memory_clock)
+  );
+
   fakeram7_256x32 u_macro (
     .rd_out  (rdata),
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wdata),
-    .clk     (clk),
+    .clk     (memory_clock),
     .ce_in   (ce)
   );
 

@@ -19,6 +19,7 @@ module tap_update #(
   input  logic [31:0]         fir_x,
   input  logic [31:0]         fir_y,
 
+  input  logic                loop_valid_next,
   input  logic                loop_valid,
   input  logic                loop_frame,
   input  logic [19:0]         loop_phase,
@@ -51,7 +52,8 @@ module tap_update #(
   localparam int CMA_DELAY = 12;
   localparam logic [4:0] HISTORY_OFFSET = 5'd13;
 
-  // input history, written at edge e+2 and read at edge e+21
+  // input history, written at edge e+2 and read at edge e+21, each only for a
+  // valid pair
   logic [4:0] write_address;
   // the frame marker of a word is kept but not needed on the way back
   /* verilator lint_off UNUSEDSIGNAL */
@@ -69,16 +71,22 @@ module tap_update #(
 
   sram_hist u_hist_x (
     .clk(clk),
+    .test_mode(test_mode),
+    .wr_enable(history_valid),
     .wr_addr(write_address),
     .wr_data({history_frame, history_valid, history_x}),
+    .rd_enable(loop_valid_next),
     .rd_addr(write_address + HISTORY_OFFSET),
     .rd_data(history_read_x)
   );
 
   sram_hist u_hist_y (
     .clk(clk),
+    .test_mode(test_mode),
+    .wr_enable(history_valid),
     .wr_addr(write_address),
     .wr_data({history_frame, history_valid, history_y}),
+    .rd_enable(loop_valid_next),
     .rd_addr(write_address + HISTORY_OFFSET),
     .rd_data(history_read_y)
   );
@@ -308,6 +316,7 @@ module tap_update #(
 
   sram_tap_store u_tap_store (
     .clk(clk),
+    .test_mode(test_mode),
     .ce(restore_grant | store_grant | read_grant),
     .we(store_grant),
     .addr(store_address),

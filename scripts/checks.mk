@@ -8,8 +8,9 @@ SCAN_JOBS    ?= 8
 
 scan_shift = $(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py $(1) $(2) --sim $(SCAN_SIM) --jobs $(SCAN_JOBS)
 four_state = $(PYTHON) $(CHECKS_ROOT)/scripts/four_state.py $(1)
+memory_gates = $(PYTHON) $(CHECKS_ROOT)/scripts/memory_gates.py $(1)
 
-.PHONY: scan-shift scan-shift-bad four-state four-state-bad
+.PHONY: scan-shift scan-shift-bad four-state four-state-bad memory-gates memory-gates-bad
 
 scan-shift:
 	$(call scan_shift,$(SCAN_NETLIST),$(CHECKS_WORK)/scan_shift)
@@ -37,6 +38,20 @@ four-state-bad:
 	elif [ $$status -ne 1 ] || ! grep -q '^FAIL.*soft_valid x' $(CHECKS_WORK)/four_state_bad.log; then \
 	  tail -20 $(CHECKS_WORK)/four_state_bad.log; echo "four_state did not run on the bad RTL"; exit 1; \
 	else grep '^FAIL' $(CHECKS_WORK)/four_state_bad.log; echo "four_state failed the RTL without the reset of soft_valid, as it must"; fi
+
+memory-gates:
+	$(call memory_gates,$(CHECKS_WORK)/memory_gates)
+
+# a capture memory whose clock gate opens for writes only, so its reads meet a closed gate
+memory-gates-bad:
+	$(PYTHON) $(CHECKS_ROOT)/tests/cases/memory_gates_bad.py $(CHECKS_WORK)/memory_gates_bad/sram_capture.sv
+	status=0; $(call memory_gates,$(CHECKS_WORK)/memory_gates_bad) \
+	  --replace rtl/sram_capture.sv=$(CHECKS_WORK)/memory_gates_bad/sram_capture.sv --run +test=capture \
+	  > $(CHECKS_WORK)/memory_gates_bad.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "memory_gates passed a capture memory read with its clock gate closed"; exit 1; \
+	elif [ $$status -ne 1 ] || ! grep -q '^FAIL test=capture.*clock gate closed' $(CHECKS_WORK)/memory_gates_bad.log; then \
+	  tail -20 $(CHECKS_WORK)/memory_gates_bad.log; echo "memory_gates did not run on the bad RTL"; exit 1; \
+	else grep '^FAIL' $(CHECKS_WORK)/memory_gates_bad.log; echo "memory_gates failed the capture memory read with its clock gate closed, as it must"; fi
 
 # nets over the constraints' fanout limit after global routing; the synthesized netlist, before any repair, must fail
 WIDE_RESULTS ?= $(CHECKS_ROOT)/build/flow/results/asap7/ashburton_mimo/base

@@ -30,14 +30,18 @@ proc driver_distance {net x y} {
   return [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
 }
 
-# each macro clock pin on a leaf buffer of its own, beside the macro's edge, fed from the parent of the nearest
-# register leaf, so that it arrives one buffer below that parent as the registers' leaves do; hung directly on the
-# nearest register leaf, a memory's clock pin and the wire to it loaded that leaf to 72 ps of clock slew at TT
-# against a limit of 60 (runs/route_release.rst)
+# each memory clock gate beside its macro's clock pin, in the place of a leaf buffer, fed from the parent of the
+# nearest register leaf, so that the macro is clocked about as the registers are; a leaf buffer of its own
+# follows the gate, because a macro clock pin takes 25 fF and an ICGx1 gives about 240 ps of slew into that at
+# TT against the limit of 60 (the largest ICG, ICGx5, about 100), and the gate then drives only the buffer
+# a clock pin hung directly on the nearest register leaf loaded that leaf to 72 ps of clock slew at TT
+# (runs/route_release.rst)
+set gate_levels {}
 set macro_index 0
-foreach pin $::macro_clock_pins {
-  lassign $pin inst_name pin_name net_name
-  set macro [$block findInst $inst_name]
+foreach entry $::memory_clock_gates {
+  lassign $entry gate_name macro_name pin_name net_name
+  set gate [$block findInst $gate_name]
+  set macro [$block findInst $macro_name]
   set iterm [$macro findITerm $pin_name]
   lassign [$iterm getAvgXY] found x y
   set best ""
@@ -45,34 +49,66 @@ foreach pin $::macro_clock_pins {
     set distance [driver_distance $leaf $x $y]
     if {$best eq "" || $distance < $best_distance} { set best $leaf; set best_distance $distance }
   }
-  if {$best eq ""} { error "clock tree: no register leaf below $net_name for $inst_name/$pin_name" }
+  if {$best eq ""} { error "clock tree: no register leaf below $net_name for $gate_name" }
   set leaf_buffer [[$best getFirstOutput] getInst]
   if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
-    error "clock tree: leaf driver [$leaf_buffer getName] of $inst_name/$pin_name is no buffer"
+    error "clock tree: leaf driver [$leaf_buffer getName] of $gate_name is no buffer"
   }
   set parent [[$leaf_buffer findITerm A] getNet]
+  set grandparent NULL
+  set parent_driver [$parent getFirstOutput]
+  if {$parent_driver ne "NULL" && [string match BUF* [[[$parent_driver getInst] getMaster] getName]]} {
+    set grandparent [[[$parent_driver getInst] findITerm A] getNet]
+  }
 
-  # beside the macro's edge nearest the pin, 1 um out; detailed placement takes it to the nearest free site
+  # buffer beside the macro's edge nearest the pin, 1 um out, and the gate beside the buffer; detailed
+  # placement takes both to the nearest free sites
+  set buffer_master [$leaf_buffer getMaster]
   set box [$macro getBBox]
   set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
   set side [lindex [lsort -integer -indices $gaps] 0]
   set out [expr {$dbu * 1}]
+  set gate_x $x
+  set gate_y $y
   switch $side {
-    0 { set x [expr {[$box xMin] - $out - [[$leaf_buffer getMaster] getWidth]}] }
-    1 { set x [expr {[$box xMax] + $out}] }
-    2 { set y [expr {[$box yMin] - $out - [[$leaf_buffer getMaster] getHeight]}] }
-    3 { set y [expr {[$box yMax] + $out}] }
+    0 {
+      set x [expr {[$box xMin] - $out - [$buffer_master getWidth]}]
+      set gate_x [expr {$x - [[$gate getMaster] getWidth]}]
+      set gate_y $y
+    }
+    1 {
+      set x [expr {[$box xMax] + $out}]
+      set gate_x [expr {$x + [$buffer_master getWidth]}]
+      set gate_y $y
+    }
+    2 {
+      set y [expr {[$box yMin] - $out - [$buffer_master getHeight]}]
+      set gate_x $x
+      set gate_y [expr {$y - [[$gate getMaster] getHeight]}]
+    }
+    3 {
+      set y [expr {[$box yMax] + $out}]
+      set gate_x $x
+      set gate_y [expr {$y + [$buffer_master getHeight]}]
+    }
   }
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_macro_$macro_index"]
+  set gated [$iterm getNet]
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$macro_index"]
   set leaf [odb::dbNet_create $block "clknet_macro_$macro_index"]
   $leaf setSigType CLOCK
-  [$buffer findITerm A] connect $parent
+  $gated setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $gated
   [$buffer findITerm Y] connect $leaf
   $iterm connect $leaf
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts [format "clock tree: %s/%s on %s below %s, beside the macro at %.1f %.1f um" $inst_name $pin_name \
-    [$buffer getName] [$parent getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  [$gate findITerm CLK] connect $parent
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
+  lappend gate_levels [list $gate $macro $pin_name $parent $grandparent]
+  puts [format "clock tree: %s and %s for %s/%s below %s, beside the macro at %.1f %.1f um" $gate_name \
+    [$buffer getName] $macro_name $pin_name [$parent getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   incr macro_index
 }
 
@@ -132,6 +168,83 @@ puts "clock tree: $removed leaf buffers left without sinks removed"
 set ::clock_tree_built 1
 source $::env(ASHBURTON_SDC)
 set_propagated_clock [all_clocks]
+
+# A macro clocked later than the registers that drive its inputs needs hold buffers on every input, and a
+# late trace memory held the last hold miss of release 1.0 (58 ps after its data registers). Each gate is
+# timed below its leaf's parent and one level higher, at the slow corner with placement parasitics, and keeps
+# the level at which the macro's clock arrives nearest the mean arrival of the registers that drive the
+# macro's inputs.
+proc clock_arrival {pin} {
+  set time [get_property $pin arrival_max_rise]
+  if {![string is double -strict $time]} { error "clock tree: no clock arrival at [get_full_name $pin]" }
+  return $time
+}
+
+# registers whose outputs reach the inputs of the macro's port through logic, found in the database; the
+# history memories' read pins start with r and their write pins with w, as their clocks do
+proc driving_register_arrival {macro clock_name} {
+  set port [string range $clock_name 0 end-3]
+  set pending {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set name [[$iterm getMTerm] getName]
+    if {[regexp {^[rw]?clk$} $name] || ![string match $port* $name]} continue
+    lappend pending [$iterm getNet]
+  }
+  set visited [dict create]
+  set times {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $visited $net]} continue
+    dict set visited $net 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[regexp {^(SDF|DFF)} [$master getName]]} {
+      lappend times [clock_arrival [get_pins [$inst getName]/CLK]]
+      continue
+    }
+    if {[$master isBlock]} continue
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend pending [$input getNet] }
+    }
+  }
+  if {![llength $times]} { error "clock tree: no register drives [$macro getName]" }
+  return [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+}
+
+proc gate_offsets {gate_levels} {
+  estimate_parasitics -placement
+  set offsets {}
+  foreach entry $gate_levels {
+    lassign $entry gate macro pin_name
+    set macro_pin [get_pins [$macro getName]/$pin_name]
+    lappend offsets [expr {[clock_arrival $macro_pin] - [driving_register_arrival $macro $pin_name]}]
+  }
+  return $offsets
+}
+
+set lower [gate_offsets $gate_levels]
+foreach entry $gate_levels {
+  lassign $entry gate macro pin_name parent grandparent
+  if {$grandparent ne "NULL"} {
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $grandparent
+  }
+}
+set higher [gate_offsets $gate_levels]
+foreach entry $gate_levels offset_lower $lower offset_higher $higher {
+  lassign $entry gate macro pin_name parent grandparent
+  set level higher
+  if {$grandparent eq "NULL" || abs($offset_lower) <= abs($offset_higher)} {
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $parent
+    set level lower
+  }
+  puts [format "clock tree: %s/%s clocked %.1f ps after its data registers below the leaf's parent, %.1f ps one level higher; the gate stays %s" \
+    [$macro getName] $pin_name $offset_lower $offset_higher $level]
+}
 
 # setup at the slow corner, hold at both
 estimate_parasitics -placement

@@ -14,12 +14,7 @@ set_propagated_clock [all_clocks]
 set start [clock seconds]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set report [open $::env(ECO_REPORT) w]
-proc note {text} {
-  upvar #0 report report
-  puts $report $text
-  puts "eco: $text"
-}
+open_report $::env(ECO_REPORT) eco
 
 # the shift is 40 um, to the nearest M5 track for the pins and the nearest site for the cells
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -136,15 +131,5 @@ note "$rerouted nets changed"
 route_again $block $::env(PLATFORM_DIR)/fastroute.tcl $::env(REPORTS_DIR)/congestion_eco.rpt \
   $::env(REPORTS_DIR)/5_eco_drc.rpt
 
-# fill and supplies again
-if {[env_var_exists_and_non_empty FILL_CELLS]} {
-  filler_placement $::env(FILL_CELLS)
-}
-global_connect
-check_placement
-note [format "run time %d s" [expr {[clock seconds] - $start}]]
-close $report
-
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/5_route.sdc
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+finish_stage $start
+write_filled

@@ -8,8 +8,9 @@
 # whole design again from the same global routing (flow/reroute.tcl): a trial that kept the other wires, in a
 # session that had not extracted, still routed every net again (runs/release.rst).
 # The figures after the repair read, for each net that the repair split, the extracted parasitics of the whole
-# net before it (there is no estimate for the new pieces), so they overstate what is left; the sign-off of the
-# result is the measure.
+# net before it (there is no estimate for the new pieces), so they overstate what is left.
+# The timing after the last routing is read at both corners on a new extraction by eco/eco_check.tcl, and any
+# miss there fails make eco.
 # ECO_REPAIR_INPUT is the routed revision and ECO_REPAIR_SPEF its parasitics (eco/eco_extract.tcl); ECO_SDC the
 # revision's constraints and ECO_REPAIR_REPORT the summary; the result is 6_1_fill.odb of the ECO variant
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -71,12 +72,7 @@ proc trace_margin_on {} {
 
 set start [clock seconds]
 set block [ord::get_db_block]
-set report [open $::env(ECO_REPAIR_REPORT) w]
-proc note {text} {
-  upvar #0 report report
-  puts $report $text
-  puts "eco repair: $text"
-}
+open_report $::env(ECO_REPAIR_REPORT) "eco repair"
 proc figures {stage} {
   note [format "%s: %d slew and %d capacitance misses; setup %.1f ps at slow, hold %.1f ps at fast, %.1f ps at slow" \
     $stage [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
@@ -85,22 +81,7 @@ proc figures {stage} {
 figures before
 
 # what each net connects to, and where, before the repair
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-      [$inst getLocation] [$inst getOrient]]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [list [$bterm getName]]
-  }
-  return [lsort $pins]
-}
-set before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} { dict set before [$net getName] [net_signature $net] }
-}
+set before [net_signatures $block]
 lassign [cell_state $block] masters locations
 
 # the repair
@@ -111,13 +92,7 @@ repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning 
   -match_cell_footprint -max_buffer_percent 0.4
 legalize_changed $block $masters [dict create]
 lassign [cell_changes $block $masters $locations] added resized moved
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
-  incr rerouted
-}
+set rerouted [changed_nets $block $before]
 note "repair: $added cells added, $resized resized, $moved kept cells moved; $rerouted nets changed"
 if {$moved} { error "eco repair: $moved cells that the repair kept have moved" }
 figures after
@@ -127,15 +102,6 @@ if {$rerouted} {
     $::env(REPORTS_DIR)/5_eco_repair_drc.rpt
 }
 
-if {[env_var_exists_and_non_empty FILL_CELLS]} {
-  filler_placement $::env(FILL_CELLS)
-}
-global_connect
-check_placement
-note [format "run time %d s" [expr {[clock seconds] - $start}]]
-close $report
-
+finish_stage $start
 unset_clock_uncertainty -hold [get_pins $trace_clock_pin]
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/5_route.sdc
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_filled

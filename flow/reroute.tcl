@@ -1,4 +1,16 @@
-# procedures shared by the repair stage on the routed database (flow/route_repair.tcl) and the ECO (eco/eco.tcl)
+# procedures shared by the repair stage on the routed database (flow/route_repair.tcl), the ECO (eco/eco.tcl)
+# and the repair stage of the routed ECO revision (eco/eco_repair.tcl)
+
+# the stage's summary for the run records, echoed to its log with the stage's name
+proc open_report {path stage} {
+  set ::report [open $path w]
+  set ::report_stage $stage
+}
+
+proc note {text} {
+  puts $::report $text
+  puts "$::report_stage: $text"
+}
 
 # every cell's master, and its location with orientation, by name, before a change
 proc cell_state {block} {
@@ -70,4 +82,55 @@ proc route_again {block adjustments congestion_report drc_report} {
   detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
     {*}$arguments
   if {![design_is_routed]} { error "the design has unrouted nets after detailed routing" }
+}
+
+# what each net connects to, and where, so that the nets whose pins changed or moved can be found after a change
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set signatures [$net getName] [net_signature $net] }
+  }
+  return $signatures
+}
+
+proc changed_nets {block signatures} {
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} continue
+    incr changed
+  }
+  return $changed
+}
+
+# fill and supplies again after a change, and the stage's run time
+proc finish_stage {start} {
+  if {[env_var_exists_and_non_empty FILL_CELLS]} {
+    filler_placement $::env(FILL_CELLS)
+  }
+  global_connect
+  check_placement
+  note [format "run time %d s" [expr {[clock seconds] - $start}]]
+  close $::report
+}
+
+# the result as the flow's fill stage would write it, for the final report and the GDS
+proc write_filled {} {
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/5_route.sdc
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 }

@@ -18,12 +18,7 @@ set fanout_limit 32
 
 set start [clock seconds]
 set block [ord::get_db_block]
-set report [open $::env(REPAIR_REPORT) w]
-proc note {text} {
-  upvar #0 report report
-  puts $report $text
-  puts "route repair: $text"
-}
+open_report $::env(REPAIR_REPORT) "route repair"
 note "input $::env(REPAIR_INPUT), [llength [$block getInsts]] instances with fill, [llength [$block getNets]] nets"
 
 # parasitics of the routed wires, one SPEF for both corners (the platform has one set of extraction rules)
@@ -62,23 +57,7 @@ extract_routed 5_4_route_repair_before
 repair_figures before
 
 # what each net connects to, and where, before the repair
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-      [$inst getLocation] [$inst getOrient]]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [list [$bterm getName]]
-  }
-  return [lsort $pins]
-}
-set before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set before [$net getName] [net_signature $net]
-}
+set before [net_signatures $block]
 lassign [cell_state $block] masters locations
 
 # the repair, on the extracted parasitics
@@ -89,13 +68,7 @@ repair_timing -setup -hold -setup_margin 0 -hold_margin $hold_margin -skip_pin_s
 # only new and resized cells may move; cells added, resized and moved, and the nets whose pins changed or moved
 legalize_changed $block $masters [dict create]
 lassign [cell_changes $block $masters $locations] added resized moved
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
-  incr rerouted
-}
+set rerouted [changed_nets $block $before]
 note "repair: $added cells added, $resized resized, $moved kept cells moved; $rerouted nets changed"
 if {$moved} { error "route repair: $moved cells that the repair kept have moved" }
 
@@ -240,4 +213,4 @@ if {$rerouted} {
   note "after: nothing was repaired, and the output is the input with the bus cells named"
 }
 note [format "run time %d s" [expr {[clock seconds] - $start}]]
-close $report
+close $::report

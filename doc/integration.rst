@@ -3,11 +3,12 @@ Ashburton-MIMO integration notes
 
 ``ashburton_mimo`` is delivered as one hardened block with eight SRAM macros
 inside, in two revisions of one layout: the base, and the ECO revision for
-the revised top-level floorplan (configuration ``ashburton_mimo_eco``). Thirty-two copies stand in a row on the die, each abutting its
-neighbours on the east and west edges, and the die's grid feeds each copy
-from above at its M8 supply pins. The ports and their timing are given in
-the interface specification (Ashburton-MIMO interface). This document gives
-what the top level needs to place, connect, feed and time the block.
+the revised top-level floorplan (configuration ``ashburton_mimo_eco``).
+Thirty-two copies stand in a row on the die with a routing channel between
+neighbours, and the die's grid feeds each copy from above at its M8 supply
+pins. The ports and their timing are given in the interface specification
+(Ashburton-MIMO interface). This document gives what the top level needs to
+place, connect, feed and time the block.
 
 Outline
 -------
@@ -46,14 +47,101 @@ through-bus in     north  M5     ``fec_bus_in[0]`` to ``[255]``            x 91.
 through-bus out    south  M5     ``fec_bus_out[0]`` to ``[255]``           x 91.164 to 127.884     0.144 um
 =================  =====  =====  ========================================  ======================  ========
 
-The samples and soft decisions stand at the same height on the west and east
-edges. The management pins do not: the top level routes the chain from the
-east pins of one tile (y 264.924 to 267.516) to the west pins of the next
-(y 106.908 to 110.076). The through-bus pins of the north
-and south edges stand at the same x, bit 0 to the west, so the bus of the
-tiles above and below continues straight through. The ECO revision moves both
-bus bands 833 M5 tracks west (39.984 um, the track nearest 40 um, to x 51.180
-to 87.900) and leaves every other pin in place.
+The through-bus pins of the north and south edges stand at the same x, bit 0
+to the west, so the bus passes straight through the tile from north to south.
+The ECO revision moves both bus bands 833 M5 tracks west (39.984 um, the track
+nearest 40 um, to x 51.180 to 87.900) and leaves every other pin in place.
+
+Row and channels
+----------------
+
+The tiles stand in one row, numbered 0 to 31 from the west, with a routing
+channel between neighbours. They cannot abut, because the soft decisions of one
+tile and the samples of the next lie on the same M4 tracks at the same heights,
+and the management chain leaves the east edge about 155 um north of where it
+enters the west edge. The abstract obstructs M1 to M8 over the whole outline,
+so a net of a side pin reaches its tile only through the channel at that edge.
+There it runs across to the neighbouring tile or along the channel to the north
+or south end of the row. The through-bus is joined at the north and south
+edges and uses no channel.
+
+The channel between tile N and tile N+1 carries the east-edge groups of tile N
+and the west-edge groups of tile N+1.
+
+==============================  =============  ==================  ========================  ====  =====  ======
+Group                           Edge           Pins at y (um)      Other end                 Nets  Layer  Tracks
+==============================  =============  ==================  ========================  ====  =====  ======
+soft decisions                  tile N east    136.380 to 143.436  FEC, past the row end     50    M5     50
+samples                         tile N+1 west  136.380 to 143.436  subcarrier demux, past    50    M5     50
+                                                                   the row end
+``core_rst_n``, ``mgmt_rst_n``  tile N+1 west  128.604, 109.788    row end                   2     M5     2
+``test_mode``, ``scan_en``      tile N+1 west  103.068, 102.780    row end                   2     M5     2
+``core_clk``, ``mgmt_clk``      tile N+1 west  128.892, 110.076    row end                   2     M7     6
+management chain                tile N east    264.924 to 267.516  tile N+1 west, y 106.908  10    M7     10
+                                                                   to 109.500
+``scan_in``                     tile N+1 west  93.564 to 102.492   row end                   32    M7     32
+``scan_out``                    tile N east    253.596 to 262.524  row end                   32    M7     32
+total                                                                                        180          M5 104, M7 80
+==============================  =============  ==================  ========================  ====  =====  ======
+
+The samples and soft decisions run on M5, one via above their pins. The
+clocks and the long chain and scan runs take M7, which has 12.5 ohm/um against
+19.3 ohm/um on M5 in the platform's RC figures. Each clock has an empty M7
+track on both sides to keep crosstalk from the chain and scan wires out of its
+arrival. M4 and M6 carry only the stubs from the pins and short jogs, and M1 to
+M3 stay empty. A soft-decision pin and the sample pin opposite it share an M4
+track, so the soft decisions must turn onto the western M5 tracks and the
+samples onto the eastern ones, each stub ending short of the other.
+
+All 180 nets pass one height when every group runs to the north end of the
+row, between the highest scan output (y 262.524) and the lowest chain output
+(y 264.924). With the south end at most 170 pass one height, and with the scan
+chains stitched from tile to tile inside the channel, 148. The channel is sized
+for 180 so that it serves either end and either scan arrangement.
+
+M7 sets the width. Its 80 tracks at 0.064 um need 5.120 um, against 4.992 um
+for the 104 M5 tracks at 0.048 um. A margin of 8 M7 tracks (0.512 um, 10%) is
+added for the spacing that the outer tracks must keep from the tile
+obstruction at each wall and for the detours of the top-level router. The row
+pitch, 139.860 um plus 5.632 um, is then rounded up to a multiple of 0.192 um,
+the least common multiple of the M5 and M7 pitches, so that every channel has
+the same tracks and the through-bus pins stay on M5 tracks. This gives a row
+pitch of 145.536 um and a channel 5.676 um wide.
+
+=====  ========  ======  ==============  =====
+Layer  Pitch     Needed  In the channel  Spare
+=====  ========  ======  ==============  =====
+M5     0.048 um  104     117             13
+M7     0.064 um  80      88              8
+=====  ========  ======  ==============  =====
+
+A track counts as in the channel when its wire keeps the layer's spacing from
+both walls. The spare M5 tracks take the M5 and M6 landings of the via stacks
+where the M7 groups drop to their M4 pins.
+
+The lower-left corner of every tile must lie on a multiple of 0.192 um in x and
+of 0.048 um in y from the die origin, which keeps the side pins on M4 tracks.
+Tile N stands 145.536 N um east of tile 0, and the row spans 4651.476 um from
+the west edge of tile 0 to the east edge of tile 31. The channels west of tile
+0 and east of tile 31 carry only the groups of their own edge (98 and 92 nets,
+with the two ends of the management chain) and keep the same width, which
+makes the row 4662.828 um long.
+
+No cell is placed in the channel. The longest 1.125 GHz run in it, 143.4 um of
+M5 from a sample or soft-decision pin to the row end, has a wire delay of about
+34 ps (RC/2 with the platform's M5 figures), and no repeater is needed inside
+the row. The top level must keep out of the channel:
+
+* standard cells and repeaters, because the channel has no rows and every
+  track is counted above
+* straps and vias of the die's grid on M7 and below (the grid stays on M8 and
+  above, where it can carry the tile's M8 straps across the channel)
+* signal wires on M8 and above, which belong to the grid
+* every net not in the table, the through-bus included
+
+The figures in this section are derived from the pin script, the floorplan
+settings and the platform's technology LEF. No top-level layout has been built
+with them.
 
 Supplies
 --------
@@ -118,8 +206,8 @@ The top level should take the base while the revised floorplan awaits
 approval, since its budgets are the tighter ones and the bus pins line up
 with the current floorplan. Both revisions are signed off in release 1.0
 (run ``release_1_0b``). The ECO revision drops in at the same place once
-the revised floorplan is approved, because the outline, the supply pins and
-every other signal pin are the same.
+the revised floorplan is approved, because the outline, the supply pins,
+every other signal pin and therefore the channels are the same.
 
 Hand-off views
 --------------

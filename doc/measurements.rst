@@ -120,6 +120,12 @@ clock gates and macros. The macro clock pins are the clock inputs of the
 eight SRAM macros. The bus measurement expects exactly 512 flops under
 ``u_bus_pipeline`` and is unmeasured with any other count.
 
+For each macro clock pin the report also notes its arrival against the mean
+arrival of the registers that drive the inputs of that port through logic
+(``flow/clock_arrivals.tcl``, the procedure that places the memory clock
+gates). A macro clocked after its data registers needs that much more hold
+delay on its inputs. The notes are not judged.
+
 Decision-directed loop
 ----------------------
 

@@ -174,44 +174,12 @@ set_propagated_clock [all_clocks]
 # timed below its leaf's parent and one level higher, at the slow corner with placement parasitics, and keeps
 # the level at which the macro's clock arrives nearest the mean arrival of the registers that drive the
 # macro's inputs.
+source $::env(FLOW_SCRIPTS)/clock_arrivals.tcl
+
 proc clock_arrival {pin} {
   set time [get_property $pin arrival_max_rise]
   if {![string is double -strict $time]} { error "clock tree: no clock arrival at [get_full_name $pin]" }
   return $time
-}
-
-# registers whose outputs reach the inputs of the macro's port through logic, found in the database; the
-# history memories' read pins start with r and their write pins with w, as their clocks do
-proc driving_register_arrival {macro clock_name} {
-  set port [string range $clock_name 0 end-3]
-  set pending {}
-  foreach iterm [$macro getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    set name [[$iterm getMTerm] getName]
-    if {[regexp {^[rw]?clk$} $name] || ![string match $port* $name]} continue
-    lappend pending [$iterm getNet]
-  }
-  set visited [dict create]
-  set times {}
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    if {[dict exists $visited $net]} continue
-    dict set visited $net 1
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    if {[regexp {^(SDF|DFF)} [$master getName]]} {
-      lappend times [clock_arrival [get_pins [$inst getName]/CLK]]
-      continue
-    }
-    if {[$master isBlock]} continue
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend pending [$input getNet] }
-    }
-  }
-  if {![llength $times]} { error "clock tree: no register drives [$macro getName]" }
-  return [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
 }
 
 proc gate_offsets {gate_levels} {
@@ -220,7 +188,7 @@ proc gate_offsets {gate_levels} {
   foreach entry $gate_levels {
     lassign $entry gate macro pin_name
     set macro_pin [get_pins [$macro getName]/$pin_name]
-    lappend offsets [expr {[clock_arrival $macro_pin] - [driving_register_arrival $macro $pin_name]}]
+    lappend offsets [expr {[clock_arrival $macro_pin] - [driving_register_arrival $macro $pin_name clock_arrival]}]
   }
   return $offsets
 }

@@ -63,6 +63,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 FLOW_CTS_INPUTS = $(FLOW_ROOT)/flow/settings/clock_tree.mk $(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts_post.tcl \
+  $(FLOW_ROOT)/flow/clock_arrivals.tcl \
   $(FLOW_ROOT)/flow/vt_share.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_ROOT)/flow/settings/routing.mk $(FLOW_ROOT)/flow/global_route_pre.tcl
 

@@ -97,3 +97,45 @@ more, and the saturating negation of -32768 in the orthogonal start of the Y
 filters, which the model's own test reaches and the bench does not. The
 stimulus stays within the input range of a QPSK signal at amplitude 16, so
 no sum saturates.
+
+Release 1.1: the gated memory clocks
+------------------------------------
+
+The same checks on the RTL of commit 149d5b4, which gates each memory clock
+in its wrapper (specification, Memory clocks), run as ``signoff run
+signoff/ashburton_mimo.toml --only lock,design,bench,coverage,mutants`` on 5
+threads. The bench is the locked one and is unchanged.
+
+=============  ===================================================  ==============================
+Check          Result                                               Release 1.0
+=============  ===================================================  ==============================
+bench          11 of 11 runs pass, ``symbols_per_cycle`` 2.0        11 of 11, 2.0
+coverage       99.8% of lines (662 of 663), 97.7% of branches       the same
+               (259 of 265), the same points not reached
+mutants, all   28 of 30 caught, 1 proved equivalent, 3 set aside    28 of 30
+mutants,       20 of 20 caught, 1 proved equivalent                 20 of 20
+control
+=============  ===================================================  ==============================
+
+The draw now takes in the new enables: mutants 20, 21 and 22 (the trace
+memory's gated clock inverted at the macro, a gate's clock input stuck at 1,
+a capture memory's ``ce_in`` stuck at 0) are caught by ``test=capture``, and
+mutant 3 (``post_take`` stuck at 1 in the post-capture memories' enable) is
+set aside by the command's rule for a memory's idle pins. Two survive. The
+first is the fan-out valid register without its reset, which survived in
+release 1.0 too (above). The second holds the history memory's ``ren_in`` pin
+at 1. The read clock of that memory is gated by the same enable, so the macro
+sees no edge in a cycle without a read and ``ren_in`` is never sampled there:
+the mutant changes neither an output nor a clock edge, and no test can tell it
+apart. The memory clock checker (``make memory-gates``) would see a request
+without an edge at the macro's pins, but the command's mutant runs read a
+flattened netlist in which its binds into the wrappers find nothing, so it
+does not take part. These two are listed, not answered.
+
+``make memory-gates`` passes all 11 runs with the checker bound into the
+wrappers. ``make memory-gates-bad`` fails ``test=capture`` at the first read
+of ``u_cap_pre_x`` with the gate enabled by ``we`` alone, and the same script
+with the trace memory's gate enabled by a constant 1 failed ``test=workload``
+at 1 ns with "the macro was clocked with no read or write" (run by hand with
+``--replace``, not a make target). ``make four-state`` and ``make dd-loop``
+(25 cycles) pass as before.

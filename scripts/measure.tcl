@@ -147,6 +147,15 @@ if {$part in {slow fast}} {
     result core_clk_skew_macros_$corner [expr {max($latest, $macro_latest) - min($earliest, $macro_earliest)}]
     note core_clk_skew_macros_$corner [format "%d macro clock pins, earliest %.1f ps at %s, latest %.1f ps at %s" \
       [llength $macros] $macro_earliest $macro_earliest_pin $macro_latest $macro_latest_pin]
+
+    # each macro's clock against the registers that drive its inputs, which sets the hold repair at them
+    source $root/flow/clock_arrivals.tcl
+    foreach entry $macros {
+      set pin [lindex $entry 1]
+      set macro [$block findInst [file dirname $pin]]
+      set offset [expr {[lindex $entry 0] - [driving_register_arrival $macro [file tail $pin] arrival]}]
+      note core_clk_skew_macros_$corner [format "%s at %.1f ps, %+.1f ps from its data registers" $pin [lindex $entry 0] $offset]
+    }
   }
 
   # through-bus flops against the mean of every register

@@ -32,7 +32,30 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/eco_repair.hash
 	  ECO_REPAIR_REPORT=$(ECO_REPORTS)/5_eco_repair.txt \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_ROOT)/eco/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco_repair
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+# timing of the repaired revision after the stage's last routing, on its own extraction at both corners
+# (eco/eco_check.tcl); the check keeps a stamp of its own, so that a change to it runs it again without the
+# repair, and a failed check leaves no stamp, so that the next make runs it again and fails again
+ECO_CHECK_INPUTS = $(ECO_ROOT)/eco/eco_extract.tcl $(ECO_ROOT)/eco/eco_check.tcl
+
+# variant, database in its results, constraints, summary; the logs take the summary's name
+eco_check_results = $(FLOW_WORK)/results/asap7/ashburton_mimo/$(1)
+eco_check = ECO_REPAIR_INPUT=$(2).odb ECO_REPAIR_SPEF=$(call eco_check_results,$(1))/$(2).spef \
+    $(FLOW_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(ECO_ROOT)/eco/eco_extract.tcl \
+    RUN_LOG_NAME_STEM=$(basename $(notdir $(4)))_extract && \
+  ECO_CHECK_DATABASE=$(call eco_check_results,$(1))/$(2).odb ECO_CHECK_SDC=$(3) \
+    ECO_CHECK_SPEF=$(call eco_check_results,$(1))/$(2).spef ECO_CHECK_REPORT=$(4) \
+    $(FLOW_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(ECO_ROOT)/eco/eco_check.tcl \
+    RUN_LOG_NAME_STEM=$(basename $(notdir $(4)))
+
+$(FLOW_STAMPS)/eco_check.hash: $(ECO_RESULTS)/6_1_fill.odb flow-force
+	$(call flow_hash,$(FLOW_STAMPS)/eco_repair.hash $(ECO_CHECK_INPUTS),$(FLOW_DONT_USE))
+
+$(FLOW_STAMPS)/eco_check.pass: $(FLOW_STAMPS)/eco_check.hash $(ECO_RESULTS)/6_1_fill.odb
+	rm -f $@
+	$(call eco_check,eco,6_1_fill,$(ECO_RESULTS)/6_1_fill.sdc,$(ECO_REPORTS)/5_eco_repair_check.txt)
+	touch $@
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb | $(FLOW_STAMPS)/eco_check.pass
 	$(ECO_ORFS) do-6_final.sdc do-6_report
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(ECO_ROOT)/scripts/def_wire_ends.py
@@ -51,6 +74,27 @@ eco-signoff-run: eco
 .PHONY: eco-release-run
 eco-release-run: eco
 	signoff run signoff/ashburton_mimo_eco.toml -j $(SIGNOFF_CORES) --release --out build/signoff/release/ashburton_mimo_eco
+
+# the base's routed database against its own constraints made too tight (tests/cases/eco_check_bad.tcl): the
+# check must fail on setup, hold, slew and capacitance, and a run without those figures did not run at all
+ECO_BAD_RESULTS = $(call eco_check_results,eco_check_bad)
+ECO_BAD_REPORT  = $(FLOW_WORK)/reports/asap7/ashburton_mimo/eco_check_bad/eco_check_bad.txt
+
+.PHONY: eco-check-bad
+eco-check-bad: $(FLOW_RESULTS)/6_final.odb
+	rm -rf $(ECO_BAD_RESULTS) $(dir $(ECO_BAD_REPORT))
+	mkdir -p $(ECO_BAD_RESULTS) $(dir $(ECO_BAD_REPORT))
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_BAD_RESULTS)/6_final.odb
+	tclsh $(ECO_ROOT)/tests/cases/eco_check_bad.tcl $(FLOW_RESULTS)/6_final.sdc $(ECO_BAD_RESULTS)/6_final.sdc
+	status=0; { $(call eco_check,eco_check_bad,6_final,$(ECO_BAD_RESULTS)/6_final.sdc,$(ECO_BAD_REPORT)); } \
+	  > $(ECO_BAD_REPORT:.txt=.log) 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "eco_check passed the base against constraints too tight"; exit 1; fi; \
+	for miss in "setup at slow" "hold at fast" "slew at slow" "capacitance at slow"; do \
+	  grep -q "^FAIL $$miss: " $(ECO_BAD_REPORT) || \
+	    { tail -20 $(ECO_BAD_REPORT:.txt=.log); echo "eco_check did not report the $$miss miss"; exit 1; }; \
+	done
+	cat $(ECO_BAD_REPORT)
+	@echo "eco_check failed the base against constraints too tight, as it must"
 
 # views of the revision, and its clock cells against the base's, which must be the same cells in the same places
 $(FLOW_VIEWS)/eco/ashburton_mimo_fast.lib: $(ECO_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/views.tcl

@@ -731,18 +731,25 @@ revision: it extracts it in a session of its own, repairs slew and
 capacitance with 10% margin and hold at both corners with 15 ps, by the same
 means and with its buffers capped at 0.4% of the instances, legalizes the new
 cells alone, and, once anything changed, routes the whole design again in
-the same way. That last routing is not timed before sign-off: in run
-``release_1_0`` it moved a write-data path of the trace memory by 37 ps,
-from +25.1 ps to -11.9 ps of hold at FF, where no other memory input lost
-more than 13 ps. The trace memory's clock arrives 58 ps after its data
-registers', so its write-data paths carry the longest hold delay and move
-the most when the design is routed again. The stage therefore keeps 40 ps
-of hold margin at that memory's inputs, as a hold uncertainty on its clock
-pin in the stage's own session, taken off before the constraints are
-written. On the script's routing of run ``release_1_0`` this took 292 cells
-where 15 ps everywhere took 244, and left the trace memory's worst input at
-+41.0 ps before the last routing; in run ``release_1_0b`` the routed revision
-then met hold at FF by 12.2 ps, on a one-stage register path.
+the same way. In run ``release_1_0`` that last routing moved a write-data
+path of the trace memory by 37 ps, from +25.1 ps to -11.9 ps of hold at FF,
+where no other memory input lost more than 13 ps. The trace memory's clock
+then arrived 58 ps after its data registers', so its write-data paths carried
+the longest hold delay and moved the most when the design was routed again.
+The stage therefore keeps 40 ps of hold margin at that memory's inputs, as a
+hold uncertainty on its clock pin in the stage's own session, taken off
+before the constraints are written. On the script's routing of run
+``release_1_0`` this took 292 cells where 15 ps everywhere took 244, and left
+the trace memory's worst input at +41.0 ps before the last routing; in run
+``release_1_0b`` the routed revision then met hold at FF by 12.2 ps, on a
+one-stage register path. The memory clock gates of release 1.1 bring each
+macro's clock near its data registers' mean arrival (Clock tree), and the
+stage keeps the 40 ps all the same.
+
+The repaired revision is then extracted again in a session of its own and
+timed at both corners (``eco/eco_check.tcl``). Any setup or hold miss, or any
+slew or capacitance violation, stops the build there, so that a miss of the
+last routing is found in the flow and not first at sign-off.
 
 The revision is signed off against the base's limits with its own budgets
 ahead of them, a goal on the cells added, resized and moved, and a frozen

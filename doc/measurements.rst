@@ -124,7 +124,9 @@ For each macro clock pin the report also notes its arrival against the mean
 arrival of the registers that drive the inputs of that port through logic
 (``flow/clock_arrivals.tcl``, the procedure that places the memory clock
 gates). A macro clocked after its data registers needs that much more hold
-delay on its inputs. The notes are not judged.
+delay on its inputs. Below each macro pin the report gives the worst setup
+and hold slack at the enable of the memory clock gate that drives the pin
+through its leaf buffer. The notes are not judged.
 
 Decision-directed loop
 ----------------------

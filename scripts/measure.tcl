@@ -155,6 +155,22 @@ if {$part in {slow fast}} {
       set macro [$block findInst [file dirname $pin]]
       set offset [expr {[lindex $entry 0] - [driving_register_arrival $macro [file tail $pin] arrival]}]
       note core_clk_skew_macros_$corner [format "%s at %.1f ps, %+.1f ps from its data registers" $pin [lindex $entry 0] $offset]
+
+      # the clock gate of the memory wrapper behind the macro's leaf buffer, and its enable's checks
+      set driver [[[$macro findITerm [file tail $pin]] getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set buffer_input [[$driver getInst] findITerm A]
+      if {$buffer_input eq "NULL" || [$buffer_input getNet] eq "NULL"} continue
+      set gate_output [[$buffer_input getNet] getFirstOutput]
+      if {$gate_output eq "NULL" || ![string match ICG* [[[$gate_output getInst] getMaster] getName]]} continue
+      set enable [get_pins [[$gate_output getInst] getName]/ENA]
+      set slacks {}
+      foreach delay {max min} {
+        set path [lindex [find_timing_paths -to $enable -path_delay $delay] 0]
+        lappend slacks [expr {$path eq "" ? "untimed" : [format "%+.1f ps" [get_property $path slack]]}]
+      }
+      note core_clk_skew_macros_$corner [format "  its gate %s: enable setup %s, hold %s" \
+        [[$gate_output getInst] getName] {*}$slacks]
     }
   }
 

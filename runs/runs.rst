@@ -36,6 +36,8 @@ ECO trial, kept wires    ECO repair, halted                                     
 ``release_1_0`` ECO      GDS, sign-off run       +20.7        0           -11.9     0          0     3,750 cells changed          ``release_1_0.rst``
 ``release_1_0b`` base    GDS, sign-off run       +32.9        0           +3.2      0          0     100,943 cells, 45.6%         ``release_1_0b.rst``
 ``release_1_0b`` ECO     GDS, sign-off run       +20.6        0           +12.2     0          0     3,798 cells changed          ``release_1_0b.rst``
+``power_1_0`` base       GDS, power only                                                             100,951 cells                ``power_1_0.rst``
+``gates_1_1`` base       GDS, sign-off run       +28.7        0           +5.5      0          0     99,944 cells, 45.9%          ``gates_1_1.rst``
 =======================  ======================  ===========  ==========  ========  =========  ====  ===========================  ==============================
 
 The testbench, coverage and mutant runs are recorded in

@@ -8,13 +8,14 @@ recovers the carrier phase with one fourth-power estimator shared by both
 polarizations, and sends 48 bits of soft decisions to the FEC. A 256-bit
 through-bus of other tiles crosses it with two register stages. Eight SRAM
 macros hold the input history, 64 tap sets, four constellation captures and a
-trace.
+trace, and each is clocked only in the cycles that read or write it.
 
-<img src="runs/release_1_0b/layout.png" width="400" alt="routed layout of the base, cells coloured by unit">
+<img src="runs/gates_1_1/layout.png" width="400" alt="routed layout of the base, cells coloured by unit">
 
-The picture is the routed base of run `release_1_0b`, with the cells coloured
-by unit, the SRAMs named, the two bus register bands outlined in black and
-the ECO columns, which the base keeps free, in red.
+The picture is the routed base of run `gates_1_1`, with the gated memory
+clocks of release 1.1, the cells coloured by unit, the SRAMs named, the two
+bus register bands outlined in black and the ECO columns, which the base
+keeps free, in red.
 
 The tile is delivered in two revisions of one layout: the base
 (`signoff/ashburton_mimo.toml`) and the ECO revision for the revised top-level
@@ -22,28 +23,47 @@ floorplan (`signoff/ashburton_mimo_eco.toml`), which moves the through-bus
 pins and bus cells 40 um west and takes the revised sample and soft-decision
 budgets.
 
-Release 1.0 is commit 41e0363. Run `release_1_0b` built every result of both
-revisions with one `make signoff` at that commit, from a clone with `build/`
-empty, and `signoff run --record` gave `SIGNOFF PASS` for both
-`ashburton_mimo` and `ashburton_mimo_eco`; `signoff run --release` then gave
-`SIGNOFF PASS` for both. Nothing is left in `signoff/pending`. One step did
-not go as written: the two recording sign-offs ran side by side in `make
-signoff`, and the kernel stopped the ECO revision's for want of memory, so
-that run was made again alone at the same commit on the same build (below).
+## Releases
+
+Release 1.0 is commit 41e0363, and it still builds from that commit. Run
+`release_1_0b` built every result of both revisions with one `make signoff`
+there, from a clone with `build/` empty, and `signoff run --record` and then
+`signoff run --release` gave `SIGNOFF PASS` for `ashburton_mimo` and
+`ashburton_mimo_eco` (`runs/release_1_0b.rst`). One step did not go as
+written: the two recording sign-offs ran side by side, and the kernel stopped
+the ECO revision's for want of memory, so that run was made again alone at
+the same commit on the same build.
+
+Release 1.1 is a drop-in replacement of release 1.0 that recovers power on
+the workload: the same function, ports, pin positions, outline, port budgets,
+throughput and ECO rules, with the specification's goal of at most 80.0 mW at
+the typical corner for both revisions. It is not yet released. Its RTL is
+frozen (below), the development run `gates_1_1` built the base from it and
+signed it off on every check but the two that the met power goal itself
+trips (75.21 mW against 96.07), and its ECO revision is described in that
+run's record. The release run, one `make signoff` from a clean checkout with
+`build/` empty followed by `make release`, has not been made.
 
 ## RTL freeze
 
-The RTL is frozen at commit 11c9a50. After the first routed layout the RTL
-took two changes: a reset on the tap unit's read response (commit 4e25d35,
-`runs/route_base.rst`), and the start of the Y filters from the orthogonal
-counterpart of the X filters, without which a 45 degree polarization rotation
-could put both outputs on the same polarization (commit 11c9a50, review case
-R15 in `doc/design_review.rst`). Both went through the bench, coverage,
-mutants and the whole flow again, and the routed runs since `route_final` are
-built from the frozen RTL. A later change to `rtl/` or `macros/` must do the
-same.
+The RTL of release 1.1 is frozen at commit 149d5b4. Run `power_1_0`
+(`runs/power_1_0.rst`), which rebuilt release 1.0 and broke its 96.07 mW down
+by kind and unit, called for it: the tap store, the four capture memories and
+the trace memory are idle in the workload and drew 18.15 mW of clock power,
+because a macro draws 1.345 pJ on every clock edge whether or not it is
+enabled. Commit 149d5b4 gates each memory clock in its wrapper
+(specification, Memory clocks), after a review of the change to the plan
+(review cases R27 to R30 in `doc/design_review.rst`). It went through the
+bench, coverage, mutants, the four-state check, the DD loop and the memory
+clock checker (`runs/function_checks.rst`), and through equivalence, the
+RTL comparison and the gate-level runs of the sign-off on the layout of run
+`gates_1_1`. Release 1.0's RTL stays frozen at commit 11c9a50. A later change
+to `rtl/` or `macros/` must go through the same checks and the whole flow
+again.
 
 ## Targets and results
+
+Release 1.0, as released:
 
 | Target | Specification | Base | ECO revision | Run |
 |---|---|---|---|---|
@@ -62,61 +82,89 @@ same.
 | core_clk skew | at most 80 ps | 56.1 ps at SS, 47.5 ps at FF | 64.8 ps at SS, 51.3 ps at FF | `make measure` |
 | Bus flops | within 25 ps of the mean arrival | 8.4 ps at SS, 19.2 ps at FF | 8.7 ps at SS, 17.5 ps at FF | `make measure` |
 | Static drop | 2.5% per rail | 2.01% | 2.01% | sign-off |
-| Power | | 96.1 mW on the workload at TT | 96.2 mW | sign-off |
+| Power | at most 80.0 mW on the workload at TT (release 1.1) | 96.07 mW | 96.20 mW | sign-off |
 | ECO disturbance | at most 4% of the base's instances | | 3,798 cells (3.76%): 3,503 bus cells moved, 294 buffers added, 1 cell resized | sign-off goal |
 | Clock cells | unchanged by the ECO | | the same 1,501 cells, masters, places and orientations | sign-off frozen, `make views` |
 | Testbench | every run passes | 11 of 11 | same RTL | bench |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | | mutants |
 | Coverage | 90% of lines and branches | 99.8% of lines, 97.7% of branches | | coverage |
 
-All figures come from run `release_1_0b` (`runs/release_1_0b.rst`). Its
-`make signoff` started at commit 41e0363 in a clone with `build/` empty, and
-no commit was pulled into it. It built both revisions to GDS, ran the two
-recording sign-offs side by side on 7 cores each, then the own checks and
-the views. The base's sign-off passed there. The kernel stopped the ECO
-revision's about eight minutes in, for want of memory, and `make signoff`
-ended failed on that step alone; the own checks and views all passed. The
-ECO revision's recording run was then made alone, `make eco-signoff-run`, at
-the same commit on the same build, and passed. `make release-run` and then
-`make eco-release-run`, the two halves of `make release`, ran `signoff run
---release` on each at the same commit on the same build, and both passed.
-Commit 83f7caf, after the run, makes `make signoff` and `make release` run
-the two sign-offs one after the other; that order has not yet been run in a
-whole `make signoff`. The flow repeats exactly at 10
-threads: the logs of `release_1_0b` and of the earlier run `release_1_0` have the same figures
-line for line, and the base's sign-off figures are the same to the last
-digit. The runs are listed in `runs/runs.rst`.
+All figures of this table come from run `release_1_0b`
+(`runs/release_1_0b.rst`), which built both revisions at commit 41e0363. The
+flow repeats exactly at 10 threads: run `power_1_0` rebuilt the base at commit
+969bded, whose flow is that of 41e0363, and its power and measurements equal
+those of `release_1_0b` to the last digit.
+
+Release 1.1 against release 1.0, base (run `gates_1_1`, a development run at
+the frozen RTL, not a release; `runs/gates_1_1.rst`):
+
+| Figure | Release 1.0 | Release 1.1, run `gates_1_1` |
+|---|---|---|
+| Workload power at TT | 96.07 mW | 75.21 mW |
+| of it macro Liberty power | 31.30 mW | 10.90 mW |
+| of it registers | 13.89 mW | 13.88 mW |
+| of it logic | 19.99 mW | 19.85 mW |
+| of it clock tree buffers and clock gates | 9.76 mW | 9.53 mW |
+| of it hold buffers | 1.34 mW | 1.27 mW |
+| of it repair and port buffers | 3.79 mW | 3.78 mW |
+| of it the specification's macro_mw | 16.00 mW | 16.00 mW |
+| leakage, within the rows above | 1.48 mW | 1.48 mW |
+| Instances | 100,951 | 99,944 |
+| SLVT share | 32.5% | 32.4% |
+| Setup slack at SS | +32.9 ps | +28.7 ps |
+| Hold slack at FF and SS | +3.2 ps, +13.9 ps | +5.5 ps, +12.1 ps |
+| core_clk skew at SS and FF | 56.1 ps, 47.5 ps | 62.2 ps, 50.1 ps |
+| Bus flops from the mean arrival, SS and FF | 8.4 ps, 19.2 ps | 11.8 ps, 23.0 ps |
+| Macro clocks from their data registers, SS | +3.8 to +41.5 ps | -4.5 to +25.6 ps |
+| Static drop | 2.01% | 1.70% |
+| Clock slew at TT | 43.35 ps | 42.47 ps |
 
 ## What is closed and what is open
 
-Closed: the specification with the ECO plan (`doc/specification.rst`), the
-interface (`doc/interface.rst`), the integration notes for both revisions
-(`doc/integration.rst`), the review table with all three reviews
-(`doc/design_review.rst`), the bit-exact model and its vectors, the RTL at
-full size, the testbench with its mutant answers, the constraints of both
-modes and of the ECO revision, the flow from RTL to GDS with scan, clock tree,
-routing and the repair stage on the routed database, the ECO script and the
-repair stage of the routed revision with their sign-off configuration, both
-revisions signed off (`SIGNOFF PASS` with `--record` and with `--release`),
-the project's own checks passing (scan shift, four-state, wide nets and the
-DD loop on the base, whose scan netlist and RTL the ECO revision keeps, and
-the measurements on both databases, each with its bad case), and the hand-off
-views of both revisions with the clock-cell and pin comparisons (`make
-views`).
+Closed in release 1.0 and kept: the specification with the ECO plan
+(`doc/specification.rst`), the interface (`doc/interface.rst`), the
+integration notes (`doc/integration.rst`), the review table
+(`doc/design_review.rst`), the bit-exact model and its vectors, the
+testbench, the constraints of both modes and of the ECO revision, the flow
+from RTL to GDS, the ECO script and the repair stage of the routed revision,
+and the hand-off views with the clock-cell and pin comparisons.
+
+Closed for release 1.1:
+
+- The power breakdown of release 1.0 by kind and unit (run `power_1_0`).
+- The gated memory clocks in the specification, reviewed before the RTL, and
+  in the RTL, with the memory clock checker bound into the locked bench
+  (`make memory-gates`, seen failing on a capture gate opened for writes
+  only). Bench, coverage and mutants pass on the locked bench; two mutants
+  survive and are listed in `runs/function_checks.rst`.
+- The tree's handling of the gated clocks: each gate hangs with a leaf buffer
+  of its own at the level that brings its macro nearest its data registers.
+- The base built from the frozen RTL and signed off on every check but the
+  two that the met power goal trips (run `gates_1_1`).
+- The integration notes state the routing channel that the pins need between
+  tiles (5.676 um, 104 M5 and 80 M7 tracks), in place of abutment, which
+  would short the soft decisions of one tile to the samples of the next.
+- The ECO revision's repair stage is timed at both corners after its last
+  routing, and a miss stops `make eco` (`eco/eco_check.tcl`,
+  `make eco-check-bad`).
+- One copy of the repair stages' shared procedures, in `flow/reroute.tcl`.
 
 Open:
 
-- `make signoff` did not end in both sign-offs at 41e0363: the ECO
-  revision's recording run was stopped for want of memory and made again by
-  hand at the same commit (above).
-- The ECO revision's hold at FF is met by 12.2 ps at a one-stage register
-  path; the repair stage's last routing of the whole design is not timed
-  before sign-off, and moved single memory paths by up to 37 ps in run
-  `release_1_0`. The trace memory's inputs keep 40 ps of margin for that
-  reason (`doc/specification.rst`, ECO plan).
-- Known weakness: `eco/eco_repair.tcl` repeats the net signature and report
-  procedures of `flow/route_repair.tcl`, and its last lines those of
-  `eco/eco.tcl` (found by `duplicates`).
+- Release 1.1 itself: one `make signoff` from a clean checkout with
+  `build/` empty, `SIGNOFF PASS` for both revisions with `--record`, the own
+  checks and the views, then `make release`. Not run.
+- The ECO revision of the gated base: see the record of run `gates_1_1`;
+  its power goal stays in `tb/pending` until a sign-off of it.
+- The base's repair stage on the routed database reads its last hold at
+  -1.0 ps at fast in run `gates_1_1` (the path from `scan_in[25]`), where the
+  sign-off reads +5.5 ps on the same path, and does not act on it. The two
+  sessions place that input's external delay 6.5 ps apart.
+- The mutant that holds a history memory's `ren_in` at 1 survives: the read
+  clock is gated by the same enable, so no test can tell it apart.
+- The CMA error is computed in DD mode and thrown away (5.05 mW in release
+  1.0). Stopping it would change the error of the pairs in flight when a
+  configuration write returns the tile to CMA, so it is left running.
 
 ## Use
 
@@ -127,21 +175,23 @@ KLayout and Python 3. Only `SIGNOFF PASS` from `signoff` is a sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, vectors, lock, design, bench, coverage and mutants, the four-state check and the DD loop measurement, side by side with synthesis, floorplan and global placement with their checks (the floorplan check with its bad database) and `signoff run --early` |
+| `make ci` | the test command: model self-test, vectors, lock, design, bench, coverage and mutants, the four-state and memory clock checks with their bad inputs and the DD loop measurement, side by side with synthesis, floorplan and global placement with their checks (the floorplan check with its bad database) and `signoff run --early` |
 | `make signoff` | every result from a clean checkout: the base and the ECO revision to GDS, then `signoff run --record` on each, one after the other, the scan shift, four-state, fanout and measurement checks with their bad cases, and the hand-off views of both revisions (about five hours) |
 | `make release` | `signoff run --release` on both revisions, one after the other, on what `make signoff` built and recorded (the release bars compare figures with the record, so they run after it) |
 | `make cases` | writes the test vectors from the model |
 | `make bench` | the testbench through the sign-off command |
 | `make place`, `cts`, `global-route`, `detail-route`, `fill`, `route-repair`, `final`, `gds` | the base flow up to that stage; each stage restarts only when the content of its inputs changed |
-| `make eco` | the ECO revision from the routed base, to GDS (`eco/eco.tcl` on a copy of the base database, then the repair of the routed revision, `eco/eco_repair.tcl`) |
-| `make scan-shift`, `four-state`, `wide-nets`, `measure`, `measure-eco`, `dd-loop` | the project's own checks (`doc/own_checks.rst`, `doc/measurements.rst`); each has a `-bad` target that passes only when the check fails on its bad input (`measure-bad` covers both measurements) |
+| `make eco` | the ECO revision from the routed base, to GDS (`eco/eco.tcl` on a copy of the base database, then the repair of the routed revision, `eco/eco_repair.tcl`, and its timing after the last routing, `eco/eco_check.tcl`) |
+| `make scan-shift`, `four-state`, `memory-gates`, `wide-nets`, `measure`, `measure-eco`, `dd-loop` | the project's own checks (`doc/own_checks.rst`, `doc/measurements.rst`); each has a `-bad` target that passes only when the check fails on its bad input (`measure-bad` covers both measurements, and `eco-check-bad` the ECO's timing check) |
 | `make views` | the hand-off views of both revisions (abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order and clock cells) and their comparison (`doc/integration.rst`) |
 | `make picture`, `picture-eco` | the layout picture of each final database |
 
 `.ci/run` installs what CI needs and calls `make ci`. The function checks
 (8 threads) and the flow to global placement (6 threads) run side by side,
 and the whole took 19 minutes (1,137 s) on the 15 cores of the build machine
-with nothing else running, and 21 minutes while a layout run used 10 of them.
+with nothing else running, 21 minutes while a layout run used 10 of them, and
+19 minutes (1,136 s) at commit 37e683c, with the memory clock checks, beside a
+detailed routing on 10 threads.
 The flow stages of the OpenROAD
 flow scripts run one at a time, whatever `-j` make is given, because they do
 not name each other as prerequisites.

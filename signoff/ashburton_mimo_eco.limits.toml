@@ -11,8 +11,8 @@ name = ["soft_*"]
 modes = ["func"]
 output_ns = [0.0, 0.485]
 
-# cells added, resized and moved, at most 4% of the base's 101,031 instances
+# cells added, resized and moved, at most 4% of the gated base's 99,944 instances (run gates_1_1)
 [[goal]]
 figure = "eco_disturbance"
 value = "cells_added + cells_resized + cells_moved"
-max = 4041
+max = 3997

@@ -706,8 +706,9 @@ disturbance counts cells added, resized and moved among the base's standard
 cells and macros, without taps and fill.
 
 At most 4% of the base's instances may be added, resized or moved. The bus
-cells and repeaters take about 3,490 of the 4,041 that this allows for
-101,031 instances, which leaves about 550 for repair.
+cells and repeaters take about 3,500 of the 3,997 that this allows for the
+gated base's 99,944 instances (run ``gates_1_1``), which leaves about 500 for
+repair.
 
 Nets with a moved, added or resized cell, and the nets of the moved pins, are
 the changed nets. All signal wires are then removed, the whole design is routed

@@ -235,3 +235,29 @@ missing limit or database stops the script. In run ``route_release`` no net of
 the 101,624 after global routing was over 32 loads, and the synthesized
 netlist of the same run failed with 84 such nets.
 
+
+Timing of the repaired ECO revision
+-----------------------------------
+
+``eco/eco_check.tcl`` is a stage of ``make eco`` rather than a target of
+``scripts/checks.mk``. After the repair stage of the routed revision has
+routed the whole design again, ``eco/eco_extract.tcl`` extracts the result in
+a session of its own, and the check reads it with the stage's constraints and
+that SPEF at the slow and the fast corner in one session. It fails on a
+negative setup or hold slack at either corner and on any maximum slew or
+capacitance violation at either corner, and it stops without a verdict when
+an input is missing, the constraints define no clock, a slack is unset or the
+counts of the two corners disagree with the whole. It writes
+``5_eco_repair_check.txt`` beside the repair's summary, with the worst hold
+path into the trace memory. A failed check leaves no stamp, so the next
+``make eco`` runs it again and fails again.
+
+``make eco-check-bad`` runs it on the base's routed database against a copy
+of its constraints with a core period of 800 ps instead of 889, a hold
+uncertainty of 40 ps and limits of 150 ps of slew and 20 fF
+(``tests/cases/eco_check_bad.tcl``), and passes only when the check reports
+misses of setup, hold, slew and capacitance. On the rebuilt base of release
+1.0 (run ``power_1_0``) the check passed with its own constraints (setup
++32.9 ps at slow, hold +1.7 ps at fast) and failed the bad copy on all four.
+The check times the flow's constraints, in which the scan enable is free, and
+not the sign-off's two modes one at a time.

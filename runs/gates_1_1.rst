@@ -103,6 +103,23 @@ utilization                               45.98%              45.85%
 wire                                      478,263 um          474,776 um
 ========================================  ==================  ==================
 
+Own checks on the base
+----------------------
+
+Run on the base's database and netlist, from the repository's make targets
+with the work folders outside it:
+
+- ``make scan-shift``: 32 chains, 7,791 registers traced of 7,791 scan
+  registers, 800 shift cycles with Verilator, passed; ``scan-shift-bad``
+  failed its broken chain 26, as it must.
+- ``make wide-nets``: no net of 100,196 over 32 loads after global routing;
+  ``wide-nets-bad`` found 84 on the synthesized netlist, as it must.
+- ``make measure``: utilization 45.85%, SLVT share 32.4%, 99,944 instances,
+  ``core_clk`` skew 62.2 ps at SS and 50.1 ps at FF, bus flops within 11.8 and
+  23.0 ps of the mean arrival (against 25), all passing.
+- ``make four-state``, ``make dd-loop`` (25 cycles) and ``make memory-gates``
+  ran on the frozen RTL (``runs/function_checks.rst``).
+
 Power
 -----
 

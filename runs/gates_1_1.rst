@@ -1,5 +1,5 @@
-Run gates_1_1: the gated memory clocks through the base
-=======================================================
+Run gates_1_1: the gated memory clocks through both revisions
+=============================================================
 
 Run ``gates_1_1`` built the base from the RTL of commit 149d5b4, which gates
 every memory clock in its wrapper (specification, Memory clocks), with the
@@ -8,8 +8,10 @@ flow scripts of commit 9ed24cf, in a clone outside the repository with
 stood inside ``flow/cts_post.tcl``; commit 8747b9c later moved it unchanged
 into ``flow/clock_arrivals.tcl``. The base was then signed off with
 ``signoff run signoff/ashburton_mimo.toml -j 8`` (no ``--record``), and its
-ECO revision built with the scripts of commit 970f029 (below). It is a
-development run, not a release.
+ECO revision built by ``make eco`` with the scripts of commit 970f029 and
+signed off with ``signoff run signoff/ashburton_mimo_eco.toml -j 10``, with
+the disturbance bound that a later commit set for the gated base (3,997
+cells). It is a development run, not a release.
 
 The base's detailed routing was held for 11 minutes while run ``power_1_0``
 routed beside it, to stay within the memory; a held run repeats exactly.
@@ -203,3 +205,106 @@ Slack (ps)  Stages  Startpoint                                 Endpoint
 .. image:: gates_1_1/layout.png
    :width: 400
    :alt: routed layout of the base with gated memory clocks, cells coloured by unit
+
+ECO revision
+------------
+
+The ECO script, its repair stage and the new timing check after the repair's
+last routing ran on the gated base. From ``5_eco.txt``,
+``5_eco_repair.txt`` and ``5_eco_repair_check.txt``::
+
+    eco: disturbance: 0 cells added, 0 resized, 3498 moved, 3.50% of the base's 99944 cells and macros
+    eco repair: before: 1 slew and 0 capacitance misses; setup 15.4 ps at slow, hold -8.6 ps at fast, 8.1 ps at slow
+    eco repair: trace memory: hold -8.6 ps at fast; the clock's hold uncertainty reads 8.0 ps, and the pin gets 33.0
+    eco repair: repair: 280 cells added, 0 resized, 0 kept cells moved; 541 nets changed
+    eco repair: after: 0 slew and 0 capacitance misses; setup 15.4 ps at slow, hold 15.0 ps at fast, 19.0 ps at slow
+    eco check: slow: setup +17.3 ps, hold +19.3 ps, 0 slew and 0 capacitance violations
+    eco check: fast: setup +287.1 ps, hold +5.8 ps, 0 slew and 0 capacitance violations
+    eco check: trace memory: hold +17.7 ps at fast, into u_capture_control/u_trace/u_macro/wd_in[45]
+    eco check: pass
+
+The trace memory again held the worst hold path after the script's routing,
+although its clock now arrives 18.6 ps after its data registers at SS rather
+than 31.6. The repair stage gave its inputs 40 ps, as in release 1.0, and
+the last routing took 23 ps of it back (+40.8 to +17.7 ps at fast), which
+the new check read before sign-off. The ECO script took 42 minutes and the
+repair stage 41, each mostly in detailed routing, on 10 threads.
+
+Its sign-off::
+
+    SIGNOFF FAIL ashburton_mimo_eco (not signed off): 27 passed; failed: goals, record;
+      not applicable: lock, antenna, rebuilt, levels, faults
+    fail pending/power_mw: nothing fails under the pending row ashburton_mimo*:goals:power_mw: remove the row
+    fail power_mw: 75.338, recorded as 96.204 (within 1.92)
+
+As for the base, both failures are the power goal being met. The frozen
+check passed with no change to the logic, the clock tree, the outline, the
+pin order or the placement of any kept cell, and the disturbance is 3,778
+cells (280 added, 3,498 moved, 3.78% of the gated base's 99,944, against at
+most 3,997).
+
+==========================================  ==================  ====================
+Figure                                      Release 1.0 ECO     ``gates_1_1`` ECO
+==========================================  ==================  ====================
+workload power at TT                        96.20 mW            75.34 mW
+setup slack at SS                           +20.6 ps            +17.3 ps
+hold slack at FF                            +12.2 ps            +9.6 ps
+hold slack at SS                            +36.4 ps            +23.6 ps
+clock slew at TT                            44.24 ps            41.53 ps
+static drop                                 2.01%               1.70%
+disturbance                                 3,798 cells         3,778 cells
+instances (``make measure-eco``)            101,245             100,224
+SLVT share                                  32.4%               32.3%
+``core_clk`` skew, SS and FF                64.8, 51.3 ps       67.1, 48.5 ps
+bus flops from the mean, SS and FF          8.7, 17.5 ps        9.2, 21.5 ps
+==========================================  ==================  ====================
+
+Power of the revision by kind (``scripts/power_table.py``):
+
+=============================  =======  =============  ==============  ============  ==========
+Kind                           Cells    Internal (mW)  Switching (mW)  Leakage (mW)  Total (mW)
+=============================  =======  =============  ==============  ============  ==========
+macro Liberty power            8        9.86           0.01            1.03          10.90
+registers                      7,791    12.41          1.46            0.02          13.89
+logic                          82,714   9.67           9.83            0.42          19.92
+clock tree buffers             1,481    5.34           4.18            0.00          9.51
+clock gates                    17       0.01           0.01            0.00          0.02
+hold buffers                   5,960    0.72           0.58            0.00          1.30
+repair and port buffers        2,253    1.78           2.01            0.00          3.79
+taps and fill                  158,540  0.00           0.00            0.00          0.00
+macro_mw of the specification                                                        16.00
+total                                   39.80          18.06           1.48          75.34
+=============================  =======  =============  ==============  ============  ==========
+
+Five worst setup paths at SS and hold paths at FF in ``func``:
+
+Setup, func, SS
+
+==========  ======  =========================================================  ========================================================
+Slack (ps)  Stages  Startpoint                                                 Endpoint
+==========  ======  =========================================================  ========================================================
++17.3       22      ``u_mgmt_handler/cfg_weights[4]$_SDFF_PP1_``               ``u_phase_estimator/product[0][98]$_DFF_P_``
++18.7       15      ``u_phase_estimator/gen_argument[1].a_stage[12]$_DFF_P_``  ``u_phase_estimator/gen_argument[1].quarter[2]$_DFF_P_``
++19.8       19      ``u_mgmt_handler/cfg_weights[7]$_SDFF_PP0_``               ``u_phase_estimator/product[1][98]$_DFF_P_``
++20.8       15      ``u_phase_estimator/gen_argument[1].a_stage[8]$_DFF_P_``   ``u_phase_estimator/gen_argument[1].quarter[1]$_DFF_P_``
++22.1       17      ``u_phase_estimator/gen_argument[1].a_stage[12]$_DFF_P_``  ``u_phase_estimator/gen_argument[1].quarter[0]$_DFF_P_``
+==========  ======  =========================================================  ========================================================
+
+Hold, func, FF
+
+==========  ======  ============================================  ==========================================================
+Slack (ps)  Stages  Startpoint                                    Endpoint
+==========  ======  ============================================  ==========================================================
++9.6        3       ``scan_in[24]``                               ``u_fir_x/gen_slot[0].gen_part[1].first_stage[8]$_DFF_P_``
++10.8       3       ``u_capture_control/trace_data[43]$_DFF_P_``  ``u_derotator/fir_line[5][18]$_DFF_P_``
++12.5       4       ``u_capture_control/trace_data[24]$_DFF_P_``  ``u_derotator/loop_error[5]$_DFF_P_``
++13.0       2       ``u_bus_pipeline/bus_out[79]$_DFF_P_``        ``u_bus_pipeline/bus_out[73]$_DFF_P_``
++13.0       1       ``u_derotator/distance[0][3]$_DFF_P_``        ``u_capture_control/post_x_data[30]$_DFF_P_``
+==========  ======  ============================================  ==========================================================
+
+.. image:: gates_1_1/layout_eco.png
+   :width: 400
+   :alt: routed layout of the ECO revision with gated memory clocks, cells coloured by unit
+
+The views (``make views``) and the clock-cell comparison were not built from
+this run.

@@ -38,11 +38,12 @@ Release 1.1 is a drop-in replacement of release 1.0 that recovers power on
 the workload: the same function, ports, pin positions, outline, port budgets,
 throughput and ECO rules, with the specification's goal of at most 80.0 mW at
 the typical corner for both revisions. It is not yet released. Its RTL is
-frozen (below), the development run `gates_1_1` built the base from it and
-signed it off on every check but the two that the met power goal itself
-trips (75.21 mW against 96.07), and its ECO revision is described in that
-run's record. The release run, one `make signoff` from a clean checkout with
-`build/` empty followed by `make release`, has not been made.
+frozen (below). The development run `gates_1_1` built both revisions from it
+and signed each off on every check but the two that the met power goal
+itself trips: 75.21 mW for the base against 96.07, and 75.34 mW for the ECO
+revision against 96.20 (`runs/gates_1_1.rst`). The release run, one `make
+signoff` from a clean checkout with `build/` empty followed by `make
+release`, has not been made, so release 1.1 has no commit yet.
 
 ## RTL freeze
 
@@ -95,12 +96,13 @@ flow repeats exactly at 10 threads: run `power_1_0` rebuilt the base at commit
 969bded, whose flow is that of 41e0363, and its power and measurements equal
 those of `release_1_0b` to the last digit.
 
-Release 1.1 against release 1.0, base (run `gates_1_1`, a development run at
-the frozen RTL, not a release; `runs/gates_1_1.rst`):
+Release 1.1 against release 1.0 (run `gates_1_1`, a development run at the
+frozen RTL, not a release; `runs/gates_1_1.rst`). Each cell gives the base,
+and the ECO revision after the slash where it was measured:
 
 | Figure | Release 1.0 | Release 1.1, run `gates_1_1` |
 |---|---|---|
-| Workload power at TT | 96.07 mW | 75.21 mW |
+| Workload power at TT | 96.07 / 96.20 mW | 75.21 / 75.34 mW |
 | of it macro Liberty power | 31.30 mW | 10.90 mW |
 | of it registers | 13.89 mW | 13.88 mW |
 | of it logic | 19.99 mW | 19.85 mW |
@@ -109,15 +111,19 @@ the frozen RTL, not a release; `runs/gates_1_1.rst`):
 | of it repair and port buffers | 3.79 mW | 3.78 mW |
 | of it the specification's macro_mw | 16.00 mW | 16.00 mW |
 | leakage, within the rows above | 1.48 mW | 1.48 mW |
-| Instances | 100,951 | 99,944 |
-| SLVT share | 32.5% | 32.4% |
-| Setup slack at SS | +32.9 ps | +28.7 ps |
-| Hold slack at FF and SS | +3.2 ps, +13.9 ps | +5.5 ps, +12.1 ps |
-| core_clk skew at SS and FF | 56.1 ps, 47.5 ps | 62.2 ps, 50.1 ps |
-| Bus flops from the mean arrival, SS and FF | 8.4 ps, 19.2 ps | 11.8 ps, 23.0 ps |
+| Instances | 100,951 / 101,245 | 99,944 / 100,224 |
+| SLVT share | 32.5% / 32.4% | 32.4% / 32.3% |
+| Setup slack at SS | +32.9 / +20.6 ps | +28.7 / +17.3 ps |
+| Hold slack at FF | +3.2 / +12.2 ps | +5.5 / +9.6 ps |
+| Hold slack at SS | +13.9 / +36.4 ps | +12.1 / +23.6 ps |
+| core_clk skew at SS | 56.1 / 64.8 ps | 62.2 / 67.1 ps |
+| core_clk skew at FF | 47.5 / 51.3 ps | 50.1 / 48.5 ps |
+| Bus flops from the mean arrival, SS | 8.4 / 8.7 ps | 11.8 / 9.2 ps |
+| Bus flops from the mean arrival, FF | 19.2 / 17.5 ps | 23.0 / 21.5 ps |
 | Macro clocks from their data registers, SS | +3.8 to +41.5 ps | -4.5 to +25.6 ps |
-| Static drop | 2.01% | 1.70% |
-| Clock slew at TT | 43.35 ps | 42.47 ps |
+| Static drop | 2.01% / 2.01% | 1.70% / 1.70% |
+| Clock slew at TT | 43.35 / 44.24 ps | 42.47 / 41.53 ps |
+| ECO disturbance (at most 4%) | 3,798 cells | 3,778 cells (3.78%) |
 
 ## What is closed and what is open
 
@@ -139,8 +145,11 @@ Closed for release 1.1:
   survive and are listed in `runs/function_checks.rst`.
 - The tree's handling of the gated clocks: each gate hangs with a leaf buffer
   of its own at the level that brings its macro nearest its data registers.
-- The base built from the frozen RTL and signed off on every check but the
-  two that the met power goal trips (run `gates_1_1`).
+- Both revisions built from the frozen RTL and signed off on every check but
+  the two that the met power goal trips (run `gates_1_1`), with the scan
+  shift through every chain, the wide nets and the measurements passing on
+  the base and the measurements on the ECO revision. The power goal's row
+  has left `tb/pending`, which is empty.
 - The integration notes state the routing channel that the pins need between
   tiles (5.676 um, 104 M5 and 80 M7 tracks), in place of abutment, which
   would short the soft decisions of one tile to the samples of the next.
@@ -152,10 +161,10 @@ Closed for release 1.1:
 Open:
 
 - Release 1.1 itself: one `make signoff` from a clean checkout with
-  `build/` empty, `SIGNOFF PASS` for both revisions with `--record`, the own
-  checks and the views, then `make release`. Not run.
-- The ECO revision of the gated base: see the record of run `gates_1_1`;
-  its power goal stays in `tb/pending` until a sign-off of it.
+  `build/` empty, `SIGNOFF PASS` for both revisions with `--record` (which
+  also rewrites `runs/signoff.csv` from release 1.0's figures), the own checks
+  and the views of both revisions, then `make release`. Not run, so no
+  `SIGNOFF PASS` stands for release 1.1 yet.
 - The base's repair stage on the routed database reads its last hold at
   -1.0 ps at fast in run `gates_1_1` (the path from `scan_in[25]`), where the
   sign-off reads +5.5 ps on the same path, and does not act on it. The two

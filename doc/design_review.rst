@@ -145,7 +145,10 @@ the access edge and the gate's latch, core and management resets, the tap
 store's priorities, captures against reads, gaps in the 32-word history ring,
 shift mode and the clock-gating checks by reading, and ran cases on copies of
 the RTL. Those areas held. The four findings below changed the plan before
-the RTL was committed.
+the RTL was committed. Run ``gates_1_1`` (``runs/gates_1_1.rst``) then built
+both revisions from that RTL: the clock slew at TT was 42.47 ps, every macro
+was clocked between 8.5 ps before and 25.6 ps after its data registers, and
+the sign-off's electrical and clocks checks passed.
 
 ===  ==========  ===============================================================  ===============================================================  =====================================================
 Id   Severity    Failing case                                                     Fix                                                              Covered by

@@ -160,9 +160,10 @@ supplies at every M8 pin the largest static drop inside the block is 2.01%
 1.64% on ``VDD``, both at the west-edge history memory. Release 1.1 clocks
 each memory only when it is read or written, and its base took 75.2 mW, of
 which 26.9 mW are the macros, about 107 mA a rail, with a largest drop of
-1.70% (11.9 mV) (sign-off of the base in run ``gates_1_1``, not a release). The whole 2.5% of the specification is taken as
-the block's own, so the drop of the die's grid comes on top and must be
-budgeted by the die.
+1.70% (11.9 mV) (sign-off of the base in run ``release_1_1``, which made
+release 1.1). The whole 2.5% of the specification is taken as the block's
+own, so the drop of the die's grid comes on top and must be budgeted by the
+die.
 
 Clocks and resets
 -----------------
@@ -171,7 +172,7 @@ Clocks and resets
 inside the block. The mean insertion delay from the pin to the registers of
 ``core_clk`` is 303 ps at SS and 184 ps at FF, and that of ``mgmt_clk`` 165 ps
 and 96 ps (sign-off run of the base in run ``release_1_0``; 304, 183, 167 and
-99 ps in run ``gates_1_1``). Each SRAM clock pin has a leaf buffer of its own
+99 ps in run ``release_1_1``). Each SRAM clock pin has a leaf buffer of its own
 beside its macro, behind the memory's clock gate in release 1.1. The timing models carry these
 latencies, so the top level balances its clock to the pins with the models'
 arcs and does not add them again. The port budgets of the interface count from

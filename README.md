@@ -10,10 +10,10 @@ through-bus of other tiles crosses it with two register stages. Eight SRAM
 macros hold the input history, 64 tap sets, four constellation captures and a
 trace, and each is clocked only in the cycles that read or write it.
 
-<img src="runs/gates_1_1/layout.png" width="400" alt="routed layout of the base, cells coloured by unit">
+<img src="runs/release_1_1/layout.png" width="400" alt="routed layout of the base, cells coloured by unit">
 
-The picture is the routed base of run `gates_1_1`, with the gated memory
-clocks of release 1.1, the cells coloured by unit, the SRAMs named, the two
+The picture is the routed base of release 1.1 (run `release_1_1`), with the
+gated memory clocks, the cells coloured by unit, the SRAMs named, the two
 bus register bands outlined in black and the ECO columns, which the base
 keeps free, in red.
 
@@ -34,16 +34,22 @@ written: the two recording sign-offs ran side by side, and the kernel stopped
 the ECO revision's for want of memory, so that run was made again alone at
 the same commit on the same build.
 
-Release 1.1 is a drop-in replacement of release 1.0 that recovers power on
-the workload: the same function, ports, pin positions, outline, port budgets,
-throughput and ECO rules, with the specification's goal of at most 80.0 mW at
-the typical corner for both revisions. It is not yet released. Its RTL is
-frozen (below). The development run `gates_1_1` built both revisions from it
-and signed each off on every check but the two that the met power goal
-itself trips: 75.21 mW for the base against 96.07, and 75.34 mW for the ECO
-revision against 96.20 (`runs/gates_1_1.rst`). The release run, one `make
-signoff` from a clean checkout with `build/` empty followed by `make
-release`, has not been made, so release 1.1 has no commit yet.
+Release 1.1 is commit f1f63cb, a drop-in replacement of release 1.0 that
+recovers power on the workload: the same function, ports, pin positions,
+outline, port budgets, throughput and ECO rules, with the specification's goal
+of at most 80.0 mW at the typical corner for both revisions, met at 75.21 mW
+for the base and 75.34 mW for the ECO revision. Run `release_1_1`
+(`runs/release_1_1.rst`) built every result of both revisions with one `make
+signoff` at commit 432ade2, from a clone with `build/` empty, on 10 threads
+for the flow: `signoff run --record` gave `SIGNOFF PASS` for `ashburton_mimo`
+(28 passed) and `ashburton_mimo_eco` (29 passed), one after the other on 12
+cores, the own checks passed and `make views` built the views of both
+revisions. `make release` then gave `SIGNOFF PASS` for both with `--release`
+on the same build. Commit f1f63cb adds to commit 432ade2 only the run's
+record, its pictures and the `runs/signoff.csv` that the recording runs wrote,
+so it builds the same results and its record is the one that `make release`
+compared against. The run repeated the development run `gates_1_1` figure
+for figure.
 
 ## RTL freeze
 
@@ -57,60 +63,62 @@ enabled. Commit 149d5b4 gates each memory clock in its wrapper
 (review cases R27 to R30 in `doc/design_review.rst`). It went through the
 bench, coverage, mutants, the four-state check, the DD loop and the memory
 clock checker (`runs/function_checks.rst`), and through equivalence, the
-RTL comparison and the gate-level runs of the sign-off on the layout of run
-`gates_1_1`. Release 1.0's RTL stays frozen at commit 11c9a50. A later change
+RTL comparison and the gate-level runs of the sign-off on the layouts of runs
+`gates_1_1` and `release_1_1`. Release 1.0's RTL stays frozen at commit 11c9a50. A later change
 to `rtl/` or `macros/` must go through the same checks and the whole flow
 again.
 
 ## Targets and results
 
-Release 1.0, as released:
+Release 1.1, as released:
 
 | Target | Specification | Base | ECO revision | Run |
 |---|---|---|---|---|
-| Core clock | 0.889 ns at SS with 5% OCV | setup +32.9 ps at SS | +20.6 ps at SS | sign-off |
-| Hold | SS and FF | +3.2 ps at FF, +13.9 ps at SS | +12.2 ps at FF, +36.4 ps at SS | sign-off |
+| Core clock | 0.889 ns at SS with 5% OCV | setup +28.7 ps at SS | +17.3 ps at SS | sign-off |
+| Hold | SS and FF | +5.5 ps at FF, +12.1 ps at SS | +9.6 ps at FF, +23.6 ps at SS | sign-off |
 | Slew, capacitance, fanout | 320 ps, Liberty, 32 loads | all pass | all pass | sign-off |
-| Clock slew | 60 ps at TT | 43.35 ps | 44.24 ps | sign-off |
+| Clock slew | 60 ps at TT | 42.47 ps | 41.53 ps | sign-off |
 | Port budgets | samples 320 ps (ECO 420), soft decisions 440 ps (ECO 485), bus 400 ps, management 1.3 ns | met | met | sign-off |
 | Scan shift | every chain | 32 chains, 7,791 registers pass | same scan netlist | `make scan-shift` |
 | Throughput | 2 symbols a cycle | 2.0 | same RTL | bench, `test=workload` |
 | DD loop | at most 28 cycles | 25 cycles | same RTL | `make dd-loop` |
-| Instances | 52,000 (plan's estimate); 101,000 within 10% (planned size) | 100,951 routed | 101,245 | `make measure` |
-| Utilization | 46% | 45.98% | 45.98% | `make measure` |
+| Instances | 52,000 (plan's estimate); 101,000 within 10% (planned size) | 99,944 routed | 100,224 | `make measure` |
+| Utilization | 46% | 45.85% | 45.85% | `make measure` |
 | Outline | exactly 2:1 | die 139.86 x 279.72 um, core 137.70 x 277.56 um | kept by the script | sign-off |
-| SLVT share | at most 35% of cells | 32.5% | 32.4% | `make measure` |
-| core_clk skew | at most 80 ps | 56.1 ps at SS, 47.5 ps at FF | 64.8 ps at SS, 51.3 ps at FF | `make measure` |
-| Bus flops | within 25 ps of the mean arrival | 8.4 ps at SS, 19.2 ps at FF | 8.7 ps at SS, 17.5 ps at FF | `make measure` |
-| Static drop | 2.5% per rail | 2.01% | 2.01% | sign-off |
-| Power | at most 80.0 mW on the workload at TT (release 1.1) | 96.07 mW | 96.20 mW | sign-off |
-| ECO disturbance | at most 4% of the base's instances | | 3,798 cells (3.76%): 3,503 bus cells moved, 294 buffers added, 1 cell resized | sign-off goal |
-| Clock cells | unchanged by the ECO | | the same 1,501 cells, masters, places and orientations | sign-off frozen, `make views` |
+| SLVT share | at most 35% of cells | 32.4% | 32.3% | `make measure` |
+| core_clk skew | at most 80 ps | 62.2 ps at SS, 50.1 ps at FF | 67.1 ps at SS, 48.5 ps at FF | `make measure` |
+| Bus flops | within 25 ps of the mean arrival | 11.8 ps at SS, 23.0 ps at FF | 9.2 ps at SS, 21.5 ps at FF | `make measure` |
+| Static drop | 2.5% per rail | 1.70% | 1.70% | sign-off |
+| Power | at most 80.0 mW on the workload at TT | 75.21 mW | 75.34 mW | sign-off |
+| ECO disturbance | at most 4% of the base's instances | | 3,778 cells (3.78% of 99,944): 3,498 bus cells moved, 280 buffers added | sign-off goal |
+| Clock cells | unchanged by the ECO | | the same 1,505 cells, masters, places and orientations | sign-off frozen, `make views` |
 | Testbench | every run passes | 11 of 11 | same RTL | bench |
+| Memory clocks | no read or write with the gate closed | 11 of 11 runs | same RTL | `make memory-gates` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | | mutants |
 | Coverage | 90% of lines and branches | 99.8% of lines, 97.7% of branches | | coverage |
 
-All figures of this table come from run `release_1_0b`
-(`runs/release_1_0b.rst`), which built both revisions at commit 41e0363. The
-flow repeats exactly at 10 threads: run `power_1_0` rebuilt the base at commit
-969bded, whose flow is that of 41e0363, and its power and measurements equal
-those of `release_1_0b` to the last digit.
+All figures of this table come from run `release_1_1`
+(`runs/release_1_1.rst`), which built both revisions at commit 432ade2. The
+flow repeats exactly at 10 threads: run `power_1_0` rebuilt release 1.0 to the
+last digit of run `release_1_0b`, and run `release_1_1` gave every figure of
+the development run `gates_1_1`.
 
-Release 1.1 against release 1.0 (run `gates_1_1`, a development run at the
-frozen RTL, not a release; `runs/gates_1_1.rst`). Each cell gives the base,
-and the ECO revision after the slash where it was measured:
+Release 1.1 against release 1.0 (runs `release_1_1` and `release_1_0b`; the
+power by kind of release 1.0 is from run `power_1_0`, which rebuilt it to the
+same 96.07 mW). Each cell gives the base, and the ECO revision after the slash
+where it was measured:
 
-| Figure | Release 1.0 | Release 1.1, run `gates_1_1` |
+| Figure | Release 1.0 | Release 1.1 |
 |---|---|---|
 | Workload power at TT | 96.07 / 96.20 mW | 75.21 / 75.34 mW |
-| of it macro Liberty power | 31.30 mW | 10.90 mW |
-| of it registers | 13.89 mW | 13.88 mW |
-| of it logic | 19.99 mW | 19.85 mW |
-| of it clock tree buffers and clock gates | 9.76 mW | 9.53 mW |
-| of it hold buffers | 1.34 mW | 1.27 mW |
-| of it repair and port buffers | 3.79 mW | 3.78 mW |
-| of it the specification's macro_mw | 16.00 mW | 16.00 mW |
-| leakage, within the rows above | 1.48 mW | 1.48 mW |
+| of it macro Liberty power | 31.30 mW | 10.90 / 10.90 mW |
+| of it registers | 13.89 mW | 13.88 / 13.89 mW |
+| of it logic | 19.99 mW | 19.85 / 19.92 mW |
+| of it clock tree buffers and clock gates | 9.76 mW | 9.53 / 9.53 mW |
+| of it hold buffers | 1.34 mW | 1.27 / 1.30 mW |
+| of it repair and port buffers | 3.79 mW | 3.78 / 3.79 mW |
+| of it the specification's macro_mw | 16.00 mW | 16.00 / 16.00 mW |
+| leakage, within the rows above | 1.48 mW | 1.48 / 1.48 mW |
 | Instances | 100,951 / 101,245 | 99,944 / 100,224 |
 | SLVT share | 32.5% / 32.4% | 32.4% / 32.3% |
 | Setup slack at SS | +32.9 / +20.6 ps | +28.7 / +17.3 ps |
@@ -124,6 +132,9 @@ and the ECO revision after the slash where it was measured:
 | Static drop | 2.01% / 2.01% | 1.70% / 1.70% |
 | Clock slew at TT | 43.35 / 44.24 ps | 42.47 / 41.53 ps |
 | ECO disturbance (at most 4%) | 3,798 cells | 3,778 cells (3.78%) |
+
+The full table of release 1.0 as released is in the README of commit 41e0363,
+and its run record in `runs/release_1_0b.rst`.
 
 ## What is closed and what is open
 
@@ -145,11 +156,15 @@ Closed for release 1.1:
   survive and are listed in `runs/function_checks.rst`.
 - The tree's handling of the gated clocks: each gate hangs with a leaf buffer
   of its own at the level that brings its macro nearest its data registers.
-- Both revisions built from the frozen RTL and signed off on every check but
-  the two that the met power goal trips (run `gates_1_1`), with the scan
-  shift through every chain, the wide nets and the measurements passing on
-  the base and the measurements on the ECO revision. The power goal's row
-  has left `tb/pending`, which is empty.
+- Release 1.1 itself (run `release_1_1`): one `make signoff` from a clean
+  checkout with `build/` empty gave `SIGNOFF PASS` for both revisions with
+  `--record`, the own checks passed (the scan shift through 32 chains and
+  7,791 registers, four-state, the memory clock checker, wide nets, the
+  measurements of both revisions, the DD loop, and each bad case failing),
+  `make views` built the views of both revisions with the clock cells and
+  pins compared, and `make release` gave `SIGNOFF PASS` for both with
+  `--release`. The power goal is met by both revisions, and `tb/pending` is
+  empty.
 - The integration notes state the routing channel that the pins need between
   tiles (5.676 um, 104 M5 and 80 M7 tracks), in place of abutment, which
   would short the soft decisions of one tile to the samples of the next.
@@ -160,17 +175,18 @@ Closed for release 1.1:
 
 Open:
 
-- Release 1.1 itself: one `make signoff` from a clean checkout with
-  `build/` empty, `SIGNOFF PASS` for both revisions with `--record` (which
-  also rewrites `runs/signoff.csv` from release 1.0's figures), the own checks
-  and the views of both revisions, then `make release`. Not run, so no
-  `SIGNOFF PASS` stands for release 1.1 yet.
 - The base's repair stage on the routed database reads its last hold at
-  -1.0 ps at fast in run `gates_1_1` (the path from `scan_in[25]`), where the
-  sign-off reads +5.5 ps on the same path, and does not act on it. The two
-  sessions place that input's external delay 6.5 ps apart.
+  -1.0 ps at fast in runs `gates_1_1` and `release_1_1` (the path from
+  `scan_in[25]`), where the sign-off reads +5.5 ps on the same path, and does
+  not act on it. The two sessions place that input's external delay 6.5 ps
+  apart.
 - The mutant that holds a history memory's `ren_in` at 1 survives: the read
   clock is gated by the same enable, so no test can tell it apart.
+- The mutant that holds the old fan-out valid reset survives
+  (`runs/function_checks.rst`).
+- `duplicates` finds repeated code among the three single-port memory
+  wrappers (the same clock gate instance in each) and among the memory clock
+  checker's bind statements.
 - The CMA error is computed in DD mode and thrown away (5.05 mW in release
   1.0). Stopping it would change the error of the pairs in flight when a
   configuration write returns the tile to CMA, so it is left running.
@@ -185,7 +201,7 @@ KLayout and Python 3. Only `SIGNOFF PASS` from `signoff` is a sign-off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model self-test, vectors, lock, design, bench, coverage and mutants, the four-state and memory clock checks with their bad inputs and the DD loop measurement, side by side with synthesis, floorplan and global placement with their checks (the floorplan check with its bad database) and `signoff run --early` |
-| `make signoff` | every result from a clean checkout: the base and the ECO revision to GDS, then `signoff run --record` on each, one after the other, the scan shift, four-state, fanout and measurement checks with their bad cases, and the hand-off views of both revisions (about five hours) |
+| `make signoff` | every result from a clean checkout: the base and the ECO revision to GDS, then `signoff run --record` on each, one after the other, the scan shift, four-state, fanout and measurement checks with their bad cases, and the hand-off views of both revisions (4 hours 5 minutes in run `release_1_1`) |
 | `make release` | `signoff run --release` on both revisions, one after the other, on what `make signoff` built and recorded (the release bars compare figures with the record, so they run after it) |
 | `make cases` | writes the test vectors from the model |
 | `make bench` | the testbench through the sign-off command |

@@ -97,10 +97,11 @@ load_ff = 5.0
 figure = "bench_symbols_per_cycle"
 min = 2.0
 
-# outline fixed at RTL freeze from 46% utilization, north-south twice east-west: die 139.86 x 279.72 um
+# outline fixed at RTL freeze from 46% utilization, north-south twice east-west; area recovery of release 2.0
+# takes it from 139.86 x 279.72 um (39,121.7 um2) to at most 35,000 um2, about 14% less standard-cell area
 [[goal]]
 figure = "die_area_um2"
-max = 39121.7
+max = 35000.0
 
 # power of the sustained workload at the typical corner, for the power recovery of release 1.1: the ten macro
 # clock pins draw about 30 mW at 1.125 GHz, six of them on memories that are idle in the workload

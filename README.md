@@ -184,9 +184,6 @@ Open:
   clock is gated by the same enable, so no test can tell it apart.
 - The mutant that holds the old fan-out valid reset survives
   (`runs/function_checks.rst`).
-- `duplicates` finds repeated code among the three single-port memory
-  wrappers (the same clock gate instance in each) and among the memory clock
-  checker's bind statements.
 - The CMA error is computed in DD mode and thrown away (5.05 mW in release
   1.0). Stopping it would change the error of the pairs in flight when a
   configuration write returns the tile to CMA, so it is left running.

@@ -546,6 +546,27 @@ the derotator 15,854, the two FIR halves 21,760 together, and the rest
 (management, capture, sample input, bus pipeline and top-level buffers)
 13,757.
 
+Outline of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 recovers area. Its goal is a die of at most 35,000 um2 for both
+revisions, against the 39,121.7 um2 of release 1.1. The rule for the outline
+stays as above: it is fixed at RTL freeze from 46% utilization, and the die is
+exactly twice as tall as wide on the site and row grid, with the core 1.08 um
+inside it on every side. A die of width ``w`` has an area of ``2 w^2``, so
+``w`` may be at most ``sqrt(17,500) = 132.29`` um, and the largest multiple of
+0.27 um below that is 132.03 um. The planned die is therefore 132.03 um by 264.06 um
+(34,863.8 um2), with a core of 129.87 um by 261.90 um (34,013.0 um2). At 46%
+the core holds 15,646 um2, of which the macros take 3,867 um2, so the
+standard cells with scan may take at most 11,779 um2 at synthesis. The rule
+gives this die for 11,715 to 11,779 um2 and a smaller die below that.
+
+The release 1.1 netlist measures 13,656 um2 of standard cells with scan twins
+(run ``plan_2_0``), so release 2.0 must save about 1,880 um2 (14%) of
+standard-cell area. The synthesis of the release 2.0 RTL at freeze fixes the
+die by the same rule, and the floorplan and power-grid scripts derive every
+position from that outline.
+
 Floorplan
 ---------
 
@@ -586,6 +607,32 @@ cells. The bus flops have their own leaf buffers, placed midway between the
 base and the ECO bands, so both revisions see the same leaf wire, and in the
 base they are held within 25 ps of the mean clock arrival.
 
+At the planned outline of release 2.0 the scripts place the macros as below
+(lower-left corners in um, runs ``release_1_1`` and ``plan_2_0``). The west macros keep their x,
+the east macros keep their distance from the east edge, and the trace and the
+Y capture pair keep their heights above the south band. The other macros move
+down with the middle of the core. The channels are as wide as in release 1.1,
+within 0.02 um.
+
+=================================  ============================  ============================
+Macro                              Release 1.1                   Release 2.0, planned
+=================================  ============================  ============================
+``u_hist_x``                       1.080, 149.856                1.080, 142.032
+``u_hist_y``                       1.080, 113.088                1.080, 105.264
+``u_tap_store``                    1.080, 218.592                1.080, 202.944
+``u_cap_pre_x``, ``u_cap_post_x``  117.060 and 130.420, 176.592  109.230 and 122.590, 160.944
+``u_cap_pre_y``, ``u_cap_post_y``  117.060 and 130.420, 61.008   109.230 and 122.590, 61.008
+``u_trace``                        122.060, 14.064               114.230, 14.064
+=================================  ============================  ============================
+
+The 7.83 um of width that the die loses all come out of the logic between
+the west and east macros. The space from the tap store to the inner capture
+macros narrows from 82.73 um to 74.90 um, and that from the history memories
+to the capture pairs from 109.90 um to 102.07 um. The through-bus pins span
+x 83.292 to 120.012 um in the base and the ECO columns x 43.292 to 83.292 um,
+so the columns begin 8.96 um east of the tap store, against 16.83 um in
+release 1.1.
+
 Power grid
 ----------
 
@@ -597,6 +644,10 @@ west-edge memories ran too far along M7. Every macro is joined by M5 straps
 over its M4 supply pins. The project has one level, so the whole 2.5% static drop per rail is the tile's
 own limit. The drop is computed with 3 mW for each 64x256 and 256x64 macro,
 2 mW for each 256x32 and 1 mW for each 32x46.
+
+At the planned outline of release 2.0 the denser M5 straps span x 36.48 to
+106.87 um, 14 of each net against 15 in release 1.1. M7 carries 12 straps of
+each net, and M8 24 (26 of ``VSS`` and 25 of ``VDD`` in release 1.1).
 
 Clock tree
 ----------

@@ -13,11 +13,21 @@ place, connect, feed and time the block.
 Outline
 -------
 
-The die is 139.86 um east to west by 279.72 um north to south, exactly twice
-as tall as wide, and the core sits 1.08 um inside it on every side. Both
-revisions have the same outline. Signal pins lie on the die edge, and
-supply pins on the M8 straps over the whole block. Signal routing inside the
-block uses M2 to M7.
+The die of release 2.0 is planned at 132.03 um east to west by 264.06 um north
+to south, exactly twice as tall as wide, and the core sits 1.08 um inside it
+on every side. Both revisions have the same outline. Signal pins lie on the
+die edge, and supply pins on the M8 straps over the whole block. Signal
+routing inside the block uses M2 to M7.
+
+Release 2.0 is a derivative of release 1.1 (139.86 um by 279.72 um), not a
+drop-in replacement. Its outline, pin positions and row pitch are new,
+while the ports, their order, layers and pitches, and their edges stay as
+they were. The outline is fixed at the RTL freeze of release 2.0 by the rule
+of the specification (Sizing) and may come out smaller than planned. The
+figures in this document are those of the planned outline, read from the
+floorplan of run ``plan_2_0`` (the release 1.1 netlist at that outline). The
+final figures come from the views of the frozen outline (``make views``) in
+the release run.
 
 Signal pins
 -----------
@@ -30,27 +40,30 @@ die.
 =================  =====  =====  ========================================  ======================  ========
 Group              Edge   Layer  Order                                     First and last pin      Pitch
 =================  =====  =====  ========================================  ======================  ========
-samples            west   M4     ``sample_frame``, ``sample_valid``,       y 143.436 to 136.380    0.144 um
+samples            west   M4     ``sample_frame``, ``sample_valid``,       y 135.612 to 128.556    0.144 um
                                  ``sample_data[47]`` to ``[0]``
-core clock         west   M4     ``core_clk``, ``core_rst_n``              y 128.892 to 128.604    0.288 um
-management in      west   M4     ``mgmt_clk``, ``mgmt_rst_n``,             y 110.076 to 106.908    0.288 um
+core clock         west   M4     ``core_clk``, ``core_rst_n``              y 121.020 to 120.732    0.288 um
+management in      west   M4     ``mgmt_clk``, ``mgmt_rst_n``,             y 102.252 to 99.084     0.288 um
                                  ``mgmt_in_last``, ``mgmt_in_valid``,
                                  ``mgmt_in_data[7]`` to ``[0]``
-test in            west   M4     ``test_mode``, ``scan_en``,               y 103.068 to 93.564     0.288 um
+test in            west   M4     ``test_mode``, ``scan_en``,               y 95.244 to 85.740      0.288 um
                                  ``scan_in[31]`` to ``[0]``
-soft decisions     east   M4     ``soft_frame``, ``soft_valid``,           y 143.436 to 136.380    0.144 um
+soft decisions     east   M4     ``soft_frame``, ``soft_valid``,           y 135.612 to 128.556    0.144 um
                                  ``soft_data[47]`` to ``[0]``
-management out     east   M4     ``mgmt_out_last``, ``mgmt_out_valid``,    y 267.516 to 264.924    0.288 um
+management out     east   M4     ``mgmt_out_last``, ``mgmt_out_valid``,    y 251.868 to 249.276    0.288 um
                                  ``mgmt_out_data[7]`` to ``[0]``
-test out           east   M4     ``scan_out[31]`` to ``[0]``               y 262.524 to 253.596    0.288 um
-through-bus in     north  M5     ``fec_bus_in[0]`` to ``[255]``            x 91.164 to 127.884     0.144 um
-through-bus out    south  M5     ``fec_bus_out[0]`` to ``[255]``           x 91.164 to 127.884     0.144 um
+test out           east   M4     ``scan_out[31]`` to ``[0]``               y 246.876 to 237.948    0.288 um
+through-bus in     north  M5     ``fec_bus_in[0]`` to ``[255]``            x 83.292 to 120.012     0.144 um
+through-bus out    south  M5     ``fec_bus_out[0]`` to ``[255]``           x 83.292 to 120.012     0.144 um
 =================  =====  =====  ========================================  ======================  ========
 
 The through-bus pins of the north and south edges stand at the same x, bit 0
 to the west, so the bus passes straight through the tile from north to south.
 The ECO revision moves both bus bands 833 M5 tracks west (39.984 um, the track
-nearest 40 um, to x 51.180 to 87.900) and leaves every other pin in place.
+nearest 40 um, to x 43.308 to 80.028) and leaves every other pin in place.
+Against release 1.1 the side pins lie 7.824 um (samples and soft decisions) to
+15.648 um (management and scan outputs) lower, and the through-bus pins 7.872
+um further west.
 
 Row and channels
 ----------------
@@ -58,7 +71,7 @@ Row and channels
 The tiles stand in one row, numbered 0 to 31 from the west, with a routing
 channel between neighbours. They cannot abut, because the soft decisions of one
 tile and the samples of the next lie on the same M4 tracks at the same heights,
-and the management chain leaves the east edge about 155 um north of where it
+and the management chain leaves the east edge about 150 um north of where it
 enters the west edge. The abstract obstructs M1 to M8 over the whole outline,
 so a net of a side pin reaches its tile only through the channel at that edge.
 There it runs across to the neighbouring tile or along the channel to the north
@@ -71,16 +84,16 @@ and the west-edge groups of tile N+1.
 ==============================  =============  ==================  ========================  ====  =====  ======
 Group                           Edge           Pins at y (um)      Other end                 Nets  Layer  Tracks
 ==============================  =============  ==================  ========================  ====  =====  ======
-soft decisions                  tile N east    136.380 to 143.436  FEC, past the row end     50    M5     50
-samples                         tile N+1 west  136.380 to 143.436  subcarrier demux, past    50    M5     50
+soft decisions                  tile N east    128.556 to 135.612  FEC, past the row end     50    M5     50
+samples                         tile N+1 west  128.556 to 135.612  subcarrier demux, past    50    M5     50
                                                                    the row end
-``core_rst_n``, ``mgmt_rst_n``  tile N+1 west  128.604, 109.788    row end                   2     M5     2
-``test_mode``, ``scan_en``      tile N+1 west  103.068, 102.780    row end                   2     M5     2
-``core_clk``, ``mgmt_clk``      tile N+1 west  128.892, 110.076    row end                   2     M7     6
-management chain                tile N east    264.924 to 267.516  tile N+1 west, y 106.908  10    M7     10
-                                                                   to 109.500
-``scan_in``                     tile N+1 west  93.564 to 102.492   row end                   32    M7     32
-``scan_out``                    tile N east    253.596 to 262.524  row end                   32    M7     32
+``core_rst_n``, ``mgmt_rst_n``  tile N+1 west  120.732, 101.964    row end                   2     M5     2
+``test_mode``, ``scan_en``      tile N+1 west  95.244, 94.956      row end                   2     M5     2
+``core_clk``, ``mgmt_clk``      tile N+1 west  121.020, 102.252    row end                   2     M7     6
+management chain                tile N east    249.276 to 251.868  tile N+1 west, y 99.084   10    M7     10
+                                                                   to 101.676
+``scan_in``                     tile N+1 west  85.740 to 94.668    row end                   32    M7     32
+``scan_out``                    tile N east    237.948 to 246.876  row end                   32    M7     32
 total                                                                                        180          M5 104, M7 80
 ==============================  =============  ==================  ========================  ====  =====  ======
 
@@ -94,8 +107,8 @@ track, so the soft decisions must turn onto the western M5 tracks and the
 samples onto the eastern ones, each stub ending short of the other.
 
 All 180 nets pass one height when every group runs to the north end of the
-row, between the highest scan output (y 262.524) and the lowest chain output
-(y 264.924). With the south end at most 170 pass one height, and with the scan
+row, between the highest scan output (y 246.876) and the lowest chain output
+(y 249.276). With the south end at most 170 pass one height, and with the scan
 chains stitched from tile to tile inside the channel, 148. The channel is sized
 for 180 so that it serves either end and either scan arrangement.
 
@@ -103,33 +116,37 @@ M7 sets the width. Its 80 tracks at 0.064 um need 5.120 um, against 4.992 um
 for the 104 M5 tracks at 0.048 um. A margin of 8 M7 tracks (0.512 um, 10%) is
 added for the spacing that the outer tracks must keep from the tile
 obstruction at each wall and for the detours of the top-level router. The row
-pitch, 139.860 um plus 5.632 um, is then rounded up to a multiple of 0.192 um,
+pitch, 132.030 um plus 5.632 um, is then rounded up to a multiple of 0.192 um,
 the least common multiple of the M5 and M7 pitches, so that every channel has
 the same tracks and the through-bus pins stay on M5 tracks. This gives a row
-pitch of 145.536 um and a channel 5.676 um wide.
+pitch of 137.664 um and a channel 5.634 um wide.
 
 =====  ========  ======  ==============  =====
 Layer  Pitch     Needed  In the channel  Spare
 =====  ========  ======  ==============  =====
-M5     0.048 um  104     117             13
-M7     0.064 um  80      88              8
+M5     0.048 um  104     116             12
+M7     0.064 um  80      87              7
 =====  ========  ======  ==============  =====
 
 A track counts as in the channel when its wire keeps the layer's spacing from
-both walls. The spare M5 tracks take the M5 and M6 landings of the via stacks
-where the M7 groups drop to their M4 pins.
+both walls. With that spacing 88 M7 tracks need at least 5.664 um, and the
+rounding adds only 2 nm to the 5.632 um here, so the channel holds 87 and the
+M7 spare is 7 tracks, one fewer than the margin. The next pitch, 137.856 um (a
+channel of 5.826 um), holds 120 M5 and 90 M7 tracks. The spare M5 tracks take
+the M5 and M6 landings of the via stacks where the M7 groups drop to their M4
+pins.
 
 The lower-left corner of every tile must lie on a multiple of 0.192 um in x and
 of 0.048 um in y from the die origin, which keeps the side pins on M4 tracks.
-Tile N stands 145.536 N um east of tile 0, and the row spans 4651.476 um from
+Tile N stands 137.664 N um east of tile 0, and the row spans 4399.614 um from
 the west edge of tile 0 to the east edge of tile 31. The channels west of tile
 0 and east of tile 31 carry only the groups of their own edge (98 and 92 nets,
 with the two ends of the management chain) and keep the same width, which
-makes the row 4662.828 um long.
+makes the row 4410.882 um long.
 
-No cell is placed in the channel. The longest 1.125 GHz run in it, 143.4 um of
+No cell is placed in the channel. The longest 1.125 GHz run in it, 135.5 um of
 M5 from a sample or soft-decision pin to the row end, has a wire delay of about
-34 ps (RC/2 with the platform's M5 figures), and no repeater is needed inside
+30 ps (RC/2 with the platform's M5 figures), and no repeater is needed inside
 the row. The top level must keep out of the channel:
 
 * standard cells and repeaters, because the channel has no rows and every
@@ -139,17 +156,19 @@ the row. The top level must keep out of the channel:
 * signal wires on M8 and above, which belong to the grid
 * every net not in the table, the through-bus included
 
-The figures in this section are derived from the pin script, the floorplan
-settings and the platform's technology LEF. No top-level layout has been built
-with them.
+The figures in this section are those of the planned outline, derived from
+the pins of run ``plan_2_0`` and the platform's technology LEF, and the final
+figures come from the frozen outline's views. No top-level layout has been
+built with them.
 
 Supplies
 --------
 
 ``VDD`` and ``VSS`` are pins on M8 straps that run east to west across the
 whole width, 1.6 um wide. ``VSS`` lies at y = 5.08 um and every 10.8 um above
-it (26 straps), and ``VDD`` 3.2 um above each ``VSS`` strap up to y = 267.48
-um (25 straps). The die's grid must join every strap of both nets.
+it up to y = 253.48 um, and ``VDD`` 3.2 um above each ``VSS`` strap, 24 straps
+of each net at the planned outline (run ``plan_2_0``). The die's grid must
+join every strap of both nets.
 
 The sustained workload (``test=workload``, 2.25 GBd on both polarizations)
 takes 96.1 mW at the typical corner in release 1.0 (sign-off run of the base
@@ -191,7 +210,7 @@ where the revised top-level floorplan needs it:
 ==========================  ==================================  ==================================
 Item                        Base                                ECO revision
 ==========================  ==================================  ==================================
-through-bus pins            x 91.164 to 127.884 um              x 51.180 to 87.900 um
+through-bus pins            x 83.292 to 120.012 um              x 43.308 to 80.028 um
 bus flops and their         under the pins, east part of the    under the pins, in the columns
 port and hold buffers       north and south bands               that the base keeps free
 bus repeaters (wire and     on the stage-to-stage wires and     40 um west of their base places,

@@ -171,3 +171,100 @@ R30  minor       The history read enable is named as one stage ahead of the     
                  gradient stage, which is e+22, while the edge given is e+20. An  loaded at e+20, for the read at e+21.                            against the model.
                  enable taken by that name reads the wrong slot.
 ===  ==========  ===============================================================  ===============================================================  =====================================================
+
+Review of the outline of release 2.0
+------------------------------------
+
+The area recovery of release 2.0 changes the outline, the pin positions and
+the row pitch, so the change was reviewed by a reviewer who had no part in
+it. The review read the requirements, the specification (Outline of release
+2.0 under Sizing, and the additions to Floorplan and Power grid), the
+integration notes (Outline, Signal pins, Row and channels, Supplies), the
+scripts that derive the floorplan and the power grid from the outline, the
+ECO script and its repair stage, and the sign-off limits of both revisions.
+On the floorplan and placed databases of run ``plan_2_0``, which hold the
+release 1.1 netlist at the planned outline, the review read the macro
+places, pins, bus regions, blockages and straps, and routed the placed
+database globally on one thread. The release 2.0 RTL does not exist yet, so
+no synthesis, clock tree, detailed routing, sign-off timing or drop was run
+at the new outline, and the instance count of the new base is projected from
+release 1.1 in proportion to the cell area. Seven findings change the plan.
+The last three cases were found already handled.
+
+===  ==========  ===============================================================  ===============================================================  =====================================================
+Id   Severity    Failing case                                                     Fix                                                              Covered by
+===  ==========  ===============================================================  ===============================================================  =====================================================
+R31  serious     The goal admits no die wider than 132.03 um, which the rule      The specification lists the saving by unit, each confirmed by a  A trial synthesis record of release 2.0 with the area
+                 gives for at most 11,779 um2 of cells with scan. A frozen        trial synthesis of the changed RTL, and aims at least 1% (about  by unit, the outline line of the floorplan log, and
+                 netlist of 11,800 um2 gives a die of 132.30 by 264.60 um         120 um2) below 11,779 um2, since the first synthesis and the     the sign-off's die area goal.
+                 (35,006.6 um2) and misses the goal. The plan states no margin    release 1.1 netlist of the same architecture already differ by
+                 and does not say where the 1,877 um2 are saved, which is 17% of  52 um2. It states that RTL whose netlist exceeds 11,779 um2 is
+                 the 10,817 um2 of the release 1.1 netlist outside its            not frozen.
+                 registers, while the pins and row pitch of 132.03 um already go
+                 to the top level.
+R32  serious     A frozen outline is checked for its shape only. In the           ``flow/outline.tcl`` stops when a frozen outline differs from    The CI flow through global placement,
+                 floorplan log of run ``plan_2_0`` the rule gave 139.86 um for    the die that the rule gives for the synthesized netlist, since   ``make measure``, and a bad case with the frozen die
+                 that netlist, and the frozen 132.03 um was built at 51.5%        after the freeze the two must agree exactly. A planning run      one step (0.27 um) too wide that must fail.
+                 without a stop. Here one step of 0.27 um moves utilization by    such as ``plan_2_0`` says so by a setting of its own. The
+                 0.19 points, so ``make measure`` (46% within 0.5) passes the     floorplan settings drop the release 1.1 die while the release
+                 frozen 132.03 um die for any netlist from 11,609 to 11,949 um2,  2.0 RTL is written and take the rule's die at the freeze, and
+                 for which the rule gives 131.49 to 132.84 um. A netlist of       ``make measure`` checks the die against the rule instead of a
+                 11,900 um2 then meets the area goal at 46.4%, where the rule     band of utilization.
+                 gives 132.57 um (35,149.6 um2). The CI floorplan check allows 5
+                 points and passes the release 1.1 die, still in the floorplan
+                 settings, at 41 to 43%.
+R33  serious     If the instance count falls with the cell area, the release 2.0  The ECO plan takes its budget as 4% of the release 2.0 base's    The Sizing projection, checked against the first
+                 base has about 86,200 instances (99,944 times 11,779 over        instances from that base's run, and the ECO limits are set to    routed base of release 2.0, and the ECO run's
+                 13,656), and 4% allows 3,448 cells. The ECO moves about 3,500    it at the freeze. ``eco/eco.tcl`` stops when its disturbance     disturbance goal against the restated limit.
+                 bus cells whatever the base's size (3,498 in release 1.1, of     exceeds 4% of the base that it read. Before the freeze the plan
+                 them 1,024 flops and inverters), and the release 1.1 revision    projects the base's count and the moved set. The bus cells
+                 added 280 buffers, 3,778 cells or 4.4% of such a base. The ECO   alone need a base of 87,450 instances, and with release 1.1's
+                 limits still allow 3,997, 4% of the release 1.1 base, so         repair 94,450. Where the projection falls short, the plan
+                 sign-off would pass a revision over the 4% that the              reduces the moved set (its 2,474 port, wire and hold buffers
+                 requirements allow.                                              come from the flow's repair), since the base may not grow by
+                                                                                  added logic.
+R34  serious     The width rule multiplies 88 M7 tracks (80 nets and 8 of         The rule takes the smallest pitch on the 0.192 um grid whose     The row and channel figures of the integration notes,
+                 margin) by the pitch, 5.632 um, and rounds the row pitch up to   channel holds 88 M7 and 104 M5 tracks with the layer's spacing   recomputed from the frozen outline's pin file and the
+                 0.192 um. At 132.03 um this gives 137.664 um and a channel of    from both walls (88 M7 tracks need 5.664 um). At the planned     technology LEF in the release run.
+                 5.634 um, which holds 87 M7 tracks with the spacing from both    die that is 137.856 um, a channel of 5.826 um with 90 M7 and
+                 walls, so the margin that the integration notes ask for is not   120 M5 tracks, and a row of 4,417.218 um. The integration notes
+                 met. In release 1.1 the rounding happened to add 44 nm and the   apply the rule again at the frozen width.
+                 channel held 88. The row pitch goes to the top level, which
+                 places 32 tiles by it.
+R35  minor       The routed count must stay within 10% of 101,000 (Sizing), and   The Sizing section gives the planned count of release 2.0 from   ``make measure`` on the first routed base of release
+                 ``make measure`` fails a count under 90,900. A release 2.0 base  its trial synthesis with the growth by kind of release 1.1, and  2.0.
+                 of about 86,200 instances fails it although nothing is wrong.    ``make measure`` takes it as its instance target.
+R36  minor       The specification and the integration notes take their planned   Run ``plan_2_0`` is recorded with its commit, the outline that   The run's record and its row in the runs table.
+                 macro places, pins and strap counts from run ``plan_2_0``,       it was given, the outline and macro lines of its floorplan log,
+                 which has neither a record nor a row in the runs table. The      its placement and global-routing figures, and the note that it
+                 commit and the way the outline was frozen for it (the floorplan  placed the release 1.1 netlist at 51.5%.
+                 settings hold the release 1.1 die) cannot be traced.
+R37  minor       The integration notes say that their figures are those of the    The Outline section of the notes says which sections keep the    The release run of 2.0, which replaces those figures.
+                 planned outline, but the supply current and drop, the clock      figures of release 1.1 until the release run of 2.0 replaces
+                 insertion delays, the cells added by the ECO and the statement   them, and Revisions names release 1.1 as the one signed off.
+                 of which revisions are signed off are those of releases 1.0 and
+                 1.1 at 139.86 um. The top level can take 1.70% and 304 ps as
+                 figures of release 2.0.
+R38  serious     The 7.83 um that the die loses come out of the field between     Already handled. At 46% the core and the cells shrink together   The first placement and routing of the frozen release
+     in plan     the west and east macros (82.73 to 74.90 um from the tap store   (by 11% and 14%), so the field stays as dense as in release      2.0 netlist, with WNS and overflow in the runs table.
+                 to the inner capture macros), while the bus keeps its 256 wires  1.1. Run ``plan_2_0`` placed the release 1.1 netlist at 51.5%,
+                 and the ECO columns their 40 um of halved M7 capacity. A field   denser than release 2.0 will be, with +2.1 ps of setup at SS
+                 too full would fail routing or timing.                           after global placement. A global route of its placed database
+                                                                                  had no overflow, with 17.3% of the resources in use and under
+                                                                                  1% of M7. The shorter die also shortens the paths across it.
+R39  minor       At a narrower die the ECO columns, 40 um west of the bus pins,   Already handled. On the ``plan_2_0`` database the macros stand   The CI floorplan check of macro places, channels and
+     in plan     come nearer the tap store, and the side pins and the east-edge   as the table gives, the sample and soft-decision pins lie in     pin sides, and the pin comparison of ``make views``,
+                 macros may no longer fit beside each other.                      gaps of 19.97 um and 57.94 um between the memories, and the bus  on the frozen outline.
+                                                                                  cells' regions (x 83.492 to 122.012 um) move 40.014 um into the
+                                                                                  columns (x 43.292 to 83.292 um), which lie in the bands only.
+                                                                                  The columns stay east of the tap store down to a die of 123.12
+                                                                                  um (about 9,700 um2 of cells), and the east-edge stack fits
+                                                                                  down to about 107.6 um. The M7 reservation follows the die edge
+                                                                                  (x 43.03 to 83.03 um).
+R40  serious     The core loses 11% of its area while the power stays near        Already handled. The straps on the ``plan_2_0`` database agree   The sign-off's static drop check on the first routed
+     in plan     release 1.1's, so the current density and the static drop rise,  with the plan (14 denser M5 straps, 12 M7 and 24 M8 of each      base of release 2.0.
+                 with fewer straps on M5, M7 and M8.                              net). Scaled by the mean current density, release 1.1's 1.70%
+                                                                                  becomes about 1.9% at the same 75.2 mW and 2.0% at the 80 mW
+                                                                                  limit, inside 2.5%. The worst point was at the west history
+                                                                                  memory, whose power and straps do not change.
+===  ==========  ===============================================================  ===============================================================  =====================================================

@@ -27,7 +27,9 @@ of the specification (Sizing) and may come out smaller than planned. The
 figures in this document are those of the planned outline, read from the
 floorplan of run ``plan_2_0`` (the release 1.1 netlist at that outline). The
 final figures come from the views of the frozen outline (``make views``) in
-the release run.
+the release run. The sections on supplies, clocks and resets, and revisions still give
+the figures of release 1.1 (power, drop, latencies and sign-off), which the
+release run of release 2.0 replaces.
 
 Signal pins
 -----------
@@ -112,37 +114,35 @@ row, between the highest scan output (y 246.876) and the lowest chain output
 chains stitched from tile to tile inside the channel, 148. The channel is sized
 for 180 so that it serves either end and either scan arrangement.
 
-M7 sets the width. Its 80 tracks at 0.064 um need 5.120 um, against 4.992 um
-for the 104 M5 tracks at 0.048 um. A margin of 8 M7 tracks (0.512 um, 10%) is
-added for the spacing that the outer tracks must keep from the tile
-obstruction at each wall and for the detours of the top-level router. The row
-pitch, 132.030 um plus 5.632 um, is then rounded up to a multiple of 0.192 um,
-the least common multiple of the M5 and M7 pitches, so that every channel has
-the same tracks and the through-bus pins stay on M5 tracks. This gives a row
-pitch of 137.664 um and a channel 5.634 um wide.
+M7 sets the width. The channel needs 80 M7 tracks at 0.064 um and 104 M5
+tracks at 0.048 um, and 8 more M7 tracks (10%) are kept for the detours of the
+top-level router. A track counts as in the channel when its wire keeps the
+layer's spacing from both walls, so 88 M7 tracks need at least 5.664 um. The
+row pitch is the smallest multiple of 0.192 um, the least common multiple of
+the M5 and M7 pitches, that gives the channel 88 M7 and 104 M5 tracks, so
+that every channel has the same tracks and the through-bus pins stay on M5
+tracks. At the planned width of 132.030 um the pitch of 137.664 um would leave
+a 5.634 um channel with only 87 M7 tracks, so the row pitch is 137.856 um and
+the channel 5.826 um wide.
 
 =====  ========  ======  ==============  =====
 Layer  Pitch     Needed  In the channel  Spare
 =====  ========  ======  ==============  =====
-M5     0.048 um  104     116             12
-M7     0.064 um  80      87              7
+M5     0.048 um  104     120             16
+M7     0.064 um  88      90              2
 =====  ========  ======  ==============  =====
 
-A track counts as in the channel when its wire keeps the layer's spacing from
-both walls. With that spacing 88 M7 tracks need at least 5.664 um, and the
-rounding adds only 2 nm to the 5.632 um here, so the channel holds 87 and the
-M7 spare is 7 tracks, one fewer than the margin. The next pitch, 137.856 um (a
-channel of 5.826 um), holds 120 M5 and 90 M7 tracks. The spare M5 tracks take
-the M5 and M6 landings of the via stacks where the M7 groups drop to their M4
-pins.
+The needed M7 tracks include the margin of 8. The spare M5 tracks take the M5
+and M6 landings of the via stacks where the M7 groups drop to their M4 pins.
+The pitch is computed again from the frozen width, by the same rule.
 
 The lower-left corner of every tile must lie on a multiple of 0.192 um in x and
 of 0.048 um in y from the die origin, which keeps the side pins on M4 tracks.
-Tile N stands 137.664 N um east of tile 0, and the row spans 4399.614 um from
+Tile N stands 137.856 N um east of tile 0, and the row spans 4405.566 um from
 the west edge of tile 0 to the east edge of tile 31. The channels west of tile
 0 and east of tile 31 carry only the groups of their own edge (98 and 92 nets,
 with the two ends of the management chain) and keep the same width, which
-makes the row 4410.882 um long.
+makes the row 4417.218 um long.
 
 No cell is placed in the channel. The longest 1.125 GHz run in it, 135.5 um of
 M5 from a sample or soft-decision pin to the row end, has a wire delay of about
@@ -229,7 +229,7 @@ cell, SRAM and pin                                              and the listings
 The top level should take the base while the revised floorplan awaits
 approval, since its budgets are the tighter ones and the bus pins line up
 with the current floorplan. Both revisions are signed off in release 1.0
-(run ``release_1_0b``). The ECO revision drops in at the same place once
+(run ``release_1_0b``) and in release 1.1 (run ``release_1_1``). The ECO revision drops in at the same place once
 the revised floorplan is approved, because the outline, the supply pins,
 every other signal pin and therefore the channels are the same.
 

@@ -22,7 +22,7 @@ FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/se
 FLOW_FLOORPLAN_INPUTS = $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/settings/floorplan.mk \
   $(FLOW_ROOT)/constraints/flow.sdc $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/global_route_layers.tcl \
   $(FLOW_ROOT)/flow/floorplan_plan.tcl \
-  $(FLOW_ROOT)/flow/outline.tcl $(FLOW_ROOT)/flow/pins.tcl $(FLOW_ROOT)/flow/scan_replace.tcl \
+  $(FLOW_ROOT)/flow/outline.tcl $(FLOW_ROOT)/flow/outline_rule.tcl $(FLOW_ROOT)/flow/pins.tcl $(FLOW_ROOT)/flow/scan_replace.tcl \
   $(FLOW_ROOT)/flow/macros.tcl $(FLOW_ROOT)/flow/blockages.tcl $(FLOW_ROOT)/flow/eco_columns.tcl \
   $(FLOW_ROOT)/flow/power_grid.tcl
 FLOW_PLACE_INPUTS = $(FLOW_ROOT)/flow/settings/placement.mk $(FLOW_ROOT)/flow/global_place_post.tcl \

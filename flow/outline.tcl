@@ -4,7 +4,6 @@
 # CORE_AREA and DIE_AREA freeze the outline once the RTL is frozen; without them the outline is the smallest
 # such die whose core holds the synthesized area with scan flops at OUTLINE_UTILIZATION
 set margin 1.08
-set step 0.27
 
 proc outline_check {die_area core_area margin} {
   lassign $die_area x0 y0 x1 y1
@@ -45,11 +44,8 @@ foreach inst [$block getInsts] {
 }
 
 # the smallest 2:1 die whose core holds the cells at the target utilization
-set needed [expr {($cell_area + $macro_area) / ($::env(OUTLINE_UTILIZATION) / 100.0)}]
-set width [expr {ceil(sqrt($needed / 2.0) / $step) * $step}]
-while {($width - 2 * $margin) * (2 * $width - 2 * $margin) < $needed} {
-  set width [expr {$width + $step}]
-}
+source $::env(FLOW_SCRIPTS)/outline_rule.tcl
+set width [outline_rule_width $cell_area $macro_area $::env(OUTLINE_UTILIZATION)]
 set derived_die [list 0 0 $width [expr {2 * $width}]]
 set derived_core [list $margin $margin [expr {$width - $margin}] [expr {2 * $width - $margin}]]
 puts [format "outline: %.0f um2 of cells with %d scan flops, %.0f um2 of macros; at %s%% the die is %.2f x %.2f um" \
@@ -60,5 +56,15 @@ if {![env_var_exists_and_non_empty CORE_AREA]} {
   set ::env(CORE_AREA) [join [lmap value $derived_core { format %.3f $value }]]
 } else {
   puts "outline: frozen at die $::env(DIE_AREA), core $::env(CORE_AREA)"
+
+  # a frozen outline must be the rule's die for this netlist; only a planning run may place it elsewhere
+  set frozen_width [format %.2f [expr {[lindex $::env(DIE_AREA) 2] - [lindex $::env(DIE_AREA) 0]}]]
+  if {$frozen_width != $width} {
+    if {[env_var_exists_and_non_empty OUTLINE_PLANNING]} {
+      puts "outline: planning run, the frozen die is $frozen_width um wide where the rule gives $width um"
+    } else {
+      error "outline: the frozen die is $frozen_width um wide, and the rule gives $width um for this netlist"
+    }
+  }
 }
 outline_check $::env(DIE_AREA) $::env(CORE_AREA) $margin

@@ -52,17 +52,23 @@ expect_miss = status=$$?; \
 
 measure-bad:
 	rm -rf $(BAD_WORK)
-	mkdir -p $(BAD_WORK)/missing $(BAD_WORK)/cells $(BAD_WORK)/clock
+	mkdir -p $(BAD_WORK)/missing $(BAD_WORK)/cells $(BAD_WORK)/clock $(BAD_WORK)/outline
 	MEASURE_DB=$(BAD_WORK)/missing/none.odb MEASURE_MISSES=$(BAD_MISSES) MEASURE_OUT=$(BAD_WORK)/missing \
 	  $(measure_run) > $(BAD_WORK)/missing.log 2>&1; \
 	  status=$$?; if [ $$status -eq 0 ]; then echo "measure-bad: the script passed a missing database"; exit 1; fi; \
-	  grep -c " unmeasured .* MISS$$" $(BAD_WORK)/missing.log | grep -qx 9 || { echo "measure-bad: a key was measured without a database"; exit 1; }
+	  grep -c " unmeasured .* MISS$$" $(BAD_WORK)/missing.log | grep -qx 10 || { echo "measure-bad: a key was measured without a database"; exit 1; }
 	BAD_KIND=cells BAD_SOURCE=$(BAD_PLACED_DB) BAD_FLOORPLAN_SOURCE=$(BAD_FLOORPLAN_DB) BAD_SYNTH_SOURCE=$(BAD_SYNTH_DB) BAD_OUT=$(BAD_WORK)/cells \
 	  openroad -no_init -no_splash -exit $(MEASURE_ROOT)/tests/cases/measure_bad.tcl
 	MEASURE_DB=$(BAD_WORK)/cells/layout.odb MEASURE_FLOORPLAN_DB=$(BAD_FLOORPLAN_DB) MEASURE_SYNTH_DB=$(BAD_WORK)/cells/1_synth.odb \
 	  MEASURE_MISSES=$(BAD_MISSES) MEASURE_OUT=$(BAD_WORK)/cells \
 	  MEASURE_CORNERS=none $(measure_run) > $(BAD_WORK)/cells.log 2>&1; \
 	  $(call expect_miss,$(BAD_WORK)/cells.log,utilization slvt_share instances)
+	BAD_KIND=outline BAD_SOURCE=$(BAD_FLOORPLAN_DB) BAD_OUT=$(BAD_WORK)/outline \
+	  openroad -no_init -no_splash -exit $(MEASURE_ROOT)/tests/cases/measure_bad.tcl
+	MEASURE_DB=$(BAD_PLACED_DB) MEASURE_FLOORPLAN_DB=$(BAD_WORK)/outline/2_floorplan.odb MEASURE_SYNTH_DB=$(BAD_SYNTH_DB) \
+	  MEASURE_MISSES=$(BAD_MISSES) MEASURE_OUT=$(BAD_WORK)/outline \
+	  MEASURE_CORNERS=none $(measure_run) > $(BAD_WORK)/outline.log 2>&1; \
+	  $(call expect_miss,$(BAD_WORK)/outline.log,outline)
 	MEASURE_DB=$(BAD_PLACED_DB) MEASURE_MISSES=$(BAD_MISSES) MEASURE_OUT=$(BAD_WORK)/placed \
 	  MEASURE_CORNERS=slow $(measure_run) > $(BAD_WORK)/placed.log 2>&1; \
 	  status=$$?; if [ $$status -eq 0 ]; then echo "measure-bad: the script passed a database without a tree"; exit 1; fi; \

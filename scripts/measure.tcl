@@ -246,12 +246,15 @@ proc physical_only {master} {
 set floorplan [setting MEASURE_FLOORPLAN_DB [file join [file dirname $database] 2_floorplan.odb]]
 set synthesis [setting MEASURE_SYNTH_DB [file join [file dirname $floorplan] 1_synth.odb]]
 set utilization_text "${utilization_target}±${utilization_tolerance}%"
+source [file join $root flow outline_rule.tcl]
 
 # utilization: synthesized cells, each register at the size of its scan twin, and macros over the floorplan's core
 if {![file readable $floorplan] || ![file readable $synthesis]} {
   unmeasured utilization $utilization_text "floorplan database $floorplan or synthesized database $synthesis is missing"
+  unmeasured outline "=rule" "floorplan database $floorplan or synthesized database $synthesis is missing"
 } elseif {[catch {open_database $floorplan} floorplan_db] || [catch {open_database $synthesis} synthesis_db]} {
   unmeasured utilization $utilization_text "floorplan database $floorplan or synthesized database $synthesis can't be read"
+  unmeasured outline "=rule" "floorplan database $floorplan or synthesized database $synthesis can't be read"
 } else {
   set core [[[$floorplan_db getChip] getBlock] getCoreArea]
   set floorplan_dbu [[[$floorplan_db getChip] getBlock] getDbUnitsPerMicron]
@@ -278,6 +281,14 @@ if {![file readable $floorplan] || ![file readable $synthesis]} {
     set cell_area [expr {$cell_area + [area $master $dbu]}]
     if {[string match CORE_TIE* [$master getType]]} { set tie_area [expr {$tie_area + [area $master $dbu]}] }
   }
+  # the die that the outline rule gives for this netlist, against the floorplan's
+  set die [[[$floorplan_db getChip] getBlock] getDieArea]
+  set die_width [format %.2f [expr {double([$die dx]) / $floorplan_dbu}]]
+  set rule_width [outline_rule_width $cell_area $macro_area $utilization_target]
+  record outline $die_width "" "=${rule_width}" [expr {$die_width == $rule_width}]
+  note outline [format "die %.2f x %.2f um, where %.0f um2 of cells and %.0f um2 of macros at %s%% give %s um" \
+    $die_width [expr {double([$die dy]) / $floorplan_dbu}] $cell_area $macro_area $utilization_target $rule_width]
+
   if {$core_area <= 0} {
     unmeasured utilization $utilization_text "the floorplan has no core area"
   } else {

@@ -1,9 +1,9 @@
 # floorplan
-# the outline follows from the synthesized area with scan flops until it is frozen with CORE_AREA and DIE_AREA;
-# the die is exactly twice as tall as wide (flow/outline.tcl); frozen at the RTL freeze, where 46% gave this die
+# the outline follows from the synthesized area with scan flops until the RTL freeze sets CORE_AREA and DIE_AREA
+# to the die that 46% gives; the die is exactly twice as tall as wide (flow/outline.tcl), and a frozen die that
+# is not the rule's stops the floorplan unless OUTLINE_PLANNING is set
 export OUTLINE_UTILIZATION = 46
-export DIE_AREA  = 0 0 139.86 279.72
-export CORE_AREA = 1.08 1.08 138.78 278.64
+export OUTLINE_PLANNING
 export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/outline.tcl
 export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_replace.tcl

@@ -47,6 +47,17 @@ if {$::env(BAD_KIND) eq "cells"} {
   }
   odb::write_db $db $out/layout.odb
   puts "measure_bad: $swapped cells swapped to SLVT and 60000 tie cells added"
+} elseif {$::env(BAD_KIND) eq "outline"} {
+  # the die and core one row-grid step wider and two taller than the floorplan's
+  set db [load $::env(BAD_SOURCE)]
+  set block [[$db getChip] getBlock]
+  set step [expr {[$block getDbUnitsPerMicron] * 27 / 100}]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  $block setDieArea [odb::new_Rect 0 0 [expr {[$die xMax] + $step}] [expr {[$die yMax] + 2 * $step}]]
+  $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [expr {[$core xMax] + $step}] [expr {[$core yMax] + 2 * $step}]]
+  odb::write_db $db $out/2_floorplan.odb
+  puts "measure_bad: die widened by one 0.27 um step"
 } else {
   # twelve buffers in front of one bus flop's clock pin
   set db [load $::env(BAD_SOURCE)]

@@ -10,6 +10,7 @@ on a layout database and ``scripts/dd_loop`` on the RTL.
 Key                         Measured on                      Target
 ==========================  ===============================  ==================
 ``utilization``             synthesized and floorplan data   46% (within 0.5)
+``outline``                 synthesized and floorplan data   the rule's die width
 ``slvt_share``              measured database                at most 35%
 ``instances``               measured database                101,000 within 10%
 ``core_clk_skew_C``         measured database, corner ``C``  at most 80 ps
@@ -75,6 +76,12 @@ placement grid, which moves the figure by less than 0.2 points, so the target
 holds within 0.5 points of 46%. The floorplan step itself removes buffers and
 resizes cells, so the standard-cell area of the floorplan database is about 4%
 below that of the synthesized netlist.
+
+The tolerance lets a die one step of the row grid too wide or too narrow pass,
+so ``outline`` also compares the floorplan's die width with the width that the
+outline rule of the specification (Sizing) gives for the synthesized cells and
+macros at 46%. The rule is the procedure in ``flow/outline_rule.tcl``, which
+the floorplan uses too, and the two widths must be equal.
 
 SLVT share and instances
 ------------------------
@@ -174,6 +181,8 @@ a third of the core area added        ``utilization``
 as cells to the synthesized netlist
 every cell swapped to SLVT, and       ``slvt_share``, ``instances``
 60,000 tie cells added
+the floorplan with the die one row-   ``outline``
+grid step wider and two taller
 the placed database, without a tree   ``core_clk_skew_slow``, as unmeasured
 twelve buffers in front of the        ``core_clk_skew_slow``, ``core_clk_skew_macros_slow``,
 clock pin of one bus flop             ``bus_arrival_slow``

@@ -18,7 +18,8 @@ FLOW_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   ASHBURTON_RTL="$(abspath $(FLOW_RTL))" \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/settings/synthesis.mk
+FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/settings/synthesis.mk \
+  $(FLOW_ROOT)/flow/synthesis.tcl $(FLOW_ROOT)/flow/adders.v
 FLOW_FLOORPLAN_INPUTS = $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/settings/floorplan.mk \
   $(FLOW_ROOT)/constraints/flow.sdc $(FLOW_ROOT)/flow/parasitics.tcl $(FLOW_ROOT)/flow/global_route_layers.tcl \
   $(FLOW_ROOT)/flow/floorplan_plan.tcl \

@@ -19,3 +19,7 @@ export SYNTH_MEMORY_MAX_BITS = 16384
 
 # constants cross the kept module boundaries, or each one costs a tie cell and a buffer
 export SYNTH_OPT_HIER = 1
+
+# no buffers on module ports that alias other nets: global placement removes every synthesis buffer anyway,
+# and the floorplan's outline would count them
+export SYNTH_INSBUF = 0

@@ -45,6 +45,7 @@ include flow/flow.mk
 include eco/eco.mk
 include scripts/checks.mk
 include scripts/measure.mk
+include scripts/area.mk
 
 # every result from a clean checkout: the base and the ECO revision to GDS, then the sign-off command on each,
 # one after the other on 12 cores (two side by side on 7 cores each ran out of memory in run release_1_0b, where

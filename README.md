@@ -205,6 +205,7 @@ KLayout and Python 3. Only `SIGNOFF PASS` from `signoff` is a sign-off.
 | `make place`, `cts`, `global-route`, `detail-route`, `fill`, `route-repair`, `final`, `gds` | the base flow up to that stage; each stage restarts only when the content of its inputs changed |
 | `make eco` | the ECO revision from the routed base, to GDS (`eco/eco.tcl` on a copy of the base database, then the repair of the routed revision, `eco/eco_repair.tcl`, and its timing after the last routing, `eco/eco_check.tcl`) |
 | `make scan-shift`, `four-state`, `memory-gates`, `wide-nets`, `measure`, `measure-eco`, `dd-loop` | the project's own checks (`doc/own_checks.rst`, `doc/measurements.rst`); each has a `-bad` target that passes only when the check fails on its bad input (`measure-bad` covers both measurements, and `eco-check-bad` the ECO's timing check) |
+| `make area-synthesis`, `area` | standard-cell area and instance count by unit and by kind, of the synthesized netlist and, with `make area`, of the routed database beside it (`scripts/area_table.py`, run `area_1_1`); `area-bad` passes only when the table fails on a missing netlist, an unknown master and an instance of no kind |
 | `make views` | the hand-off views of both revisions (abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order and clock cells) and their comparison (`doc/integration.rst`) |
 | `make picture`, `picture-eco` | the layout picture of each final database |
 

@@ -39,8 +39,9 @@ ECO trial, kept wires    ECO repair, halted                                     
 ``power_1_0`` base       GDS, power only                                                             100,951 cells                ``power_1_0.rst``
 ``gates_1_1`` base       GDS, sign-off run       +28.7        0           +5.5      0          0     99,944 cells, 45.9%          ``gates_1_1.rst``
 ``gates_1_1`` ECO        GDS, sign-off run       +17.3        0           +9.6      0          0     3,778 cells changed          ``gates_1_1.rst``
-``release_1_1`` base    GDS, sign-off run       +28.7        0           +5.5      0          0     99,944 cells, 45.9%          ``release_1_1.rst``
-``release_1_1`` ECO     GDS, sign-off run       +17.3        0           +9.6      0          0     3,778 cells changed          ``release_1_1.rst``
+``release_1_1`` base     GDS, sign-off run       +28.7        0           +5.5      0          0     99,944 cells, 45.9%          ``release_1_1.rst``
+``release_1_1`` ECO      GDS, sign-off run       +17.3        0           +9.6      0          0     3,778 cells changed          ``release_1_1.rst``
+``area_1_1`` base        final database                                                              13,303.1 um2 cells, 99,944   ``area_1_1.rst``
 =======================  ======================  ===========  ==========  ========  =========  ====  ===========================  ==============================
 
 The testbench, coverage and mutant runs are recorded in

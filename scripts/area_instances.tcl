@@ -1,7 +1,7 @@
 set database $::env(AREA_ODB)
 set listing $::env(AREA_INSTANCES)
 if {![file readable $database]} {
-  puts "area: FAIL routed: database $database is missing"
+  puts "area: FAIL database $database is missing"
   exit 1
 }
 read_db $database

@@ -40,7 +40,7 @@ KINDS = ["full-adder groups, carry-save trees", "full-adder groups, other adders
          "other logic", "registers", "clock gates", "buffers and inverters of synthesis", "tie cells",
          "clock tree buffers", "hold buffers", "repair, port and scan buffers"]
 PHYSICAL = ["SRAM macros", "taps", "fill and decap"]
-BROKEN_DOWN = 0.05
+BROKEN_DOWN = 0.04
 LISTED = 0.005
 
 
@@ -393,7 +393,7 @@ def routed(arguments, masters, cells, scopes):
             notes["changed"] += synthesized["master"] != master and not REGISTER.match(master)
             continue
 
-        path, _, leaf = name.rpartition("/")
+        path = name.rpartition("/")[0]
         base = (bus.group(2) if bus else name).rpartition("/")[2]
         if TIE.match(master):
             kind = "tie cells"
@@ -457,7 +457,7 @@ def render(header, rows):
 
 def columns(views, name):
     row = []
-    for label, sums, scan in views:
+    for _, sums, scan in views:
         entry = sums.get(name)
         if entry is None:
             row += ["", "", ""] if scan else ["", ""]
@@ -473,7 +473,7 @@ def headers(views):
     return header
 
 
-def report(synthesized, scopes, instances):
+def report(synthesized, instances):
     standard = [cell for cell in synthesized.values() if cell["kind"] in KINDS]
     views_unit = [("Synthesis", tally(standard, "unit", True), True)]
     views_block = [("Synthesis", tally(standard, lambda cell: [(cell["unit"], cell["block"])], True), True)]
@@ -513,12 +513,12 @@ def report(synthesized, scopes, instances):
                     summed.scan += entry.scan
                 continue
             paths = len(counts[unit, block])
-            label = (block or "own logic") + (f" ({paths})" if paths > 1 else "")
+            label = "of it " + (block or "own logic") + (f" ({paths})" if paths > 1 else "")
             rows.append(["  " + label] + columns(views_block, (unit, block))
                         + [f"{100 * size[-1].area / total:.1f}%"])
         if any(entry.cells for entry in rest):
             folded = [(label, {"rest": entry}, scan) for (label, _, scan), entry in zip(views_block, rest)]
-            rows.append(["  smaller sub-blocks"] + columns(folded, "rest") + [f"{100 * rest[-1].area / total:.1f}%"])
+            rows.append(["  of it smaller sub-blocks"] + columns(folded, "rest") + [f"{100 * rest[-1].area / total:.1f}%"])
     summed = [(label, {"all": sum_tally(view)}, scan) for label, view, scan in views_unit]
     rows.append(["standard cells"] + columns(summed, "all") + ["100.0%"])
     by_unit = render(["Unit"] + headers(views_unit) + ["Share"], rows)
@@ -568,7 +568,7 @@ def main():
         print(f"area: FAIL {failure}")
         return 1
 
-    by_unit, by_kind, kinds = report(cells, scopes, instances)
+    by_unit, by_kind, kinds = report(cells, instances)
     registers = kinds[0]["registers"]
     lines = [by_unit, "", by_kind, "",
              f"synthesis: {len(cells):,} cells with the macros, as the statistics count them",
@@ -579,7 +579,9 @@ def main():
     if instances is not None:
         standard = sum(entry.cells for name, entry in kinds[1].items() if name in KINDS)
         macros = kinds[1]["SRAM macros"].cells if "SRAM macros" in kinds[1] else 0
-        lines += [f"routed: {routed_notes['kept']:,} cells named as in the netlist, {routed_notes['changed']:,} of them "
+        everything = sum(entry.cells for entry in kinds[1].values())
+        lines += [f"routed: {everything:,} instances of the database, each in one row of the kinds",
+                  f"routed: {routed_notes['kept']:,} cells named as in the netlist, {routed_notes['changed']:,} of them "
                   f"resized or of another threshold; {routed_notes['added']:,} cells added by the flow",
                   f"routed: {standard:,} standard cells and {macros} macros make {standard + macros:,} instances"]
     text = "\n".join(lines)

@@ -5,7 +5,7 @@
     "rtl/angle_normalize.sv",
     "rtl/ashburton_mimo.sv",
     "rtl/booth_recoder.sv",
-    "rtl/booth_rows.sv",
+    "rtl/booth_sum.sv",
     "rtl/bus_pipeline.sv",
     "rtl/butterfly_fir.sv",
     "rtl/capture_control.sv",

@@ -15,8 +15,9 @@ module butterfly_fir #(
   localparam int PAIRS = TAPS / 2;
   localparam int SYMBOLS = TAPS + 1;
   localparam int TERMS = 4 * TAPS;
-  localparam int WIDTH = 18;
-  localparam int ROWS = 5 * TERMS + 1;
+  // |x| <= 32 and |h| <= 128, so the 4 * TAPS products and the rounding term
+  // stay within 17 bits for TAPS up to 3
+  localparam int WIDTH = TAPS > 3 ? 18 : 17;
   localparam int FIRST_ROWS = TAPS > 3 ? 8 : 6;
   localparam logic [TERMS-1:0] SUBTRACT_IMAGINARY = {(2 * TAPS){2'b10}};
 
@@ -76,9 +77,6 @@ module butterfly_fir #(
   for (genvar slot = 0; slot < 2; slot++) begin : gen_slot
     for (genvar part = 0; part < 2; part++) begin : gen_part
       logic [6*TERMS-1:0] multiplicand;
-      logic [ROWS*WIDTH-1:0] rows;
-      logic [FIRST_ROWS*WIDTH-1:0] first;
-      logic [FIRST_ROWS*WIDTH-1:0] first_stage;
       logic [2*WIDTH-1:0] second;
       logic [2*WIDTH-1:0] second_stage;
       // the bits below the rounding point only carry into the kept ones
@@ -99,41 +97,21 @@ module butterfly_fir #(
         end
       end
 
-      // first product stage, edge e+2
-      booth_rows #(
+      // product stages, edges e+2 and e+3
+      booth_sum #(
         .TERMS(TERMS),
         .DIGITS(4),
         .IN_WIDTH(6),
         .WIDTH(WIDTH),
         .NEGATE(part == 0 ? SUBTRACT_IMAGINARY : '0),
-        .OFFSET(WIDTH'(32))
-      ) u_rows (
+        .OFFSET(WIDTH'(32)),
+        .STAGE_ROWS(FIRST_ROWS)
+      ) u_sum (
+        .clk(clk),
         .code(tap_code),
         .multiplicand(multiplicand),
-        .rows(rows)
-      );
-
-      carry_save_tree #(
-        .INPUTS(ROWS),
-        .WIDTH(WIDTH),
-        .OUTPUTS(FIRST_ROWS)
-      ) u_first (
-        .rows_in(rows),
-        .rows_out(first)
-      );
-
-      always_ff @(posedge clk) begin
-        first_stage <= first;
-      end
-
-      // second product stage, edge e+3
-      carry_save_tree #(
-        .INPUTS(FIRST_ROWS),
-        .WIDTH(WIDTH),
-        .OUTPUTS(2)
-      ) u_second (
-        .rows_in(first_stage),
-        .rows_out(second)
+        .addend(1'b0),
+        .pair(second)
       );
 
       always_ff @(posedge clk) begin

@@ -15,15 +15,15 @@ module cma_error (
     symbols_second <= symbols_first;
   end
 
+  // P <= 32768 and R < 65536, so R - P takes 17 bits, and its product with a
+  // symbol 24 bits
   for (genvar slot = 0; slot < 2; slot++) begin : gen_slot
     logic [15:0] symbol;
     logic [23:0] square_code;
-    logic [11*18-1:0] square_rows;
-    logic [12*18-1:0] distance_rows;
-    logic [2*18-1:0] distance_pair;
-    logic [2*18-1:0] distance_stage;
-    logic [17:0] distance;
-    logic [17:0] distance_held;
+    logic [2*17-1:0] distance_pair;
+    logic [2*17-1:0] distance_stage;
+    logic [16:0] distance;
+    logic [16:0] distance_held;
 
     assign symbol = symbols[16*slot +: 16];
 
@@ -38,27 +38,19 @@ module cma_error (
       .code(square_code[23:12])
     );
 
-    booth_rows #(
+    booth_sum #(
       .TERMS(2),
       .DIGITS(4),
       .IN_WIDTH(8),
-      .WIDTH(18),
-      .NEGATE(2'b11)
-    ) u_square_rows (
+      .WIDTH(17),
+      .NEGATE(2'b11),
+      .ADDEND_WIDTH(16)
+    ) u_square_sum (
+      .clk(clk),
       .code(square_code),
       .multiplicand(symbol),
-      .rows(square_rows)
-    );
-
-    assign distance_rows = {2'b00, radius, square_rows};
-
-    carry_save_tree #(
-      .INPUTS(12),
-      .WIDTH(18),
-      .OUTPUTS(2)
-    ) u_square_tree (
-      .rows_in(distance_rows),
-      .rows_out(distance_pair)
+      .addend(radius),
+      .pair(distance_pair)
     );
 
     always_ff @(posedge clk) begin
@@ -66,7 +58,7 @@ module cma_error (
     end
 
     // edge e+7
-    assign distance = distance_stage[17:0] + distance_stage[35:18];
+    assign distance = distance_stage[16:0] + distance_stage[33:17];
 
     always_ff @(posedge clk) begin
       distance_held <= distance;
@@ -75,13 +67,12 @@ module cma_error (
     // symbol times distance, edge e+8, then scaled and clamped, edge e+9
     for (genvar part = 0; part < 2; part++) begin : gen_part
       logic [11:0] code;
-      logic [6*26-1:0] rows;
-      logic [2*26-1:0] pair;
-      logic [2*26-1:0] pair_stage;
+      logic [2*24-1:0] pair;
+      logic [2*24-1:0] pair_stage;
       /* verilator lint_off UNUSEDSIGNAL */
-      logic [25:0] product;
+      logic [23:0] product;
       /* verilator lint_on UNUSEDSIGNAL */
-      logic [15:0] scaled;
+      logic [13:0] scaled;
       logic [3:0] clamped;
 
       booth_recoder #(.WIDTH(8)) u_code (
@@ -89,34 +80,27 @@ module cma_error (
         .code(code)
       );
 
-      booth_rows #(
+      booth_sum #(
         .TERMS(1),
         .DIGITS(4),
-        .IN_WIDTH(18),
-        .WIDTH(26)
-      ) u_rows (
+        .IN_WIDTH(17),
+        .WIDTH(24)
+      ) u_sum (
+        .clk(clk),
         .code(code),
         .multiplicand(distance_held),
-        .rows(rows)
-      );
-
-      carry_save_tree #(
-        .INPUTS(6),
-        .WIDTH(26),
-        .OUTPUTS(2)
-      ) u_tree (
-        .rows_in(rows),
-        .rows_out(pair)
+        .addend(1'b0),
+        .pair(pair)
       );
 
       always_ff @(posedge clk) begin
         pair_stage <= pair;
       end
 
-      assign product = pair_stage[25:0] + pair_stage[51:26];
-      assign scaled = product[25:10];
-      assign clamped = (scaled[15:3] == {13{scaled[15]}}) ? scaled[3:0]
-                     : {scaled[15], {3{~scaled[15]}}};
+      assign product = pair_stage[23:0] + pair_stage[47:24];
+      assign scaled = product[23:10];
+      assign clamped = (scaled[13:3] == {11{scaled[13]}}) ? scaled[3:0]
+                     : {scaled[13], {3{~scaled[13]}}};
 
       always_ff @(posedge clk) begin
         error[8*slot+4*part +: 4] <= clamped;

@@ -110,7 +110,6 @@ module derotator (
     for (genvar slot = 0; slot < 2; slot++) begin : gen_slot
       for (genvar part = 0; part < 2; part++) begin : gen_part
         logic [15:0] symbol;
-        logic [11*16-1:0] rows;
         logic [2*16-1:0] pair;
         logic [2*16-1:0] pair_stage;
         /* verilator lint_off UNUSEDSIGNAL */
@@ -127,26 +126,19 @@ module derotator (
           assign terms = {symbol[7:0], symbol[15:8]};
         end
 
-        booth_rows #(
+        booth_sum #(
           .TERMS(2),
           .DIGITS(4),
           .IN_WIDTH(8),
           .WIDTH(16),
           .NEGATE(part == 1 ? 2'b10 : 2'b00),
           .OFFSET(16'd64)
-        ) u_rows (
+        ) u_sum (
+          .clk(clk),
           .code(rotation[slot]),
           .multiplicand(terms),
-          .rows(rows)
-        );
-
-        carry_save_tree #(
-          .INPUTS(11),
-          .WIDTH(16),
-          .OUTPUTS(2)
-        ) u_tree (
-          .rows_in(rows),
-          .rows_out(pair)
+          .addend(1'b0),
+          .pair(pair)
         );
 
         always_ff @(posedge clk) begin
@@ -207,7 +199,6 @@ module derotator (
     for (genvar slot = 0; slot < 2; slot++) begin : gen_slot
       for (genvar part = 0; part < 2; part++) begin : gen_part
         logic [17:0] terms;
-        logic [11*16-1:0] rows;
         logic [2*16-1:0] pair;
         logic [2*16-1:0] pair_stage;
         /* verilator lint_off UNUSEDSIGNAL */
@@ -216,26 +207,19 @@ module derotator (
 
         assign terms = {distance[polarization][slot][1-part], distance[polarization][slot][part]};
 
-        booth_rows #(
+        booth_sum #(
           .TERMS(2),
           .DIGITS(4),
           .IN_WIDTH(9),
           .WIDTH(16),
           .NEGATE(part == 0 ? 2'b10 : 2'b00),
           .OFFSET(16'd64)
-        ) u_rows (
+        ) u_sum (
+          .clk(clk),
           .code(rotation_late[slot]),
           .multiplicand(terms),
-          .rows(rows)
-        );
-
-        carry_save_tree #(
-          .INPUTS(11),
-          .WIDTH(16),
-          .OUTPUTS(2)
-        ) u_tree (
-          .rows_in(rows),
-          .rows_out(pair)
+          .addend(1'b0),
+          .pair(pair)
         );
 
         always_ff @(posedge clk) begin

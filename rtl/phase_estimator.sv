@@ -97,27 +97,19 @@ module phase_estimator (
   for (genvar slot = 0; slot < 2; slot++) begin : gen_product_slot
     for (genvar component = 0; component < 2; component++) begin : gen_product_component
       for (genvar weight = 0; weight < 5; weight++) begin : gen_product_weight
-        logic [9*11-1:0] rows;
         logic [2*11-1:0] pair;
 
-        booth_rows #(
+        booth_sum #(
           .TERMS(2),
           .DIGITS(3),
           .IN_WIDTH(6),
           .WIDTH(11)
-        ) u_rows (
+        ) u_sum (
+          .clk(clk),
           .code({2{weight_code[9*weight +: 9]}}),
           .multiplicand({unit[1][slot][6*component +: 6], unit[0][slot][6*component +: 6]}),
-          .rows(rows)
-        );
-
-        carry_save_tree #(
-          .INPUTS(9),
-          .WIDTH(11),
-          .OUTPUTS(2)
-        ) u_tree (
-          .rows_in(rows),
-          .rows_out(pair)
+          .addend(1'b0),
+          .pair(pair)
         );
 
         always_ff @(posedge clk) begin
@@ -130,6 +122,15 @@ module phase_estimator (
   // Window over nine slots, edges e+10 to e+12. A pair's window closes when
   // the pair two cycles behind it reaches edge e+9, so the older terms are
   // summed while it waits. Slot 0 is the earlier slot.
+  // A product lies within 15 * 62 = 930, so eight of them fit in 14 bits and
+  // the whole window of nine in 15. Sign bits are inverted and their weight
+  // is taken back in each tree's constant.
+  localparam logic [10:0] PRODUCT_SIGN = 11'h400;
+  localparam logic [6*14-1:0] FIRST_EARLY_ROWS = {6{14'h07ff}};
+  localparam logic [5*14-1:0] FIRST_LATE_ROWS = {5{14'h07ff}};
+  localparam logic [3*14-1:0] SECOND_ROWS = {14'h3fff, 14'h07ff, 14'h07ff};
+  localparam logic [3*15-1:0] LAST_ROWS = {15'h3fff, 15'h07ff, 15'h07ff};
+
   logic [14:0] window [2][2];
 
   for (genvar component = 0; component < 2; component++) begin : gen_window
@@ -138,18 +139,18 @@ module phase_estimator (
     logic [10:0] older_early;
     logic [10:0] older_late_3;
     logic [10:0] older_late_4;
-    logic [6*15-1:0] first_rows_early;
-    logic [5*15-1:0] first_rows_late;
-    logic [2*15-1:0] first_pair_early;
-    logic [2*15-1:0] first_pair_late;
-    logic [14:0] first_early;
-    logic [14:0] first_late;
-    logic [3*15-1:0] second_rows_early;
-    logic [3*15-1:0] second_rows_late;
-    logic [2*15-1:0] second_pair_early;
-    logic [2*15-1:0] second_pair_late;
-    logic [14:0] second_early;
-    logic [14:0] second_late;
+    logic [6*14-1:0] first_rows_early;
+    logic [5*14-1:0] first_rows_late;
+    logic [2*14-1:0] first_pair_early;
+    logic [2*14-1:0] first_pair_late;
+    logic [13:0] first_early;
+    logic [13:0] first_late;
+    logic [3*14-1:0] second_rows_early;
+    logic [3*14-1:0] second_rows_late;
+    logic [2*14-1:0] second_pair_early;
+    logic [2*14-1:0] second_pair_late;
+    logic [13:0] second_early;
+    logic [13:0] second_late;
     logic [3*15-1:0] last_rows_late;
     logic [2*15-1:0] last_pair_late;
 
@@ -166,77 +167,107 @@ module phase_estimator (
 
     // pairs P-2, P-1 and P, edge e+10
     assign first_rows_early = {
-      15'(signed'(older_early)),
-      15'(signed'(older_late_3)),
-      15'(signed'(held_early[2])),
-      15'(signed'(held_late[1])),
-      15'(signed'(product[0][component][0])),
-      15'(signed'(product[1][component][1]))
+      14'(older_early ^ PRODUCT_SIGN),
+      14'(older_late_3 ^ PRODUCT_SIGN),
+      14'(held_early[2] ^ PRODUCT_SIGN),
+      14'(held_late[1] ^ PRODUCT_SIGN),
+      14'(product[0][component][0] ^ PRODUCT_SIGN),
+      14'(product[1][component][1] ^ PRODUCT_SIGN)
     };
     assign first_rows_late = {
-      15'(signed'(older_late_4)),
-      15'(signed'(held_early[3])),
-      15'(signed'(held_late[2])),
-      15'(signed'(product[0][component][1])),
-      15'(signed'(product[1][component][0]))
+      14'(older_late_4 ^ PRODUCT_SIGN),
+      14'(held_early[3] ^ PRODUCT_SIGN),
+      14'(held_late[2] ^ PRODUCT_SIGN),
+      14'(product[0][component][1] ^ PRODUCT_SIGN),
+      14'(product[1][component][0] ^ PRODUCT_SIGN)
     };
 
-    carry_save_tree #(.INPUTS(6), .WIDTH(15), .OUTPUTS(2)) u_first_early (
+    carry_save_tree #(
+      .INPUTS(6),
+      .WIDTH(14),
+      .OCCUPIED(FIRST_EARLY_ROWS),
+      .CONSTANT(-14'(6 * 1024))
+    ) u_first_early (
+      .clk(clk),
       .rows_in(first_rows_early),
       .rows_out(first_pair_early)
     );
 
-    carry_save_tree #(.INPUTS(5), .WIDTH(15), .OUTPUTS(2)) u_first_late (
+    carry_save_tree #(
+      .INPUTS(5),
+      .WIDTH(14),
+      .OCCUPIED(FIRST_LATE_ROWS),
+      .CONSTANT(-14'(5 * 1024))
+    ) u_first_late (
+      .clk(clk),
       .rows_in(first_rows_late),
       .rows_out(first_pair_late)
     );
 
     always_ff @(posedge clk) begin
-      first_early <= first_pair_early[14:0] + first_pair_early[29:15];
-      first_late <= first_pair_late[14:0] + first_pair_late[29:15];
+      first_early <= first_pair_early[13:0] + first_pair_early[27:14];
+      first_late <= first_pair_late[13:0] + first_pair_late[27:14];
     end
 
     // pair P+1, edge e+11
     assign second_rows_early = {
       first_early,
-      15'(signed'(product[0][component][2])),
-      15'(signed'(product[1][component][3]))
+      14'(product[0][component][2] ^ PRODUCT_SIGN),
+      14'(product[1][component][3] ^ PRODUCT_SIGN)
     };
     assign second_rows_late = {
       first_late,
-      15'(signed'(product[0][component][1])),
-      15'(signed'(product[1][component][2]))
+      14'(product[0][component][1] ^ PRODUCT_SIGN),
+      14'(product[1][component][2] ^ PRODUCT_SIGN)
     };
 
-    carry_save_tree #(.INPUTS(3), .WIDTH(15), .OUTPUTS(2)) u_second_early (
+    carry_save_tree #(
+      .INPUTS(3),
+      .WIDTH(14),
+      .OCCUPIED(SECOND_ROWS),
+      .CONSTANT(-14'(2 * 1024))
+    ) u_second_early (
+      .clk(clk),
       .rows_in(second_rows_early),
       .rows_out(second_pair_early)
     );
 
-    carry_save_tree #(.INPUTS(3), .WIDTH(15), .OUTPUTS(2)) u_second_late (
+    carry_save_tree #(
+      .INPUTS(3),
+      .WIDTH(14),
+      .OCCUPIED(SECOND_ROWS),
+      .CONSTANT(-14'(2 * 1024))
+    ) u_second_late (
+      .clk(clk),
       .rows_in(second_rows_late),
       .rows_out(second_pair_late)
     );
 
     always_ff @(posedge clk) begin
-      second_early <= second_pair_early[14:0] + second_pair_early[29:15];
-      second_late <= second_pair_late[14:0] + second_pair_late[29:15];
+      second_early <= second_pair_early[13:0] + second_pair_early[27:14];
+      second_late <= second_pair_late[13:0] + second_pair_late[27:14];
     end
 
     // pair P+2, edge e+12
     assign last_rows_late = {
-      second_late,
-      15'(signed'(product[0][component][3])),
-      15'(signed'(product[1][component][4]))
+      15'({~second_late[13], second_late[12:0]}),
+      15'(product[0][component][3] ^ PRODUCT_SIGN),
+      15'(product[1][component][4] ^ PRODUCT_SIGN)
     };
 
-    carry_save_tree #(.INPUTS(3), .WIDTH(15), .OUTPUTS(2)) u_last_late (
+    carry_save_tree #(
+      .INPUTS(3),
+      .WIDTH(15),
+      .OCCUPIED(LAST_ROWS),
+      .CONSTANT(-15'(8192 + 2 * 1024))
+    ) u_last_late (
+      .clk(clk),
       .rows_in(last_rows_late),
       .rows_out(last_pair_late)
     );
 
     always_ff @(posedge clk) begin
-      window[0][component] <= second_early + 15'(signed'(product[0][component][4]));
+      window[0][component] <= 15'(signed'(second_early)) + 15'(signed'(product[0][component][4]));
       window[1][component] <= last_pair_late[14:0] + last_pair_late[29:15];
     end
   end

@@ -18,8 +18,9 @@ module tap_filter #(
   // error: four bits each, earlier I, earlier Q, later I, later Q
   // symbols: newest first, six bits I then six bits Q
   localparam int CENTRE = (TAPS - 1) / 2;
+  // |q| <= 8 and |g| <= 32, so four products and the rounding term stay
+  // within 12 bits
   localparam int WIDTH = 12;
-  localparam int ROWS = 4 * 3 + 1;
 
   logic gated_clk;
 
@@ -32,9 +33,9 @@ module tap_filter #(
 
   // The step is ((G << mu) + 8) >> 4. For mu up to 3 the rounding term is
   // added to G before the shift, and above that it falls below the kept bits.
-  logic [WIDTH-1:0] rounding;
+  logic [3:0] rounding;
 
-  assign rounding = WIDTH'({mu == 3'd0, mu == 3'd1, mu == 3'd2, mu == 3'd3});
+  assign rounding = {mu == 3'd0, mu == 3'd1, mu == 3'd2, mu == 3'd3};
 
   // Booth codes of the errors, {Q later, I later, Q earlier, I earlier}
   logic [23:0] error_code;
@@ -51,7 +52,6 @@ module tap_filter #(
       localparam logic [15:0] RESET_VALUE = (RESET_CENTRE && tap == CENTRE && part == 0) ? 16'h4000 : 16'h0000;
       logic [23:0] code;
       logic [23:0] multiplicand;
-      logic [ROWS*WIDTH-1:0] rows;
       logic [2*WIDTH-1:0] pair;
       logic [2*WIDTH-1:0] pair_stage;
       logic [WIDTH-1:0] gradient;
@@ -73,25 +73,19 @@ module tap_filter #(
       end
 
       // gradient products, edge e+23
-      booth_rows #(
+      booth_sum #(
         .TERMS(4),
         .DIGITS(2),
         .IN_WIDTH(6),
         .WIDTH(WIDTH),
-        .NEGATE(part == 1 ? 4'b1010 : 4'b0000)
-      ) u_rows (
+        .NEGATE(part == 1 ? 4'b1010 : 4'b0000),
+        .ADDEND_WIDTH(4)
+      ) u_sum (
+        .clk(clk),
         .code(code),
         .multiplicand(multiplicand),
-        .rows(rows)
-      );
-
-      carry_save_tree #(
-        .INPUTS(ROWS + 1),
-        .WIDTH(WIDTH),
-        .OUTPUTS(2)
-      ) u_tree (
-        .rows_in({rounding, rows}),
-        .rows_out(pair)
+        .addend(rounding),
+        .pair(pair)
       );
 
       always_ff @(posedge clk) begin

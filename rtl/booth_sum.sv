@@ -55,10 +55,10 @@ module booth_sum #(
       logic [IN_WIDTH:0] magnitude;
       logic [IN_WIDTH:0] product;
 
+      // the recoder never sets one and two together
       assign negative[digit] = code[3*(DIGITS*term+digit)] ^ NEGATE[term];
-      assign magnitude = code[3*(DIGITS*term+digit)+1] ? {factor[IN_WIDTH-1], factor}
-                       : code[3*(DIGITS*term+digit)+2] ? {factor, 1'b0}
-                       : '0;
+      assign magnitude = ({(IN_WIDTH + 1){code[3*(DIGITS*term+digit)+1]}} & {factor[IN_WIDTH-1], factor})
+                       | ({(IN_WIDTH + 1){code[3*(DIGITS*term+digit)+2]}} & {factor, 1'b0});
       assign product = magnitude ^ {(IN_WIDTH + 1){negative[digit]}};
       assign rows[(DIGITS*term+digit)*WIDTH +: WIDTH] = WIDTH'({~product[IN_WIDTH], product[IN_WIDTH-1:0]}) << (2 * digit);
     end

@@ -96,18 +96,26 @@ module phase_estimator (
 
   for (genvar slot = 0; slot < 2; slot++) begin : gen_product_slot
     for (genvar component = 0; component < 2; component++) begin : gen_product_component
+      logic [5:0] unit_x;
+      logic [5:0] unit_y;
+      logic [6:0] vector;
+
+      assign unit_x = unit[0][slot][6*component +: 6];
+      assign unit_y = unit[1][slot][6*component +: 6];
+      assign vector = {unit_x[5], unit_x} + {unit_y[5], unit_y};
+
       for (genvar weight = 0; weight < 5; weight++) begin : gen_product_weight
         logic [2*11-1:0] pair;
 
         booth_sum #(
-          .TERMS(2),
+          .TERMS(1),
           .DIGITS(3),
-          .IN_WIDTH(6),
+          .IN_WIDTH(7),
           .WIDTH(11)
         ) u_sum (
           .clk(clk),
-          .code({2{weight_code[9*weight +: 9]}}),
-          .multiplicand({unit[1][slot][6*component +: 6], unit[0][slot][6*component +: 6]}),
+          .code(weight_code[9*weight +: 9]),
+          .multiplicand(vector),
           .addend(1'b0),
           .pair(pair)
         );

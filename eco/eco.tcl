@@ -7,9 +7,6 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_SCRIPTS)/reroute.tcl
 read_db $::env(ECO_BASE)
 source $::env(LAYER_PARASITICS_FILE)
-set ::clock_tree_built 1
-source $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
 
 set start [clock seconds]
 set block [ord::get_db_block]
@@ -22,13 +19,9 @@ set pin_shift [expr {round(40.0 * $dbu / 48.0) * 48}]
 set cell_shift [expr {round(40.0 * $dbu / $site_width) * $site_width}]
 note [format "pins move %.3f um west, cells %.3f um" [expr {$pin_shift / double($dbu)}] [expr {$cell_shift / double($dbu)}]]
 
-# parasitics of the base's routed wires for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_base.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_base.spef
-}
+# parasitics of the base's routed wires for both corners, then the revision's constraints on them
+extract_routed $::env(RESULTS_DIR)/eco_base.spef
+read_constraints $::env(ECO_SDC) $::env(RESULTS_DIR)/eco_base.spef
 
 proc port_paths {stage} {
   foreach {name from to} {

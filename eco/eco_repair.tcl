@@ -18,12 +18,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_SCRIPTS)/reroute.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_REPAIR_INPUT)
 source $::env(LAYER_PARASITICS_FILE)
-set ::clock_tree_built 1
-source $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_REPAIR_SPEF)
-}
+read_parasitics $::env(ECO_REPAIR_SPEF)
+read_constraints $::env(ECO_SDC) $::env(ECO_REPAIR_SPEF)
 
 # margins: routing the design again moved the hold of a few short paths by 20 ps or more in run release
 # (scan_in[28] from at least +13.9 ps at SS on the base to -8.0 ps), and the extraction here read hold at the

@@ -85,14 +85,15 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb
 	$(FLOW_ORFS) do-5_3_fillcell
 
-# repair on the routed database: it runs on every build, and with nothing to repair writes the database back
+# repair on the routed database: it runs on every build, and with nothing to repair writes the database back;
+# it reads the project's constraints after each extraction, not the stage's written copy
 FLOW_REPAIR_INPUTS = $(FLOW_ROOT)/flow/route_repair.tcl $(FLOW_ROOT)/flow/reroute.tcl
 
 $(FLOW_STAMPS)/repair.hash: $(FLOW_RESULTS)/5_3_fillcell.odb flow-force
 	$(call flow_hash,$(FLOW_STAMPS)/route.hash $(FLOW_REPAIR_INPUTS),$(FLOW_DONT_USE))
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/repair.hash
-	REPAIR_INPUT=5_3_fillcell.odb REPAIR_SDC=5_1_grt.sdc REPAIR_OUTPUT=5_route.odb \
+	REPAIR_INPUT=5_3_fillcell.odb REPAIR_SDC=$(FLOW_ROOT)/constraints/flow.sdc REPAIR_OUTPUT=5_route.odb \
 	  REPAIR_REPORT=$(FLOW_REPORTS)/5_4_route_repair.txt \
 	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair
 	$(FLOW_ORFS) do-5_route.sdc

@@ -84,6 +84,32 @@ proc route_again {block adjustments congestion_report drc_report} {
   if {![design_is_routed]} { error "the design has unrouted nets after detailed routing" }
 }
 
+# parasitics of the routed wires, one SPEF for both corners (the platform has one set of extraction rules)
+proc extract_routed {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_parasitics $spef
+}
+
+proc read_parasitics {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# constraints on the routed parasitics, read as the sign-off reads them
+# the SDC picks the register that the port budgets count from when it is sourced, so it is sourced again after
+# every extraction: the constraints written after the tree kept a register clocked 5.3 ps before the routed mean
+# at fast, which read the hold of the scan inputs 5.3 ps low on the rebuilt base of release 1.1. The SPEF is then
+# read once more, as the sign-off does, since the timer keeps the wire models that it built for the arrival.
+proc read_constraints {sdc spef} {
+  set ::clock_tree_built 1
+  uplevel #0 [list source $sdc]
+  set_propagated_clock [all_clocks]
+  read_parasitics $spef
+}
+
 # what each net connects to, and where, so that the nets whose pins changed or moved can be found after a change
 proc net_signature {net} {
   set pins {}

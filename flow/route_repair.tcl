@@ -2,12 +2,14 @@
 # it extracts the routed wires for both corners, repairs what the extraction shows over the slew, capacitance
 # and fanout limits and any setup or hold miss, legalizes only the new and resized cells, and, once anything
 # changed, routes the whole design again; with nothing to repair it writes the routed database back unchanged
-# REPAIR_INPUT and REPAIR_SDC name the routed database and its constraints in RESULTS_DIR, REPAIR_OUTPUT the
-# database that it writes there, and REPAIR_REPORT the summary that the run records quote
+# REPAIR_INPUT names the routed database in RESULTS_DIR, REPAIR_SDC the constraints, which are read after each
+# extraction, REPAIR_OUTPUT the database that it writes in RESULTS_DIR, and REPAIR_REPORT the summary that the
+# run records quote
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_SCRIPTS)/reroute.tcl
-load_design $::env(REPAIR_INPUT) $::env(REPAIR_SDC)
-set_propagated_clock [all_clocks]
+read_db $::env(RESULTS_DIR)/$::env(REPAIR_INPUT)
+source $::env(LAYER_PARASITICS_FILE)
 
 # the repair acts on misses against the limits themselves, with no margin, because any change costs a whole
 # detailed route (below); the margins belong to the repair before routing
@@ -21,14 +23,10 @@ set block [ord::get_db_block]
 open_report $::env(REPAIR_REPORT) "route repair"
 note "input $::env(REPAIR_INPUT), [llength [$block getInsts]] instances with fill, [llength [$block getNets]] nets"
 
-# parasitics of the routed wires, one SPEF for both corners (the platform has one set of extraction rules)
-proc extract_routed {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-  }
+# parasitics of the routed wires, and the constraints on them
+proc extract_timed {name} {
+  extract_routed $::env(RESULTS_DIR)/$name.spef
+  read_constraints $::env(REPAIR_SDC) $::env(RESULTS_DIR)/$name.spef
 }
 
 # pins over their limits, and the worst slacks, as the repair sees them
@@ -53,7 +51,7 @@ proc repair_figures {stage} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
-extract_routed 5_4_route_repair_before
+extract_timed 5_4_route_repair_before
 repair_figures before
 
 # what each net connects to, and where, before the repair
@@ -203,7 +201,7 @@ if {$rerouted} {
   check_placement
   name_bus_cells $block
   orfs_write_db $::env(RESULTS_DIR)/$::env(REPAIR_OUTPUT)
-  extract_routed 5_4_route_repair_after
+  extract_timed 5_4_route_repair_after
   repair_figures after
 } else {
   set input [odb::dbDatabase_create]

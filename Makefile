@@ -72,7 +72,7 @@ release-run: gds
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release/$(TOP)
 
 own-checks: gds eco
-	$(MAKE) -k scan-shift scan-shift-bad four-state four-state-bad memory-gates memory-gates-bad wide-nets wide-nets-bad measure measure-eco measure-bad dd-loop eco-check-bad
+	$(MAKE) -k scan-shift scan-shift-bad four-state four-state-bad memory-gates memory-gates-bad wide-nets wide-nets-bad measure measure-eco measure-bad dd-loop route-check-bad eco-check-bad
 
 .PHONY: views
 views: views-base views-eco $(FLOW_VIEWS)/clock_cells_compare.txt clock-cells-bad $(FLOW_VIEWS)/pins_compare.txt compare-pins-bad

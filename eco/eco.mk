@@ -35,7 +35,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/eco_repair.hash
 # timing of the repaired revision after the stage's last routing, on its own extraction at both corners
 # (eco/eco_check.tcl); the check keeps a stamp of its own, so that a change to it runs it again without the
 # repair, and a failed check leaves no stamp, so that the next make runs it again and fails again
-ECO_CHECK_INPUTS = $(ECO_ROOT)/eco/eco_extract.tcl $(ECO_ROOT)/eco/eco_check.tcl
+ECO_CHECK_INPUTS = $(ECO_ROOT)/eco/eco_extract.tcl $(ECO_ROOT)/eco/eco_check.tcl $(ECO_ROOT)/flow/reroute.tcl
 
 # variant, database in its results, constraints, summary; the logs take the summary's name
 eco_check_results = $(FLOW_WORK)/results/asap7/ashburton_mimo/$(1)
@@ -52,7 +52,7 @@ $(FLOW_STAMPS)/eco_check.hash: $(ECO_RESULTS)/6_1_fill.odb flow-force
 
 $(FLOW_STAMPS)/eco_check.pass: $(FLOW_STAMPS)/eco_check.hash $(ECO_RESULTS)/6_1_fill.odb
 	rm -f $@
-	$(call eco_check,eco,6_1_fill,$(ECO_RESULTS)/6_1_fill.sdc,$(ECO_REPORTS)/5_eco_repair_check.txt)
+	$(call eco_check,eco,6_1_fill,$(ECO_ROOT)/eco/flow.sdc,$(ECO_REPORTS)/5_eco_repair_check.txt)
 	touch $@
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb | $(FLOW_STAMPS)/eco_check.pass
@@ -75,8 +75,7 @@ eco-signoff-run: eco
 eco-release-run: eco
 	signoff run signoff/ashburton_mimo_eco.toml -j $(SIGNOFF_CORES) --release --out build/signoff/release/ashburton_mimo_eco
 
-# the base's routed database against its own constraints made too tight (tests/cases/eco_check_bad.tcl): the
-# check must fail on setup, hold, slew and capacitance, and a run without those figures did not run at all
+# the base's routed database against its own constraints made too tight (tests/cases/constraints_too_tight.sdc)
 ECO_BAD_RESULTS = $(call eco_check_results,eco_check_bad)
 ECO_BAD_REPORT  = $(FLOW_WORK)/reports/asap7/ashburton_mimo/eco_check_bad/eco_check_bad.txt
 
@@ -85,16 +84,7 @@ eco-check-bad: $(FLOW_RESULTS)/6_final.odb
 	rm -rf $(ECO_BAD_RESULTS) $(dir $(ECO_BAD_REPORT))
 	mkdir -p $(ECO_BAD_RESULTS) $(dir $(ECO_BAD_REPORT))
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_BAD_RESULTS)/6_final.odb
-	tclsh $(ECO_ROOT)/tests/cases/eco_check_bad.tcl $(FLOW_RESULTS)/6_final.sdc $(ECO_BAD_RESULTS)/6_final.sdc
-	status=0; { $(call eco_check,eco_check_bad,6_final,$(ECO_BAD_RESULTS)/6_final.sdc,$(ECO_BAD_REPORT)); } \
-	  > $(ECO_BAD_REPORT:.txt=.log) 2>&1 || status=$$?; \
-	if [ $$status -eq 0 ]; then echo "eco_check passed the base against constraints too tight"; exit 1; fi; \
-	for miss in "setup at slow" "hold at fast" "slew at slow" "capacitance at slow"; do \
-	  grep -q "^FAIL $$miss: " $(ECO_BAD_REPORT) || \
-	    { tail -20 $(ECO_BAD_REPORT:.txt=.log); echo "eco_check did not report the $$miss miss"; exit 1; }; \
-	done
-	cat $(ECO_BAD_REPORT)
-	@echo "eco_check failed the base against constraints too tight, as it must"
+	$(call timing_check_bad,$(call eco_check,eco_check_bad,6_final,$(ECO_ROOT)/tests/cases/constraints_too_tight.sdc,$(ECO_BAD_REPORT)),$(ECO_BAD_REPORT),eco_check)
 
 # views of the revision, and its clock cells against the base's, which must be the same cells in the same places
 $(FLOW_VIEWS)/eco/ashburton_mimo_fast.lib: $(ECO_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/views.tcl

@@ -98,7 +98,45 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/repair.hash
 	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair
 	$(FLOW_ORFS) do-5_route.sdc
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+# timing of the repaired base after the stage's last routing, at both corners on a new extraction
+# (flow/route_check.tcl); as with the ECO's check, a failed check leaves no stamp, so the next make runs it again
+# database, constraints, summary and flow variant; the SPEF goes beside the summary, and the logs take its name
+route_check = ROUTE_CHECK_DATABASE=$(1) ROUTE_CHECK_SDC=$(2) ROUTE_CHECK_REPORT=$(3) ROUTE_CHECK_SPEF=$(3:.txt=.spef) \
+  $(FLOW_ORFS) FLOW_VARIANT=$(4) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_check.tcl RUN_LOG_NAME_STEM=$(basename $(notdir $(3)))
+
+FLOW_ROUTE_CHECK_INPUTS = $(FLOW_ROOT)/flow/route_check.tcl $(FLOW_ROOT)/flow/reroute.tcl
+FLOW_ROUTE_CHECK_REPORT = $(FLOW_REPORTS)/5_4_route_repair_check.txt
+
+$(FLOW_STAMPS)/route_check.hash: $(FLOW_RESULTS)/5_route.odb flow-force
+	$(call flow_hash,$(FLOW_STAMPS)/repair.hash $(FLOW_ROUTE_CHECK_INPUTS),$(FLOW_DONT_USE))
+
+$(FLOW_STAMPS)/route_check.pass: $(FLOW_STAMPS)/route_check.hash $(FLOW_RESULTS)/5_route.odb
+	rm -f $@
+	$(call route_check,$(FLOW_RESULTS)/5_route.odb,$(FLOW_ROOT)/constraints/flow.sdc,$(FLOW_ROUTE_CHECK_REPORT),base)
+	touch $@
+
+# a timing check ($(1), the command; $(2), its summary; $(3), its name) on constraints too tight must fail on
+# setup, hold, slew and capacitance, and a run without those lines did not run at all
+define timing_check_bad
+	status=0; { $(1); } > $(2:.txt=.log) 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "$(3) passed the base against constraints too tight"; exit 1; fi; \
+	for miss in "setup at slow" "hold at fast" "slew at slow" "capacitance at slow"; do \
+	  grep -q "^FAIL $$miss: " $(2) || \
+	    { tail -20 $(2:.txt=.log); echo "$(3) did not report the $$miss miss"; exit 1; }; \
+	done
+	cat $(2)
+	@echo "$(3) failed the base against constraints too tight, as it must"
+endef
+
+FLOW_ROUTE_BAD_REPORT = $(FLOW_WORK)/reports/asap7/ashburton_mimo/route_check_bad/route_check_bad.txt
+
+.PHONY: route-check-bad
+route-check-bad: $(FLOW_RESULTS)/5_route.odb
+	rm -rf $(dir $(FLOW_ROUTE_BAD_REPORT))
+	mkdir -p $(dir $(FLOW_ROUTE_BAD_REPORT))
+	$(call timing_check_bad,$(call route_check,$(FLOW_RESULTS)/5_route.odb,$(FLOW_ROOT)/tests/cases/constraints_too_tight.sdc,$(FLOW_ROUTE_BAD_REPORT),route_check_bad),$(FLOW_ROUTE_BAD_REPORT),route_check)
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb | $(FLOW_STAMPS)/route_check.pass
 	$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 # KLayout's DEF reader would draw some wire ends of the router short of the database, so the DEF is first
@@ -112,7 +150,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 global-route: $(FLOW_RESULTS)/5_1_grt.odb
 detail-route: $(FLOW_RESULTS)/5_2_route.odb
 fill: $(FLOW_RESULTS)/5_3_fillcell.odb
-route-repair: $(FLOW_RESULTS)/5_route.odb
+route-repair: $(FLOW_STAMPS)/route_check.pass
 final: $(FLOW_RESULTS)/6_final.odb
 gds: $(FLOW_RESULTS)/6_final.gds
 

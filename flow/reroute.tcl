@@ -1,5 +1,6 @@
-# procedures shared by the repair stage on the routed database (flow/route_repair.tcl), the ECO (eco/eco.tcl)
-# and the repair stage of the routed ECO revision (eco/eco_repair.tcl)
+# procedures shared by the repair stage on the routed database (flow/route_repair.tcl), the ECO (eco/eco.tcl),
+# the repair stage of the routed ECO revision (eco/eco_repair.tcl) and the timing checks after their last routing
+# (flow/route_check.tcl, eco/eco_check.tcl)
 
 # the stage's summary for the run records, echoed to its log with the stage's name
 proc open_report {path stage} {
@@ -106,6 +107,7 @@ proc read_parasitics {spef} {
 proc read_constraints {sdc spef} {
   set ::clock_tree_built 1
   uplevel #0 [list source $sdc]
+  if {![llength [all_clocks]]} { error "$sdc defines no clock" }
   set_propagated_clock [all_clocks]
   read_parasitics $spef
 }
@@ -159,4 +161,78 @@ proc write_filled {} {
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
   file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/5_route.sdc
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+}
+
+# timing checks after the last routing
+# a check that can't read an input fails, rather than timing what it has
+proc require_files {args} {
+  foreach path $args {
+    if {![file isfile $path] || [file size $path] == 0} { error "$::report_stage: $path is missing or empty" }
+  }
+}
+
+# a slack that no path sets reads as infinite, and is taken as a check that did not run
+proc checked_slack {side corner} {
+  set value [sta::worst_slack -$side -corner $corner]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    error "$::report_stage: no [expr {$side eq "max" ? "setup" : "hold"}] slack at $corner ($value)"
+  }
+  return $value
+}
+
+# violations at one corner, counted in the report, since sta counts them only over both corners together
+proc checked_violations {check corner} {
+  sta::redirect_string_begin
+  set failed [catch {report_check_types -$check -violators -corner $corner -max_count 1000000} message]
+  set text [sta::redirect_string_end]
+  if {$failed} { error "$::report_stage: report_check_types -$check at $corner: $message" }
+  return [regexp -all -line {\(VIOLATED\)\s*$} $text]
+}
+
+# setup, hold, slew and capacitance at both corners, noted in the report; returns the misses
+proc timing_misses {} {
+  set misses {}
+  foreach corner {slow fast} {
+    set setup [checked_slack max $corner]
+    set hold [checked_slack min $corner]
+    set slew [checked_violations max_slew $corner]
+    set capacitance [checked_violations max_capacitance $corner]
+    dict set counts slew $corner $slew
+    dict set counts capacitance $corner $capacitance
+    note [format "%s: setup %+.1f ps, hold %+.1f ps, %d slew and %d capacitance violations" \
+      $corner $setup $hold $slew $capacitance]
+    if {$setup < 0} { lappend misses [format "setup at %s: %+.1f ps" $corner $setup] }
+    if {$hold < 0} { lappend misses [format "hold at %s: %+.1f ps" $corner $hold] }
+    if {$slew} { lappend misses "slew at $corner: $slew pins" }
+    if {$capacitance} { lappend misses "capacitance at $corner: $capacitance pins" }
+  }
+
+  # each corner's count against sta's count over both
+  foreach {check total} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]] {
+    set slow [dict get $counts $check slow]
+    set fast [dict get $counts $check fast]
+    if {$total < max($slow, $fast) || $total > $slow + $fast} {
+      error "$::report_stage: $check violations read $slow at slow and $fast at fast, but $total over both"
+    }
+  }
+  return $misses
+}
+
+# the worst hold path at fast, with its start and end, for the run records
+proc note_worst_hold {} {
+  set path [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack] 0]
+  note [format "worst hold at fast: %+.1f ps, from %s to %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+proc timing_verdict {misses} {
+  foreach miss $misses {
+    note "FAIL $miss"
+  }
+  if {[llength $misses]} {
+    close $::report
+    error "$::report_stage: [llength $misses] misses"
+  }
+  note pass
+  close $::report
 }

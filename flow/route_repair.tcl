@@ -4,7 +4,7 @@
 # changed, routes the whole design again; with nothing to repair it writes the routed database back unchanged
 # REPAIR_INPUT names the routed database in RESULTS_DIR, REPAIR_SDC the constraints, which are read after each
 # extraction, REPAIR_OUTPUT the database that it writes in RESULTS_DIR, and REPAIR_REPORT the summary that the
-# run records quote
+# run records quote; the timing after its last routing is checked by flow/route_check.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_SCRIPTS)/reroute.tcl

@@ -7,7 +7,8 @@ RTL after reset, every testbench run with the memory clock checker bound into
 the memory wrappers, and a count of the nets over the fanout limit after global
 routing. They are make targets of ``scripts/checks.mk``, and each has a
 ``-bad`` target that uses a broken input and passes only when the check fails
-on it.
+on it. The table also lists the timing check of the routed base, which is a
+stage of the flow, like the ECO revision's (below).
 
 =====================  ==================================================================
 Target                 What it does
@@ -22,6 +23,11 @@ Target                 What it does
 ``wide-nets``          nets of ``5_1_grt.odb`` with more loads than the constraints'
                        ``set_max_fanout`` (``scripts/wide_nets.tcl``)
 ``wide-nets-bad``      the same on the synthesized netlist, before any repair
+``route-repair``       the repair stage on the routed base, then its timing at both corners
+                       after the last routing (``flow/route_check.tcl``), which stops the
+                       flow on a miss
+``route-check-bad``    that timing check on ``5_route.odb`` against
+                       ``tests/cases/constraints_too_tight.sdc``
 =====================  ==================================================================
 
 Results go to ``build/checks`` (``CHECKS_WORK``). The scripts exit 0 on a
@@ -236,28 +242,57 @@ the 101,624 after global routing was over 32 loads, and the synthesized
 netlist of the same run failed with 84 such nets.
 
 
-Timing of the repaired ECO revision
------------------------------------
+Timing after the last routing
+-----------------------------
 
-``eco/eco_check.tcl`` is a stage of ``make eco`` rather than a target of
-``scripts/checks.mk``. After the repair stage of the routed revision has
-routed the whole design again, ``eco/eco_extract.tcl`` extracts the result in
-a session of its own, and the check reads it with the stage's constraints and
-that SPEF at the slow and the fast corner in one session. It fails on a
-negative setup or hold slack at either corner and on any maximum slew or
-capacitance violation at either corner, and it stops without a verdict when
-an input is missing, the constraints define no clock, a slack is unset or the
-counts of the two corners disagree with the whole. It writes
-``5_eco_repair_check.txt`` beside the repair's summary, with the worst hold
-path into the trace memory. A failed check leaves no stamp, so the next
-``make eco`` runs it again and fails again.
+Two checks are stages of the flow rather than targets of
+``scripts/checks.mk``. ``flow/route_check.tcl`` times the base after the
+repair stage on the routed database, in ``make route-repair`` and every later
+stage of the base, and ``eco/eco_check.tcl`` times the ECO revision after the
+repair stage of the routed revision, in ``make eco``. The base's check
+extracts the repaired database in its own session, which writes nothing, and
+the revision's reads the SPEF that ``eco/eco_extract.tcl`` wrote in a session
+of its own. Each reads the SPEF at the slow and the fast corner in one
+session, then sources the stage's constraints (``constraints/flow.sdc`` or
+``eco/flow.sdc``) and reads the SPEF again, as the sign-off does, so that the
+port budgets count from the mean clock arrival of the routed registers. The
+repair stages and the ECO read their constraints in the same way after each
+extraction. Their shared procedures are in ``flow/reroute.tcl``.
 
-``make eco-check-bad`` runs it on the base's routed database against a copy
-of its constraints with a core period of 800 ps instead of 889, a hold
-uncertainty of 40 ps and limits of 150 ps of slew and 20 fF
-(``tests/cases/eco_check_bad.tcl``), and passes only when the check reports
-misses of setup, hold, slew and capacitance. On the rebuilt base of release
-1.0 (run ``power_1_0``) the check passed with its own constraints (setup
-+32.9 ps at slow, hold +1.7 ps at fast) and failed the bad copy on all four.
-The check times the flow's constraints, in which the scan enable is free, and
+A check fails on a negative setup or hold slack at either corner and on any
+maximum slew or capacitance violation at either corner. It stops without a
+verdict when an input is missing, the constraints define no clock, a slack is
+unset or the counts of the two corners disagree with the whole. It writes
+``5_4_route_repair_check.txt`` or ``5_eco_repair_check.txt`` beside the
+repair stage's summary, with the worst hold path at fast, and the revision's
+check adds the worst hold path into the trace memory. A failed check leaves no
+stamp, so the next make runs it again and fails again.
+
+``make route-check-bad`` runs the base's check on ``5_route.odb``, and ``make
+eco-check-bad`` the revision's on the base's ``6_final.odb``, against
+``tests/cases/constraints_too_tight.sdc``. That file holds the base's
+constraints with a setup uncertainty of 125 ps on ``core_clk`` instead of 25,
+a hold uncertainty of 40 ps instead of 8, and limits of 150 ps of slew and 20
+fF. Each target passes only when the check reports misses of setup, hold, slew
+and capacitance.
+
+On the base of release 1.1 rebuilt at commit fd42bfd, the repair stage read
+hold -3.6 ps at fast on its input with the constraints written after the tree,
+and +1.7 ps with the constraints read after the extraction. It then added no
+hold buffer and did not route the design again, which took 228 s against 56
+minutes. The check passed the result
+with setup +25.0 ps at slow and hold +1.7 ps at fast and +16.7 ps at slow, where
+the sign-off read +25.0, +1.8 and +16.5 ps. ``route-check-bad`` and
+``eco-check-bad`` reported all four misses on that database. On the routed database of release 1.1
+itself, the constraints read after the extraction give hold +5.4 ps at fast on
+the path from ``scan_in[25]``, where the repair stage had read -1.0 ps and the
+sign-off reads +5.5 ps.
+
+With both corners in one session, the SDC picks one register for both corners
+to count the port budgets from, and the sign-off picks one at each corner. On
+the routed database of release 1.1 the two registers were clocked 0.1 ps apart
+at fast and 1.5 ps apart at slow, where the check read hold +13.6 ps against
+the sign-off's +12.1 ps.
+
+The checks time the flow's constraints, in which the scan enable is free, and
 not the sign-off's two modes one at a time.

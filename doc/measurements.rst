@@ -12,7 +12,7 @@ Key                         Measured on                      Target
 ``utilization``             synthesized and floorplan data   46% (within 0.5)
 ``outline``                 synthesized and floorplan data   the rule's die width
 ``slvt_share``              measured database                at most 35%
-``instances``               measured database                101,000 within 10%
+``instances``               measured database                64,000 within 10%
 ``core_clk_skew_C``         measured database, corner ``C``  at most 80 ps
 ``core_clk_skew_macros_C``  measured database, corner ``C``  at most 80 ps
 ``bus_arrival_C``           measured database, corner ``C``  at most 25 ps
@@ -91,7 +91,7 @@ A standard cell is every instance that is not a macro, a tap
 clock buffers count. The SLVT share is the number of standard cells whose
 master ends in ``_SL`` over the number of standard cells. The instance count
 is the standard cells plus the macros, and must lie within 10% of the planned
-size of the specification (101,000, from 90,900 to 111,100). The note gives
+size of the specification (64,000 for release 2.0, from 57,600 to 70,400). The note gives
 the count of every threshold, the SLVT share of the area, and whether the
 database is routed, as the target applies to the routed count.
 

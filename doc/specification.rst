@@ -567,6 +567,56 @@ standard-cell area. The synthesis of the release 2.0 RTL at freeze fixes the
 die by the same rule, and the floorplan and power-grid scripts derive every
 position from that outline.
 
+RTL that synthesizes to more than 11,779 um2 is not frozen, and the savings
+aim at least 1% (about 120 um2) below that. The trial synthesis of the
+release 2.0 RTL (run ``trial_2_0``, the flow's synthesis with the settings of
+the freeze) gives the savings by unit below, against release 1.1 (run
+``area_1_1``), with every register at the size of its scan twin.
+
+=====================  ===================  ===================  ==========
+Unit                   Release 1.1 (um2)    Release 2.0 (um2)    Saved
+=====================  ===================  ===================  ==========
+``u_tap_update``       4,243.6              3,089.0              27%
+``u_phase_estimator``  2,668.4              1,896.0              29%
+``u_derotator``        2,495.5              1,672.5              33%
+``u_fir_x``            1,717.4              768.6                55%
+``u_fir_y``            1,715.4              764.8                55%
+``u_mgmt_handler``     372.5                372.0                0%
+``u_bus_pipeline``     209.0                186.6                11%
+other units and glue   234.5                228.4                3%
+total                  13,656.3             8,977.9              34%
+=====================  ===================  ===================  ==========
+
+Four changes give the saving:
+
+* The carry-save trees reduce columns of occupied bits (Dadda) in place of
+  whole rows, every sign extension and constant one is folded into one
+  constant word, and each sum is trimmed to the width its operands can reach
+  (the FIR sum to 17 bits, the CMA error's R - P to 17 and its product to 24,
+  the phase window's partial sums to 14).
+* The adders of the trees are written in alternating polarity, so that the
+  kit's inverting full- and half-adder cells chain without inverters. Synthesis
+  maps them to those cells in the FIR, the CMA error, the derotator's error
+  and the phase window, and keeps the faster XNOR2 and MAJ cells in the
+  derotator's rotation, the phase estimator's products and the tap filters.
+* The phase estimator adds the X and Y unit vectors once before it weights
+  them, so each of its 20 products has one Booth term in place of two.
+* Synthesis leaves out the buffers on module ports that only alias a net
+  (1,098 um2 in release 1.1), which global placement removed anyway, and the
+  second bus stage holds the complement, so the bus flops need no inverters.
+
+The trial synthesis has 60,292 cells, of which 8,851 are buffers and
+inverters that placement removes or replaces. Release 1.1 routed 1.25 times
+its synthesized cells without those, so the planned size of release 2.0 is
+corrected to 64,000 routed instances (placed cells without fill, decap or
+taps), and the routed count must stay within 10% of it. The plan's estimate
+of 52,000 stays the figure that the count is reported against.
+
+The die is therefore 119.88 um by 239.76 um (28,742.4 um2), with a core of
+117.72 um by 237.60 um (27,970.3 um2), 26.5% less than release 1.1 and below
+the planned 132.03 um. Every position of the floorplan follows from it by the
+same scripts.
+
 Floorplan
 ---------
 

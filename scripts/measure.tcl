@@ -209,7 +209,7 @@ set slvt_target [target slvt_share 35]
 set skew_target [target core_clk_skew 80]
 set bus_target [target bus_arrival 25]
 # the planned size of the specification (Sizing), which the routed count must stay within 10% of
-set instance_plan [target instances 101000]
+set instance_plan [target instances 64000]
 set instance_low [expr {round(0.9 * $instance_plan)}]
 set instance_high [expr {round(1.1 * $instance_plan)}]
 set instance_target "${instance_low}..${instance_high}"

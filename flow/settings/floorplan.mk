@@ -1,9 +1,11 @@
 # floorplan
 # the outline follows from the synthesized area with scan flops until the RTL freeze sets CORE_AREA and DIE_AREA
 # to the die that 46% gives; the die is exactly twice as tall as wide (flow/outline.tcl), and a frozen die that
-# is not the rule's stops the floorplan unless OUTLINE_PLANNING is set
+# is not the rule's stops the floorplan unless OUTLINE_PLANNING is set; frozen at the RTL freeze of release 2.0
 export OUTLINE_UTILIZATION = 46
 export OUTLINE_PLANNING
+export DIE_AREA  = 0 0 119.88 239.76
+export CORE_AREA = 1.08 1.08 118.80 238.68
 export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/outline.tcl
 export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_replace.tcl

@@ -53,20 +53,24 @@ for figure.
 
 ## RTL freeze
 
-The RTL of release 1.1 is frozen at commit 149d5b4. Run `power_1_0`
-(`runs/power_1_0.rst`), which rebuilt release 1.0 and broke its 96.07 mW down
-by kind and unit, called for it: the tap store, the four capture memories and
-the trace memory are idle in the workload and drew 18.15 mW of clock power,
-because a macro draws 1.345 pJ on every clock edge whether or not it is
-enabled. Commit 149d5b4 gates each memory clock in its wrapper
-(specification, Memory clocks), after a review of the change to the plan
-(review cases R27 to R30 in `doc/design_review.rst`). It went through the
-bench, coverage, mutants, the four-state check, the DD loop and the memory
-clock checker (`runs/function_checks.rst`), and through equivalence, the
-RTL comparison and the gate-level runs of the sign-off on the layouts of runs
-`gates_1_1` and `release_1_1`. Release 1.0's RTL stays frozen at commit 11c9a50. A later change
-to `rtl/` or `macros/` must go through the same checks and the whole flow
-again.
+The RTL of release 2.0 is frozen at commit e49f32e. Run `area_1_1`
+(`runs/area_1_1.rst`), which rebuilt release 1.1 and broke its area down by
+unit and kind, called for it: the carry-save trees and Booth rows took 47% of
+the routed standard-cell area, each full adder as three cells of 0.465 um2
+where the kit's full-adder cell takes 0.204 um2. The new RTL reduces the trees
+by columns of occupied bits, folds their sign extensions and constants into
+one word, trims each sum to its reach, writes the adders in alternating
+polarity for the kit's inverting adder cells, weights the phase estimator's
+X + Y sum once, and holds the second bus stage as the complement
+(specification, Sizing). After the review of the outline (review cases R31 to
+R40 in `doc/design_review.rst`) it went through the bench, coverage and
+mutants, the four-state check, the DD loop and the memory clock checker; the
+equivalence, RTL comparison, gate-level runs and the scan shift follow on the
+first layout. Its synthesis, 8,978 um2 of standard cells with scan twins and
+3,867 um2 of SRAM at 46%, fixes the outline at 119.88 um by 239.76 um. The
+RTL of release 1.1 stays frozen at commit 149d5b4, and that of release 1.0 at
+commit 11c9a50. A later change to `rtl/` or `macros/` must go through the same
+checks and the whole flow again.
 
 ## Targets and results
 

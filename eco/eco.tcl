@@ -119,6 +119,12 @@ note [format "disturbance: %d cells added, %d resized, %d moved, %.2f%% of the b
   $added $resized $moved [expr {100.0 * ($added + $resized + $moved) / $base_cells}] $base_cells]
 note "$rerouted nets changed"
 
+# the revision may change at most 4% of the base's instances, and its repair adds more: stop before routing
+set budget [expr {int(0.04 * $base_cells)}]
+if {$added + $resized + $moved > $budget} {
+  error "eco: [expr {$added + $resized + $moved}] cells added, resized and moved, over 4% of the base's $base_cells ($budget)"
+}
+
 # the whole design is routed again, with the platform's global-routing adjustments alone, since the columns
 # that the base kept free on M7 now carry the bus (flow/reroute.tcl)
 route_again $block $::env(PLATFORM_DIR)/fastroute.tcl $::env(REPORTS_DIR)/congestion_eco.rpt \

@@ -36,6 +36,61 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "bus bands: $joined port buffers joined their register's band"
+
+# bus input delay cells
+# The first stage is clocked about 40 ps after the port's reference register at FF, so each bus input needs
+# about 50 ps of hold delay, which repair gave as a wire buffer and four or five BUFx2 a bit, all moved by the
+# ECO. The port buffer becomes an HB4xp67 and one more goes before the flop, and the buffers between them go:
+# on release 1.1's routed base that left at least 26.6 ps of hold at FF and 123.7 ps of setup at SS. The
+# platform keeps HB cells out of the tools' own choice only.
+set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+set port_buffers {}
+set extra {}
+foreach bterm [$block getBTerms] {
+  if {![string match {fec_bus_in*} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set chain {}
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} { error "bus bands: [$bterm getName] reaches [llength $loads] loads" }
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+    lappend chain $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  if {![llength $chain]} { error "bus bands: [$bterm getName] has no port buffer" }
+  lappend port_buffers [list [$bterm getName] [lindex $chain 0]]
+  foreach inst [lrange $chain 1 end] { lappend extra [$inst getName] }
+}
+
+# remove_buffers with an empty list removes every buffer in the design
+if {[llength $extra]} {
+  remove_buffers {*}$extra
+}
+
+foreach entry $port_buffers {
+  lassign $entry port buffer
+  regexp {\[([0-9]+)\]} $port -> bit
+  $buffer swapMaster $delay_master
+  set net [[$buffer findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { set data $iterm }
+  }
+  set delay [odb::dbInst_create $block $delay_master "input_delay_$bit"]
+  set delay_net [odb::dbNet_create $block "input_delay_net_$bit"]
+  $data disconnect
+  [$delay findITerm A] connect $net
+  [$delay findITerm Y] connect $delay_net
+  $data connect $delay_net
+  $delay setLocation {*}[[$data getInst] getLocation]
+  $delay setPlacementStatus PLACED
+  [$block findRegion bus_stage1] addInst $delay
+}
+puts "bus bands: [llength $port_buffers] bus inputs on two delay cells, [llength $extra] buffers between them removed"
+
 foreach region [$block getRegions] {
   set box [lindex [$region getBoundaries] 0]
   set rows [expr {[$box getDY] / $row_height}]

@@ -139,3 +139,41 @@ with the trace memory's gate enabled by a constant 1 failed ``test=workload``
 at 1 ns with "the macro was clocked with no read or write" (run by hand with
 ``--replace``, not a make target). ``make four-state`` and ``make dd-loop``
 (25 cycles) pass as before.
+
+Release 2.0: the area recovery
+-------------------------------
+
+The same checks on the RTL of commit e49f32e, which reduces the carry-save
+trees by columns, trims the sums, weights the phase estimator's X + Y sum
+once and holds the second bus stage as the complement (specification,
+Sizing), run as ``signoff run signoff/ashburton_mimo.toml --only
+lock,design,bench,coverage,mutants`` on 4 threads. The bench, its vectors and
+the model are unchanged.
+
+=============  ===================================================  ==============================
+Check          Result                                               Release 1.1
+=============  ===================================================  ==============================
+bench          11 of 11 runs pass (15 of 15 items)                  11 of 11
+coverage       99.8% of lines (658 of 659), 97.7% of branches       99.8%, 97.7%
+               (255 of 261)
+mutants, all   28 of 30 caught, 3 set aside                         28 of 30
+mutants,       20 of 20 caught, 1 proved equivalent                 20 of 20
+control
+=============  ===================================================  ==============================
+
+The two survivors are those of release 1.1: the fan-out valid register
+without its reset (mutant 13) and the history memory's ``ren_in`` held at 1
+(mutant 26). ``make memory-gates`` passes all 11 runs and
+``memory-gates-bad`` fails ``test=capture`` as before, ``make four-state``
+passes and ``four-state-bad`` fails, and ``make dd-loop`` reads 25 cycles on
+all four perturbed pairs.
+
+The new trees were also compared with the old ones by Yosys, outside the
+repository's checks. The phase estimator was proved equal as a whole module
+(``equiv_induct``, 2,661 of 2,661 points), and the Booth multiple selection
+and the trees of the tap filter, the derotator, the CMA error and the phase
+estimator's products were proved equal to the old rows and trees on their
+kept bits (SAT and ABC). The FIR's 41-row tree and the whole FIR, tap
+filter, CMA error and derotator modules did not finish in 20 to 50 minutes,
+so the trimmed FIR and CMA widths rest on their range derivations and the
+bench. The sign-off's equivalence of RTL and netlist follows on the layout.

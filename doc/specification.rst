@@ -756,12 +756,16 @@ and order stay as they are.
 
 The bus cells move west by 741 sites (40.014 um), the site nearest 40 um, and
 are legalized in the reserved ECO columns, whose placement blockages the
-revision removes. The bus cells are the 512 flops of both stages with the
-inverters on their outputs (``u_bus_pipeline``), and the buffers and inverters
-in the two bands that reach a bus flop through buffers and inverters in the
-same band: the input and output port buffers, the buffers that drive the
-stage-to-stage wires, and the hold buffers on the bus and scan inputs of the
-flops. The base's last stage (the repair on the routed database) finds them by
+revision removes. The bus cells are the 512 flops of both stages
+(``u_bus_pipeline``), and the buffers and inverters in the two bands that
+reach a bus flop through buffers and inverters in the same band: the input
+and output port buffers, the buffers that drive the stage-to-stage wires, and
+the hold buffers on the bus and scan inputs of the flops. Since release 2.0 the
+second stage holds the complement, so the flops drive the next stage and the
+pins from their inverted outputs with no inverter, and each bus input has two
+delay cells (``HB4xp67``) in place of its port buffer and the four or five
+hold buffers that repair added in release 1.1: one is the port buffer and the
+other stands before the flop, both in the north band. The base's last stage (the repair on the routed database) finds them by
 that connection and names them after their band (``bus_stage1_*`` and
 ``bus_stage2_*``), so the script and the sign-off find them by name, and a
 buffer of other logic that happens to stand in a band is not taken. In run
@@ -807,9 +811,15 @@ disturbance counts cells added, resized and moved among the base's standard
 cells and macros, without taps and fill.
 
 At most 4% of the base's instances may be added, resized or moved. The bus
-cells and repeaters take about 3,500 of the 3,997 that this allows for the
-gated base's 99,944 instances (run ``gates_1_1``), which leaves about 500 for
-repair.
+cells and repeaters took about 3,500 of the 3,997 that this allowed for the
+gated base's 99,944 instances (run ``gates_1_1``), which left about 500 for
+repair. The budget shrinks with the base while the bus does not, so release
+2.0 takes 4% of its own base's count, and the ECO script stops before its
+routing when the cells it adds, resizes and moves already pass that. Its
+moved set loses the 512 inverters and about 1,085 of the 1,597 cells on the
+bus inputs of release 1.1 (the wire and hold buffers between the port buffer
+and the flop), for about 1,900 cells in all with the repeaters and the scan
+hold buffers.
 
 Nets with a moved, added or resized cell, and the nets of the moved pins, are
 the changed nets. All signal wires are then removed, the whole design is routed

@@ -51,6 +51,13 @@ so it builds the same results and its record is the one that `make release`
 compared against. The run repeated the development run `gates_1_1` figure
 for figure.
 
+Release 2.0 is in progress. It is an area recovery that the top level takes
+as a derivative of release 1.1, with a smaller outline, new pin positions and
+a new row pitch, against the specification's goal of a die of at most 35,000
+um2 for both revisions. Its RTL and outline are frozen (below), and every
+other target of release 1.1 stays. It is not yet signed off, and the goal
+stays listed in `tb/pending` until a release run meets it.
+
 ## RTL freeze
 
 The RTL of release 2.0 is frozen at commit e49f32e. Run `area_1_1`

@@ -555,8 +555,8 @@ stays as above: it is fixed at RTL freeze from 46% utilization, and the die is
 exactly twice as tall as wide on the site and row grid, with the core 1.08 um
 inside it on every side. A die of width ``w`` has an area of ``2 w^2``, so
 ``w`` may be at most ``sqrt(17,500) = 132.29`` um, and the largest multiple of
-0.27 um below that is 132.03 um. The planned die is therefore 132.03 um by 264.06 um
-(34,863.8 um2), with a core of 129.87 um by 261.90 um (34,013.0 um2). At 46%
+0.27 um below that is 132.03 um. The die planned for the goal is therefore
+132.03 um by 264.06 um (34,863.8 um2), with a core of 129.87 um by 261.90 um (34,013.0 um2). At 46%
 the core holds 15,646 um2, of which the macros take 3,867 um2, so the
 standard cells with scan may take at most 11,779 um2 at synthesis. The rule
 gives this die for 11,715 to 11,779 um2 and a smaller die below that.
@@ -612,10 +612,11 @@ corrected to 64,000 routed instances (placed cells without fill, decap or
 taps), and the routed count must stay within 10% of it. The plan's estimate
 of 52,000 stays the figure that the count is reported against.
 
-The die is therefore 119.88 um by 239.76 um (28,742.4 um2), with a core of
-117.72 um by 237.60 um (27,970.3 um2), 26.5% less than release 1.1 and below
-the planned 132.03 um. Every position of the floorplan follows from it by the
-same scripts.
+The frozen die is therefore 119.88 um by 239.76 um (28,742.4 um2), with a
+core of 117.72 um by 237.60 um (27,970.3 um2). That is 26.5% less than
+release 1.1 and 12.15 um narrower than the planned 132.03 um. Every position
+of the floorplan and the power grid follows from it by the same scripts, and
+the sections Floorplan and Power grid give them at this die.
 
 Floorplan
 ---------
@@ -657,31 +658,48 @@ cells. The bus flops have their own leaf buffers, placed midway between the
 base and the ECO bands, so both revisions see the same leaf wire, and in the
 base they are held within 25 ps of the mean clock arrival.
 
-At the planned outline of release 2.0 the scripts place the macros as below
-(lower-left corners in um, runs ``release_1_1`` and ``plan_2_0``). The west macros keep their x,
-the east macros keep their distance from the east edge, and the trace and the
-Y capture pair keep their heights above the south band. The other macros move
-down with the middle of the core. The channels are as wide as in release 1.1,
-within 0.02 um.
+At the frozen outline of release 2.0 the scripts place the macros as below
+(lower-left corners in um, from the floorplans of runs ``release_1_1`` and
+``dev_2_0``). The west macros keep their x, and the east macros keep their
+distance from the east edge. The trace and the Y capture pair keep their
+heights above the south band. The history memories and the X capture pair move
+down with the middle of the core, and the tap store with the north band. The
+channels are as wide as in release 1.1, within 0.03 um.
 
 =================================  ============================  ============================
-Macro                              Release 1.1                   Release 2.0, planned
+Macro                              Release 1.1                   Release 2.0
 =================================  ============================  ============================
-``u_hist_x``                       1.080, 149.856                1.080, 142.032
-``u_hist_y``                       1.080, 113.088                1.080, 105.264
-``u_tap_store``                    1.080, 218.592                1.080, 202.944
-``u_cap_pre_x``, ``u_cap_post_x``  117.060 and 130.420, 176.592  109.230 and 122.590, 160.944
-``u_cap_pre_y``, ``u_cap_post_y``  117.060 and 130.420, 61.008   109.230 and 122.590, 61.008
-``u_trace``                        122.060, 14.064               114.230, 14.064
+``u_hist_x``                       1.080, 149.856                1.080, 129.888
+``u_hist_y``                       1.080, 113.088                1.080, 93.072
+``u_tap_store``                    1.080, 218.592                1.080, 178.656
+``u_cap_pre_x``, ``u_cap_post_x``  117.060 and 130.420, 176.592  97.080 and 110.440, 136.608
+``u_cap_pre_y``, ``u_cap_post_y``  117.060 and 130.420, 61.008   97.080 and 110.440, 61.008
+``u_trace``                        122.060, 14.064               102.080, 14.064
 =================================  ============================  ============================
 
-The 7.83 um of width that the die loses all come out of the logic between
+The 19.98 um of width that the die loses all come out of the logic between
 the west and east macros. The space from the tap store to the inner capture
-macros narrows from 82.73 um to 74.90 um, and that from the history memories
-to the capture pairs from 109.90 um to 102.07 um. The through-bus pins span
-x 83.292 to 120.012 um in the base and the ECO columns x 43.292 to 83.292 um,
-so the columns begin 8.96 um east of the tap store, against 16.83 um in
-release 1.1.
+macros narrows from 82.73 um to 62.75 um, and that from the history memories
+to the capture pairs from 109.90 um to 89.92 um. The sample pins lie in a gap
+of 20.02 um between the history memories, and the soft-decision pins in one of
+33.60 um between the capture pairs.
+
+The through-bus pins span x 71.148 to 107.868 um in the base, and the ECO
+columns x 31.148 to 71.148 um. The columns therefore begin 3.18 um west of the
+east edge of the tap store (x 34.330 um), where in release 1.1 they began
+16.83 um east of it. They are placement blockages in the rows of the two
+register bands only. The north band (y 230.58 to 238.68 um) lies above the tap
+store, whose top is at y 225.456 um, and above its 5.12 um channel, so the bus
+cells, which the ECO moves to x 31.334 to 69.854 um, stay clear of the macro.
+
+The bus repeaters outside the bands are not held by the columns. A repeater
+that stands west of x 75.38 um in the base (under roughly the 30 westmost bus
+bits) and between y 177.39 and 226.53 um would land on the tap store or its
+1 um halo, which has no rows, after the 40.014 um move. It is legalized to the
+nearest free site instead, east of the halo (x 35.37 um) or in the channel
+above, so it moves up to about 4 um less than the other bus cells and its wire
+keeps a jog of that length. The ECO's disturbance count is not changed by
+this.
 
 Power grid
 ----------
@@ -695,9 +713,10 @@ over its M4 supply pins. The project has one level, so the whole 2.5% static dro
 own limit. The drop is computed with 3 mW for each 64x256 and 256x64 macro,
 2 mW for each 256x32 and 1 mW for each 32x46.
 
-At the planned outline of release 2.0 the denser M5 straps span x 36.48 to
-106.87 um, 14 of each net against 15 in release 1.1. M7 carries 12 straps of
-each net, and M8 24 (26 of ``VSS`` and 25 of ``VDD`` in release 1.1).
+At the frozen outline of release 2.0 (run ``dev_2_0``) the denser M5 straps
+span x 36.48 to 90.67 um, 11 of each net against 15 in release 1.1. M7 carries
+11 straps of each net, and M8 22 (26 of ``VSS`` and 25 of
+``VDD`` in release 1.1).
 
 Clock tree
 ----------

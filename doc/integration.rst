@@ -13,8 +13,8 @@ place, connect, feed and time the block.
 Outline
 -------
 
-The die of release 2.0 is planned at 132.03 um east to west by 264.06 um north
-to south, exactly twice as tall as wide, and the core sits 1.08 um inside it
+The die of release 2.0 is 119.88 um east to west by 239.76 um north to south,
+exactly twice as tall as wide, and the core sits 1.08 um inside it
 on every side. Both revisions have the same outline. Signal pins lie on the
 die edge, and supply pins on the M8 straps over the whole block. Signal
 routing inside the block uses M2 to M7.
@@ -22,14 +22,14 @@ routing inside the block uses M2 to M7.
 Release 2.0 is a derivative of release 1.1 (139.86 um by 279.72 um), not a
 drop-in replacement. Its outline, pin positions and row pitch are new,
 while the ports, their order, layers and pitches, and their edges stay as
-they were. The outline is fixed at the RTL freeze of release 2.0 by the rule
-of the specification (Sizing) and may come out smaller than planned. The
-figures in this document are those of the planned outline, read from the
-floorplan of run ``plan_2_0`` (the release 1.1 netlist at that outline). The
-final figures come from the views of the frozen outline (``make views``) in
-the release run. The sections on supplies, clocks and resets, and revisions still give
-the figures of release 1.1 (power, drop, latencies and sign-off), which the
-release run of release 2.0 replaces.
+they were. The outline was fixed at the RTL freeze of release 2.0 by the rule
+of the specification (Sizing), 12.15 um narrower than the 132.03 um that was
+planned. The figures in this document are those of the frozen outline, read
+from the floorplan of run ``dev_2_0`` (the frozen release 2.0 netlist) and
+the platform's technology LEF, and the views of the release run
+(``make views``) give the final ones. The sections on supplies, clocks and
+resets, and revisions still give the figures of release 1.1 (power, drop,
+latencies and sign-off), which the release run of release 2.0 replaces.
 
 Signal pins
 -----------
@@ -42,30 +42,30 @@ die.
 =================  =====  =====  ========================================  ======================  ========
 Group              Edge   Layer  Order                                     First and last pin      Pitch
 =================  =====  =====  ========================================  ======================  ========
-samples            west   M4     ``sample_frame``, ``sample_valid``,       y 135.612 to 128.556    0.144 um
+samples            west   M4     ``sample_frame``, ``sample_valid``,       y 123.468 to 116.412    0.144 um
                                  ``sample_data[47]`` to ``[0]``
-core clock         west   M4     ``core_clk``, ``core_rst_n``              y 121.020 to 120.732    0.288 um
-management in      west   M4     ``mgmt_clk``, ``mgmt_rst_n``,             y 102.252 to 99.084     0.288 um
+core clock         west   M4     ``core_clk``, ``core_rst_n``              y 108.876 to 108.588    0.288 um
+management in      west   M4     ``mgmt_clk``, ``mgmt_rst_n``,             y 90.108 to 86.940      0.288 um
                                  ``mgmt_in_last``, ``mgmt_in_valid``,
                                  ``mgmt_in_data[7]`` to ``[0]``
-test in            west   M4     ``test_mode``, ``scan_en``,               y 95.244 to 85.740      0.288 um
+test in            west   M4     ``test_mode``, ``scan_en``,               y 83.100 to 73.596      0.288 um
                                  ``scan_in[31]`` to ``[0]``
-soft decisions     east   M4     ``soft_frame``, ``soft_valid``,           y 135.612 to 128.556    0.144 um
+soft decisions     east   M4     ``soft_frame``, ``soft_valid``,           y 123.468 to 116.412    0.144 um
                                  ``soft_data[47]`` to ``[0]``
-management out     east   M4     ``mgmt_out_last``, ``mgmt_out_valid``,    y 251.868 to 249.276    0.288 um
+management out     east   M4     ``mgmt_out_last``, ``mgmt_out_valid``,    y 227.580 to 224.988    0.288 um
                                  ``mgmt_out_data[7]`` to ``[0]``
-test out           east   M4     ``scan_out[31]`` to ``[0]``               y 246.876 to 237.948    0.288 um
-through-bus in     north  M5     ``fec_bus_in[0]`` to ``[255]``            x 83.292 to 120.012     0.144 um
-through-bus out    south  M5     ``fec_bus_out[0]`` to ``[255]``           x 83.292 to 120.012     0.144 um
+test out           east   M4     ``scan_out[31]`` to ``[0]``               y 222.588 to 213.660    0.288 um
+through-bus in     north  M5     ``fec_bus_in[0]`` to ``[255]``            x 71.148 to 107.868     0.144 um
+through-bus out    south  M5     ``fec_bus_out[0]`` to ``[255]``           x 71.148 to 107.868     0.144 um
 =================  =====  =====  ========================================  ======================  ========
 
 The through-bus pins of the north and south edges stand at the same x, bit 0
 to the west, so the bus passes straight through the tile from north to south.
 The ECO revision moves both bus bands 833 M5 tracks west (39.984 um, the track
-nearest 40 um, to x 43.308 to 80.028) and leaves every other pin in place.
-Against release 1.1 the side pins lie 7.824 um (samples and soft decisions) to
-15.648 um (management and scan outputs) lower, and the through-bus pins 7.872
-um further west.
+nearest 40 um, to x 31.164 to 67.884) and leaves every other pin in place.
+Against release 1.1 the side pins lie 19.968 um (samples and soft decisions)
+to 39.936 um (management and scan outputs) lower, and the through-bus pins
+20.016 um further west.
 
 Row and channels
 ----------------
@@ -86,16 +86,16 @@ and the west-edge groups of tile N+1.
 ==============================  =============  ==================  ========================  ====  =====  ======
 Group                           Edge           Pins at y (um)      Other end                 Nets  Layer  Tracks
 ==============================  =============  ==================  ========================  ====  =====  ======
-soft decisions                  tile N east    128.556 to 135.612  FEC, past the row end     50    M5     50
-samples                         tile N+1 west  128.556 to 135.612  subcarrier demux, past    50    M5     50
+soft decisions                  tile N east    116.412 to 123.468  FEC, past the row end     50    M5     50
+samples                         tile N+1 west  116.412 to 123.468  subcarrier demux, past    50    M5     50
                                                                    the row end
-``core_rst_n``, ``mgmt_rst_n``  tile N+1 west  120.732, 101.964    row end                   2     M5     2
-``test_mode``, ``scan_en``      tile N+1 west  95.244, 94.956      row end                   2     M5     2
-``core_clk``, ``mgmt_clk``      tile N+1 west  121.020, 102.252    row end                   2     M7     6
-management chain                tile N east    249.276 to 251.868  tile N+1 west, y 99.084   10    M7     10
-                                                                   to 101.676
-``scan_in``                     tile N+1 west  85.740 to 94.668    row end                   32    M7     32
-``scan_out``                    tile N east    237.948 to 246.876  row end                   32    M7     32
+``core_rst_n``, ``mgmt_rst_n``  tile N+1 west  108.588, 89.820     row end                   2     M5     2
+``test_mode``, ``scan_en``      tile N+1 west  83.100, 82.812      row end                   2     M5     2
+``core_clk``, ``mgmt_clk``      tile N+1 west  108.876, 90.108     row end                   2     M7     6
+management chain                tile N east    224.988 to 227.580  tile N+1 west, y 86.940   10    M7     10
+                                                                   to 89.532
+``scan_in``                     tile N+1 west  73.596 to 82.524    row end                   32    M7     32
+``scan_out``                    tile N east    213.660 to 222.588  row end                   32    M7     32
 total                                                                                        180          M5 104, M7 80
 ==============================  =============  ==================  ========================  ====  =====  ======
 
@@ -109,8 +109,8 @@ track, so the soft decisions must turn onto the western M5 tracks and the
 samples onto the eastern ones, each stub ending short of the other.
 
 All 180 nets pass one height when every group runs to the north end of the
-row, between the highest scan output (y 246.876) and the lowest chain output
-(y 249.276). With the south end at most 170 pass one height, and with the scan
+row, between the highest scan output (y 222.588) and the lowest chain output
+(y 224.988). With the south end at most 170 pass one height, and with the scan
 chains stitched from tile to tile inside the channel, 148. The channel is sized
 for 180 so that it serves either end and either scan arrangement.
 
@@ -121,32 +121,32 @@ layer's spacing from both walls, so 88 M7 tracks need at least 5.664 um. The
 row pitch is the smallest multiple of 0.192 um, the least common multiple of
 the M5 and M7 pitches, that gives the channel 88 M7 and 104 M5 tracks, so
 that every channel has the same tracks and the through-bus pins stay on M5
-tracks. At the planned width of 132.030 um the pitch of 137.664 um would leave
-a 5.634 um channel with only 87 M7 tracks, so the row pitch is 137.856 um and
-the channel 5.826 um wide.
+tracks. At the frozen width of 119.880 um the row pitch is 125.568 um and the
+channel 5.688 um wide. Its last M7 track keeps exactly the layer's spacing
+(0.032 um) from the east wall, and the pitch one step smaller would leave
+5.496 um with 85 M7 tracks.
 
 =====  ========  ======  ==============  =====
 Layer  Pitch     Needed  In the channel  Spare
 =====  ========  ======  ==============  =====
-M5     0.048 um  104     120             16
-M7     0.064 um  88      90              2
+M5     0.048 um  104     118             14
+M7     0.064 um  88      88              0
 =====  ========  ======  ==============  =====
 
 The needed M7 tracks include the margin of 8. The spare M5 tracks take the M5
 and M6 landings of the via stacks where the M7 groups drop to their M4 pins.
-The pitch is computed again from the frozen width, by the same rule.
 
 The lower-left corner of every tile must lie on a multiple of 0.192 um in x and
 of 0.048 um in y from the die origin, which keeps the side pins on M4 tracks.
-Tile N stands 137.856 N um east of tile 0, and the row spans 4405.566 um from
+Tile N stands 125.568 N um east of tile 0, and the row spans 4012.488 um from
 the west edge of tile 0 to the east edge of tile 31. The channels west of tile
 0 and east of tile 31 carry only the groups of their own edge (98 and 92 nets,
 with the two ends of the management chain) and keep the same width, which
-makes the row 4417.218 um long.
+makes the row 4023.864 um long.
 
-No cell is placed in the channel. The longest 1.125 GHz run in it, 135.5 um of
+No cell is placed in the channel. The longest 1.125 GHz run in it, 123.3 um of
 M5 from a sample or soft-decision pin to the row end, has a wire delay of about
-30 ps (RC/2 with the platform's M5 figures), and no repeater is needed inside
+25 ps (RC/2 with the platform's M5 figures), and no repeater is needed inside
 the row. The top level must keep out of the channel:
 
 * standard cells and repeaters, because the channel has no rows and every
@@ -156,18 +156,17 @@ the row. The top level must keep out of the channel:
 * signal wires on M8 and above, which belong to the grid
 * every net not in the table, the through-bus included
 
-The figures in this section are those of the planned outline, derived from
-the pins of run ``plan_2_0`` and the platform's technology LEF, and the final
-figures come from the frozen outline's views. No top-level layout has been
-built with them.
+The track counts take the M5 and M7 track grids of the block (first tracks at
+x 0.012 um and 0.016 um) and the layers' width and spacing from the technology
+LEF. No top-level layout has been built with these figures.
 
 Supplies
 --------
 
 ``VDD`` and ``VSS`` are pins on M8 straps that run east to west across the
-whole width, 1.6 um wide. ``VSS`` lies at y = 5.08 um and every 10.8 um above
-it up to y = 253.48 um, and ``VDD`` 3.2 um above each ``VSS`` strap, 24 straps
-of each net at the planned outline (run ``plan_2_0``). The die's grid must
+width of the core (x 1.08 to 118.80 um), 1.6 um wide. ``VSS`` lies at
+y = 5.08 um and every 10.8 um above it up to y = 231.88 um, and ``VDD`` 3.2 um
+above each ``VSS`` strap, 22 straps of each net. The die's grid must
 join every strap of both nets.
 
 The sustained workload (``test=workload``, 2.25 GBd on both polarizations)
@@ -210,7 +209,7 @@ where the revised top-level floorplan needs it:
 ==========================  ==================================  ==================================
 Item                        Base                                ECO revision
 ==========================  ==================================  ==================================
-through-bus pins            x 83.292 to 120.012 um              x 43.308 to 80.028 um
+through-bus pins            x 71.148 to 107.868 um              x 31.164 to 67.884 um
 bus flops and their         under the pins, east part of the    under the pins, in the columns
 port and hold buffers       north and south bands               that the base keeps free
 bus repeaters (wire and     on the stage-to-stage wires and     40 um west of their base places,

@@ -268,3 +268,23 @@ R40  serious     The core loses 11% of its area while the power stays near      
                                                                                   limit, inside 2.5%. The worst point was at the west history
                                                                                   memory, whose power and straps do not change.
 ===  ==========  ===============================================================  ===============================================================  =====================================================
+
+The three cases that depend on the die width were worked again at the frozen
+outline of 119.88 um, on the floorplan of run ``dev_2_0``. For R34 the rule
+gives a row pitch of 125.568 um and a channel of 5.688 um, which holds 88 M7
+tracks and 118 M5 tracks. The margin of 8 M7 tracks is met with nothing to
+spare, and the last M7 track keeps exactly the layer's spacing from the wall.
+The row is 4,023.864 um long. For R39 the die is narrower than the 123.12 um
+down to which the columns stay east of the tap store. The columns (x 31.148 to
+71.148 um) now reach 3.18 um into the tap store's x range, but they block band
+rows only, and the north band begins 5.12 um above the tap store, so the moved
+bus cells still fit. Bus repeaters that the move would put on the tap store or
+its halo are legalized beside it and move up to about 4 um less, as the
+specification gives (Floorplan). The pins lie in gaps of 20.02 um and
+33.60 um, and the east-edge stack fits. For R40 the core of 27,970 um2 has 11
+denser M5 straps, 11 M7 and 22 M8 straps of each net. Scaled by the mean
+current density, release 1.1's 1.70% becomes about 2.3% at 75.2 mW and 2.47%
+at the 80 mW limit, which is still inside 2.5% but leaves almost no margin.
+The standard-cell area is 34% smaller than release 1.1's, so the workload is
+expected to draw less, and the static drop check of the first routed base
+decides. No new fault was found.

@@ -613,8 +613,8 @@ taps), and the routed count must stay within 10% of it. The plan's estimate
 of 52,000 stays the figure that the count is reported against.
 
 The frozen die is therefore 119.88 um by 239.76 um (28,742.4 um2), with a
-core of 117.72 um by 237.60 um (27,970.3 um2). That is 26.5% less than
-release 1.1 and 12.15 um narrower than the planned 132.03 um. Every position
+core of 117.72 um by 237.60 um (27,970.3 um2). The die is 26.5% smaller than
+release 1.1's and 12.15 um narrower than the planned 132.03 um. Every position
 of the floorplan and the power grid follows from it by the same scripts, and
 the sections Floorplan and Power grid give them at this die.
 

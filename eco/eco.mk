@@ -32,20 +32,25 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/eco_repair.hash
 	  ECO_REPAIR_REPORT=$(ECO_REPORTS)/5_eco_repair.txt \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_ROOT)/eco/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco_repair
 
-# timing of the repaired revision after the stage's last routing, on its own extraction at both corners
-# (eco/eco_check.tcl); the check keeps a stamp of its own, so that a change to it runs it again without the
+# timing of the repaired revision after the stage's last routing, on its own extraction, one session for each
+# corner (eco/eco_check.tcl); the check keeps a stamp of its own, so that a change to it runs it again without the
 # repair, and a failed check leaves no stamp, so that the next make runs it again and fails again
 ECO_CHECK_INPUTS = $(ECO_ROOT)/eco/eco_extract.tcl $(ECO_ROOT)/eco/eco_check.tcl $(ECO_ROOT)/flow/reroute.tcl
 
-# variant, database in its results, constraints, summary; the logs take the summary's name
+# variant, database in its results, constraints, summary; each corner's summary and log take the summary's name
+# with the corner's, and both corners are timed before a miss at either fails the check
 eco_check_results = $(FLOW_WORK)/results/asap7/ashburton_mimo/$(1)
-eco_check = ECO_REPAIR_INPUT=$(2).odb ECO_REPAIR_SPEF=$(call eco_check_results,$(1))/$(2).spef \
-    $(FLOW_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(ECO_ROOT)/eco/eco_extract.tcl \
-    RUN_LOG_NAME_STEM=$(basename $(notdir $(4)))_extract && \
-  ECO_CHECK_DATABASE=$(call eco_check_results,$(1))/$(2).odb ECO_CHECK_SDC=$(3) \
-    ECO_CHECK_SPEF=$(call eco_check_results,$(1))/$(2).spef ECO_CHECK_REPORT=$(4) \
+eco_check_corner = ECO_CHECK_DATABASE=$(call eco_check_results,$(1))/$(2).odb ECO_CHECK_SDC=$(3) \
+    ECO_CHECK_SPEF=$(call eco_check_results,$(1))/$(2).spef ECO_CHECK_CORNER=$(5) ECO_CHECK_REPORT=$(4:.txt=_$(5).txt) \
     $(FLOW_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(ECO_ROOT)/eco/eco_check.tcl \
-    RUN_LOG_NAME_STEM=$(basename $(notdir $(4)))
+    RUN_LOG_NAME_STEM=$(basename $(notdir $(4)))_$(5)
+eco_check = rm -f $(4:.txt=_slow.txt) $(4:.txt=_fast.txt) && \
+  ECO_REPAIR_INPUT=$(2).odb ECO_REPAIR_SPEF=$(call eco_check_results,$(1))/$(2).spef \
+    $(FLOW_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(ECO_ROOT)/eco/eco_extract.tcl \
+    RUN_LOG_NAME_STEM=$(basename $(notdir $(4)))_extract && { corner_failed=0; \
+  $(call eco_check_corner,$(1),$(2),$(3),$(4),slow) || corner_failed=1; \
+  $(call eco_check_corner,$(1),$(2),$(3),$(4),fast) || corner_failed=1; \
+  test $$corner_failed -eq 0; }
 
 $(FLOW_STAMPS)/eco_check.hash: $(ECO_RESULTS)/6_1_fill.odb flow-force
 	$(call flow_hash,$(FLOW_STAMPS)/eco_repair.hash $(ECO_CHECK_INPUTS),$(FLOW_DONT_USE))

@@ -99,11 +99,19 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/repair.hash
 	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair
 	$(FLOW_ORFS) do-5_route.sdc
 
-# timing of the repaired base after the stage's last routing, at both corners on a new extraction
-# (flow/route_check.tcl); as with the ECO's check, a failed check leaves no stamp, so the next make runs it again
-# database, constraints, summary and flow variant; the SPEF goes beside the summary, and the logs take its name
-route_check = ROUTE_CHECK_DATABASE=$(1) ROUTE_CHECK_SDC=$(2) ROUTE_CHECK_REPORT=$(3) ROUTE_CHECK_SPEF=$(3:.txt=.spef) \
-  $(FLOW_ORFS) FLOW_VARIANT=$(4) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_check.tcl RUN_LOG_NAME_STEM=$(basename $(notdir $(3)))
+# timing of the repaired base after the stage's last routing on a new extraction (flow/route_check.tcl), one
+# session for each corner; as with the ECO's check, a failed check leaves no stamp, so the next make runs it again
+# database, constraints, summary and flow variant; the slow session writes the SPEF beside the summary and the
+# fast one reads it, each corner's summary and log take the summary's name with the corner's, and both corners
+# are timed before a miss at either fails the check
+route_check_corner = ROUTE_CHECK_DATABASE=$(1) ROUTE_CHECK_SDC=$(2) ROUTE_CHECK_CORNER=$(5) \
+  ROUTE_CHECK_EXTRACT=$(if $(filter slow,$(5)),1,0) ROUTE_CHECK_REPORT=$(3:.txt=_$(5).txt) ROUTE_CHECK_SPEF=$(3:.txt=.spef) \
+  $(FLOW_ORFS) FLOW_VARIANT=$(4) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_check.tcl \
+  RUN_LOG_NAME_STEM=$(basename $(notdir $(3)))_$(5)
+route_check = rm -f $(3:.txt=.spef) $(3:.txt=_slow.txt) $(3:.txt=_fast.txt) && { corner_failed=0; \
+  $(call route_check_corner,$(1),$(2),$(3),$(4),slow) || corner_failed=1; \
+  $(call route_check_corner,$(1),$(2),$(3),$(4),fast) || corner_failed=1; \
+  test $$corner_failed -eq 0; }
 
 FLOW_ROUTE_CHECK_INPUTS = $(FLOW_ROOT)/flow/route_check.tcl $(FLOW_ROOT)/flow/reroute.tcl
 FLOW_ROUTE_CHECK_REPORT = $(FLOW_REPORTS)/5_4_route_repair_check.txt
@@ -116,16 +124,17 @@ $(FLOW_STAMPS)/route_check.pass: $(FLOW_STAMPS)/route_check.hash $(FLOW_RESULTS)
 	$(call route_check,$(FLOW_RESULTS)/5_route.odb,$(FLOW_ROOT)/constraints/flow.sdc,$(FLOW_ROUTE_CHECK_REPORT),base)
 	touch $@
 
-# a timing check ($(1), the command; $(2), its summary; $(3), its name) on constraints too tight must fail on
-# setup, hold, slew and capacitance, and a run without those lines did not run at all
+# a timing check ($(1), the command; $(2), its summary, which each corner's session writes with the corner's
+# name; $(3), its name) on constraints too tight must fail on setup, hold, slew and capacitance, and a run
+# without those lines did not run at all
 define timing_check_bad
 	status=0; { $(1); } > $(2:.txt=.log) 2>&1 || status=$$?; \
 	if [ $$status -eq 0 ]; then echo "$(3) passed the base against constraints too tight"; exit 1; fi; \
 	for miss in "setup at slow" "hold at fast" "slew at slow" "capacitance at slow"; do \
-	  grep -q "^FAIL $$miss: " $(2) || \
+	  grep -q "^FAIL $$miss: " $(2:.txt=_slow.txt) $(2:.txt=_fast.txt) || \
 	    { tail -20 $(2:.txt=.log); echo "$(3) did not report the $$miss miss"; exit 1; }; \
 	done
-	cat $(2)
+	cat $(2:.txt=_slow.txt) $(2:.txt=_fast.txt)
 	@echo "$(3) failed the base against constraints too tight, as it must"
 endef
 

@@ -1,6 +1,6 @@
 # procedures shared by the repair stage on the routed database (flow/route_repair.tcl), the ECO (eco/eco.tcl),
-# the repair stage of the routed ECO revision (eco/eco_repair.tcl) and the timing checks after their last routing
-# (flow/route_check.tcl, eco/eco_check.tcl)
+# the repair stage of the routed ECO revision (eco/eco_repair.tcl), the timing checks after their last routing
+# (flow/route_check.tcl, eco/eco_check.tcl) and the hand-off views (flow/views.tcl)
 
 # the stage's summary for the run records, echoed to its log with the stage's name
 proc open_report {path stage} {
@@ -94,7 +94,7 @@ proc extract_routed {spef} {
 }
 
 proc read_parasitics {spef} {
-  foreach corner {slow fast} {
+  foreach corner [sta::scenes] {
     read_spef -corner $corner $spef
   }
 }
@@ -164,6 +164,16 @@ proc write_filled {} {
 }
 
 # timing checks after the last routing
+# each check times one corner in a session of its own, as the sign-off does: the SDC picks the register that the
+# port budgets count from at every corner loaded, and with both loaded it took one for both, which on the routed
+# database of release 1.1 read hold at slow 1.5 ps better than the sign-off
+proc read_corner_libraries {corner} {
+  define_corners $corner
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
+  }
+}
+
 # a check that can't read an input fails, rather than timing what it has
 proc require_files {args} {
   foreach path $args {
@@ -180,7 +190,7 @@ proc checked_slack {side corner} {
   return $value
 }
 
-# violations at one corner, counted in the report, since sta counts them only over both corners together
+# violations at one corner, counted in the report, since sta counts them only over every corner loaded
 proc checked_violations {check corner} {
   sta::redirect_string_begin
   set failed [catch {report_check_types -$check -violators -corner $corner -max_count 1000000} message]
@@ -189,10 +199,11 @@ proc checked_violations {check corner} {
   return [regexp -all -line {\(VIOLATED\)\s*$} $text]
 }
 
-# setup, hold, slew and capacitance at both corners, noted in the report; returns the misses
+# setup, hold, slew and capacitance at the corners loaded, noted in the report; returns the misses
 proc timing_misses {} {
   set misses {}
-  foreach corner {slow fast} {
+  set corners [sta::scenes]
+  foreach corner $corners {
     set setup [checked_slack max $corner]
     set hold [checked_slack min $corner]
     set slew [checked_violations max_slew $corner]
@@ -207,21 +218,20 @@ proc timing_misses {} {
     if {$capacitance} { lappend misses "capacitance at $corner: $capacitance pins" }
   }
 
-  # each corner's count against sta's count over both
+  # the corners' counts against sta's count over all of them
   foreach {check total} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]] {
-    set slow [dict get $counts $check slow]
-    set fast [dict get $counts $check fast]
-    if {$total < max($slow, $fast) || $total > $slow + $fast} {
-      error "$::report_stage: $check violations read $slow at slow and $fast at fast, but $total over both"
+    set each [dict values [dict get $counts $check]]
+    if {$total < [tcl::mathfunc::max {*}$each] || $total > [tcl::mathop::+ {*}$each]} {
+      error "$::report_stage: $check violations read [join $each " and "] at [join $corners " and "], but $total over all"
     }
   }
   return $misses
 }
 
-# the worst hold path at fast, with its start and end, for the run records
-proc note_worst_hold {} {
-  set path [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack] 0]
-  note [format "worst hold at fast: %+.1f ps, from %s to %s" [get_property $path slack] \
+# the worst hold path, with its start and end, for the run records
+proc note_worst_hold {corner} {
+  set path [lindex [find_timing_paths -path_delay min -corner $corner -sort_by_slack] 0]
+  note [format "worst hold at %s: %+.1f ps, from %s to %s" $corner [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 

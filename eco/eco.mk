@@ -92,8 +92,8 @@ eco-check-bad: $(FLOW_RESULTS)/6_final.odb
 	$(call timing_check_bad,$(call eco_check,eco_check_bad,6_final,$(ECO_ROOT)/tests/cases/constraints_too_tight.sdc,$(ECO_BAD_REPORT)),$(ECO_BAD_REPORT),eco_check)
 
 # views of the revision, and its clock cells against the base's, which must be the same cells in the same places
-$(FLOW_VIEWS)/eco/ashburton_mimo_fast.lib: $(ECO_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/views.tcl
-	$(call flow_view_set,$(ECO_RESULTS),$(FLOW_VIEWS)/eco)
+$(FLOW_VIEWS)/eco/ashburton_mimo_fast.lib: $(ECO_RESULTS)/6_final.odb $(FLOW_VIEWS_INPUTS) $(ECO_ROOT)/eco/flow.sdc
+	$(call flow_view_set,$(ECO_RESULTS),$(FLOW_VIEWS)/eco,$(ECO_ROOT)/eco/flow.sdc)
 
 clock_compare = { echo "clock cells (instance master x_um y_um orientation) of $(1) and $(2)"; \
   echo "$$(grep -vc '^\#' $(1)) and $$(grep -vc '^\#' $(2)) cells"; \

@@ -228,24 +228,26 @@ flow_picture = test -f $(1)/6_final.def && mkdir -p $(FLOW_NOTES) && \
 picture:
 	$(call flow_picture,$(FLOW_RESULTS),layout,ashburton_mimo base)
 
-# hand-off views of a final database, one OpenROAD session for each corner
-# the slow session also writes the abstract, netlist, constraints, SPEF, pin order and clock cells, and the
-# fast session reads the constraints and SPEF
+# hand-off views of a final database ($(1), results; $(2), views; $(3), the project's constraints), one OpenROAD
+# session for each corner, each of which sources the constraints on the routed SPEF and writes its own copy
+# the slow session also writes the abstract, netlist, SPEF, pin order and clock cells, and the fast session
+# reads the SPEF
 FLOW_VIEWS ?= $(FLOW_ROOT)/build/views
-flow_views = VIEWS_DATABASE=$(1)/6_final.odb VIEWS_SDC=$(1)/6_final.sdc VIEWS_DIR=$(2) \
+FLOW_VIEWS_INPUTS = $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/flow/reroute.tcl $(FLOW_ROOT)/constraints/flow.sdc
+flow_views = VIEWS_DATABASE=$(1)/6_final.odb VIEWS_SDC=$(5) VIEWS_DIR=$(2) \
   VIEWS_CORNER=$(3) VIEWS_SHARED=$(4) $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$(notdir $(2))_$(3)
 
 define flow_view_set
 	rm -rf $(2)
-	$(call flow_views,$(1),$(2),slow,1)
-	$(call flow_views,$(1),$(2),fast,0)
-	for view in .lef _slow.lib _fast.lib .v .sdc .spef _pins.txt _clock_cells.txt; do \
+	$(call flow_views,$(1),$(2),slow,1,$(3))
+	$(call flow_views,$(1),$(2),fast,0,$(3))
+	for view in .lef _slow.lib _fast.lib .v _slow.sdc _fast.sdc .spef _pins.txt _clock_cells.txt; do \
 	  test -s $(2)/ashburton_mimo$$view || { echo "views: $(2)/ashburton_mimo$$view was not written"; rm -f $@; exit 1; }; \
 	done
 endef
 
-$(FLOW_VIEWS)/base/ashburton_mimo_fast.lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/views.tcl
-	$(call flow_view_set,$(FLOW_RESULTS),$(FLOW_VIEWS)/base)
+$(FLOW_VIEWS)/base/ashburton_mimo_fast.lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_VIEWS_INPUTS)
+	$(call flow_view_set,$(FLOW_RESULTS),$(FLOW_VIEWS)/base,$(FLOW_ROOT)/constraints/flow.sdc)
 
 .PHONY: views-base
 views-base: $(FLOW_VIEWS)/base/ashburton_mimo_fast.lib

@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_SCRIPTS)/reroute.tcl
 
 set design $::env(DESIGN_NAME)
 set corner $::env(VIEWS_CORNER)
@@ -10,63 +11,48 @@ file mkdir $out
 # only this corner's Liberty is read, because with both loaded write_timing_model gives the fast view
 # the slow corner's clock-to-output
 source_env_var_if_exists PLATFORM_TCL
-define_corners $corner
-foreach library $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty -corner $corner $library
-}
+read_corner_libraries $corner
 read_db $::env(VIEWS_DATABASE)
-
-# constraints without port drivers
-# write_timing_model adds an input's driving cell to every arc from that input, the clock ports included,
-# so the views and the handed-off SDC leave set_driving_cell out and the top level supplies the drivers
-set sdc $out/$design.sdc
-if {$shared} {
-  set channel [open $::env(VIEWS_SDC)]
-  set text [read $channel]
-  close $channel
-  set dropped [regsub -all -line {^set_driving_cell [^\n]*\n} $text {} text]
-  if {[string first set_driving_cell $text] >= 0} {
-    error "views: a set_driving_cell in $::env(VIEWS_SDC) spans several lines and was not removed"
-  }
-  set channel [open $sdc w]
-  puts -nonewline $channel $text
-  close $channel
-  puts "views: $dropped set_driving_cell commands left out of [file tail $sdc]"
-}
-if {![file exists $sdc]} {
-  error "views: $sdc is missing, and only the session with VIEWS_SHARED=1 writes it"
-}
-read_sdc $sdc
-set_propagated_clock [all_clocks]
 
 # parasitics
 # one SPEF serves both corners, because the platform has a single set of extraction rules
 source $::env(LAYER_PARASITICS_FILE)
-set spef $out/$design.spef
-if {[env_var_equals VIEWS_PARASITICS placement]} {
-  puts "views: parasitics estimated from placement, and no SPEF is written"
-  estimate_parasitics -placement
-} else {
-  set routed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] ne "NULL"} {
-      set routed 1
-      break
-    }
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
   }
-  if {!$routed} {
-    error "views: [file tail $::env(VIEWS_DATABASE)] has no routed net to extract (VIEWS_PARASITICS=placement writes views without a SPEF)"
-  }
-  if {$shared} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-  }
-  if {![file exists $spef]} {
-    error "views: $spef is missing, and only the session with VIEWS_SHARED=1 writes it"
-  }
-  read_spef $spef
 }
+if {!$routed} {
+  error "views: [file tail $::env(VIEWS_DATABASE)] has no routed net to extract"
+}
+set spef $out/$design.spef
+if {$shared} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+}
+if {![file exists $spef]} {
+  error "views: $spef is missing, and only the session with VIEWS_SHARED=1 writes it"
+}
+read_parasitics $spef
+
+# constraints on the routed wires, without port drivers
+# the project's constraints are sourced after the SPEF is read, so that the port budgets count from this
+# corner's mean clock arrival on the routed wires, as at sign-off; the flow's 6_final.sdc has the register
+# that the tree's estimated wires gave, and each session writes its own corner's constraints
+# write_timing_model adds an input's driving cell to every arc from that input, the clock ports included,
+# so set_driving_cell is skipped while the constraints are sourced, and the top level supplies the drivers
+set dropped_drivers 0
+rename set_driving_cell views_set_driving_cell
+proc set_driving_cell {args} { incr ::dropped_drivers }
+read_constraints $::env(VIEWS_SDC) $spef
+rename set_driving_cell {}
+rename views_set_driving_cell set_driving_cell
+set sdc $out/${design}_$corner.sdc
+write_sdc -no_timestamp $sdc
+puts "views: $dropped_drivers set_driving_cell commands left out of [file tail $sdc]"
 
 # timing model
 write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib

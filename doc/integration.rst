@@ -241,9 +241,17 @@ eco`` the GDS of each. Each Liberty model is written in an OpenROAD session
 of its own in which only that corner's Liberty is loaded, because a session
 with both corners gives the fast model the slow clock-to-output. The slow
 session extracts the parasitics and also writes the abstract, the netlist,
-the constraints, the pin order and the clock cells, and the fast session
-reads the same SPEF and constraints. The target fails when a view is
-missing, and the script stops on a database that has no routing.
+the pin order and the clock cells, and the fast session reads the same SPEF.
+Each session reads the SPEF before it sources the revision's constraints
+(``constraints/flow.sdc`` or ``eco/flow.sdc``), so that the port budgets
+count from the register nearest that corner's mean clock arrival on the
+routed wires, as at sign-off, and writes them out as that corner's SDC. The
+two corners pick different registers, so there is one SDC for each. The
+flow's own ``6_final.sdc`` is not handed over, because its registers were
+picked on the estimated wires of the tree: on the base of release 1.1 its
+``core_clk`` register was clocked 10.5 ps before the routed mean at slow and
+7.1 ps at fast. The target fails when a view is missing, and the script stops
+on a database that has no routing.
 
 ====================================  ===============================================================
 File                                  Contents
@@ -255,7 +263,9 @@ File                                  Contents
 ``ashburton_mimo_fast.lib``           timing model at FF, 0.77 V, 0 C
 ``ashburton_mimo.v``                  flat netlist without tap, fill and decap cells or supply pins
 ``ashburton_mimo.spef``               parasitics extracted with the platform's OpenRCX rules
-``ashburton_mimo.sdc``                the final constraints of the flow without ``set_driving_cell``
+``ashburton_mimo_slow.sdc``           the constraints as sourced at SS on the routed SPEF, without
+                                      ``set_driving_cell``
+``ashburton_mimo_fast.sdc``           the same at FF
 ``ashburton_mimo_pins.txt``           every pin shape with its edge, layer and centre, written from
                                       the database
 ``ashburton_mimo_clock_cells.txt``    every clock cell with its master, place and orientation

@@ -23,9 +23,9 @@ Target                 What it does
 ``wide-nets``          nets of ``5_1_grt.odb`` with more loads than the constraints'
                        ``set_max_fanout`` (``scripts/wide_nets.tcl``)
 ``wide-nets-bad``      the same on the synthesized netlist, before any repair
-``route-repair``       the repair stage on the routed base, then its timing at both corners
-                       after the last routing (``flow/route_check.tcl``), which stops the
-                       flow on a miss
+``route-repair``       the repair stage on the routed base, then its timing after the last
+                       routing, one session for each corner (``flow/route_check.tcl``),
+                       which stops the flow on a miss at either
 ``route-check-bad``    that timing check on ``5_route.odb`` against
                        ``tests/cases/constraints_too_tight.sdc``
 =====================  ==================================================================
@@ -249,50 +249,73 @@ Two checks are stages of the flow rather than targets of
 ``scripts/checks.mk``. ``flow/route_check.tcl`` times the base after the
 repair stage on the routed database, in ``make route-repair`` and every later
 stage of the base, and ``eco/eco_check.tcl`` times the ECO revision after the
-repair stage of the routed revision, in ``make eco``. The base's check
-extracts the repaired database in its own session, which writes nothing, and
-the revision's reads the SPEF that ``eco/eco_extract.tcl`` wrote in a session
-of its own. Each reads the SPEF at the slow and the fast corner in one
-session, then sources the stage's constraints (``constraints/flow.sdc`` or
-``eco/flow.sdc``) and reads the SPEF again, as the sign-off does, so that the
-port budgets count from the mean clock arrival of the routed registers. The
-repair stages and the ECO read their constraints in the same way after each
-extraction. Their shared procedures are in ``flow/reroute.tcl``.
+repair stage of the routed revision, in ``make eco``. Each corner is timed in
+an OpenROAD session of its own in which only that corner's Liberty is loaded,
+as the sign-off does. The SDC picks the register that the port budgets count
+from when it is sourced, and with both corners loaded it picks one register
+for both, where the sign-off picks one at each corner. The base's slow
+session extracts the repaired database and writes the SPEF that its fast
+session reads, and neither writes a database. The revision's sessions read
+the SPEF that ``eco/eco_extract.tcl`` wrote in a session of its own. Each
+session reads the SPEF, sources the stage's constraints
+(``constraints/flow.sdc`` or ``eco/flow.sdc``) and reads the SPEF again, as
+the sign-off does, so that the port budgets count from the mean clock arrival
+of the routed registers. The repair stages and the ECO read their constraints
+in the same way after each extraction, with both corners loaded. The shared
+procedures are in ``flow/reroute.tcl``.
 
-A check fails on a negative setup or hold slack at either corner and on any
-maximum slew or capacitance violation at either corner. It stops without a
-verdict when an input is missing, the constraints define no clock, a slack is
-unset or the counts of the two corners disagree with the whole. It writes
-``5_4_route_repair_check.txt`` or ``5_eco_repair_check.txt`` beside the
-repair stage's summary, with the worst hold path at fast, and the revision's
-check adds the worst hold path into the trace memory. A failed check leaves no
-stamp, so the next make runs it again and fails again.
+A session fails on a negative setup or hold slack and on any maximum slew or
+capacitance violation at its corner. It stops without a verdict when an input
+is missing, the constraints define no clock, a slack is unset or its counts
+disagree with the whole. Both corners are timed before a miss at either fails
+the check. Each session writes its summary beside the repair stage's, as
+``5_4_route_repair_check_slow.txt`` and ``_fast.txt`` or
+``5_eco_repair_check_slow.txt`` and ``_fast.txt``, with the worst hold path at
+its corner, and the revision's check adds the worst hold path into the trace
+memory. A failed check leaves no stamp, so the next make runs it again and
+fails again.
 
 ``make route-check-bad`` runs the base's check on ``5_route.odb``, and ``make
 eco-check-bad`` the revision's on the base's ``6_final.odb``, against
 ``tests/cases/constraints_too_tight.sdc``. That file holds the base's
 constraints with a setup uncertainty of 125 ps on ``core_clk`` instead of 25,
 a hold uncertainty of 40 ps instead of 8, and limits of 150 ps of slew and 20
-fF. Each target passes only when the check reports misses of setup, hold, slew
-and capacitance.
+fF. Each target passes only when the slow session reports misses of setup,
+slew and capacitance and the fast session a miss of hold.
 
 On the base of release 1.1 rebuilt at commit fd42bfd, the repair stage read
 hold -3.6 ps at fast on its input with the constraints written after the tree,
 and +1.7 ps with the constraints read after the extraction. It then added no
 hold buffer and did not route the design again, which took 228 s against 56
-minutes. The check passed the result
-with setup +25.0 ps at slow and hold +1.7 ps at fast and +16.7 ps at slow, where
-the sign-off read +25.0, +1.8 and +16.5 ps. ``route-check-bad`` and
-``eco-check-bad`` reported all four misses on that database. On the routed database of release 1.1
-itself, the constraints read after the extraction give hold +5.4 ps at fast on
-the path from ``scan_in[25]``, where the repair stage had read -1.0 ps and the
-sign-off reads +5.5 ps.
+minutes. On the routed database of release 1.1 itself, the constraints read
+after the extraction give hold +5.4 ps at fast on the path from
+``scan_in[25]``, where the repair stage had read -1.0 ps and the sign-off
+reads +5.5 ps.
 
-With both corners in one session, the SDC picks one register for both corners
-to count the port budgets from, and the sign-off picks one at each corner. On
-the routed database of release 1.1 the two registers were clocked 0.1 ps apart
-at fast and 1.5 ps apart at slow, where the check read hold +13.6 ps against
-the sign-off's +12.1 ps.
+The checks were run on a later rebuild of release 1.1 at fd42bfd, whose repair
+stage routed the design again (``5_route.odb``, 256,398 instances), with both
+corners in one session and then one corner to a session, against ``signoff
+run --only slack`` on its ``6_final.odb`` (mode ``func``). With both corners
+loaded, the register picked for both was clocked 1.5 ps from the one that the
+sign-off picked at slow, and hold at slow read 1.5 ps better than the
+sign-off's:
+
+======  ===========  ==========  ==========  ===========  ==========  ==========
+\       Setup                                Hold
+------  -----------------------------------  -----------------------------------
+Corner  both loaded  one loaded  sign-off    both loaded  one loaded  sign-off
+======  ===========  ==========  ==========  ===========  ==========  ==========
+slow    +28.7 ps     +28.7 ps    +28.7 ps    +13.6 ps     +12.1 ps    +12.1 ps
+fast    +306.8 ps    +307.0 ps   +307.0 ps   +5.4 ps      +5.5 ps     +5.5 ps
+======  ===========  ==========  ==========  ===========  ==========  ==========
+
+The worst hold paths are the sign-off's too, from ``scan_in[29]`` at slow and
+``scan_in[25]`` at fast. ``route-check-bad`` and ``eco-check-bad`` reported
+all four misses on that database (setup -71.3 ps, 18,653 slew and 1,620
+capacitance violations at slow, hold -26.5 ps at fast). The revision's check,
+run on that ``6_final.odb`` with the base's constraints, gave the same figures
+and read hold +13.3 ps at fast into the trace memory. It has not yet run on a
+routed ECO revision.
 
 The checks time the flow's constraints, in which the scan enable is free, and
 not the sign-off's two modes one at a time.

@@ -93,10 +93,18 @@ FLOW_REPAIR_INPUTS = $(FLOW_ROOT)/flow/route_repair.tcl $(FLOW_ROOT)/flow/rerout
 $(FLOW_STAMPS)/repair.hash: $(FLOW_RESULTS)/5_3_fillcell.odb flow-force
 	$(call flow_hash,$(FLOW_STAMPS)/route.hash $(FLOW_REPAIR_INPUTS),$(FLOW_DONT_USE))
 
+# a second round runs on the first's output when its new routing left a miss (REPAIR_AGAIN); the check below
+# judges what the last round left
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/repair.hash
+	rm -f $(FLOW_RESULTS)/5_4_route_repair.again
 	REPAIR_INPUT=5_3_fillcell.odb REPAIR_SDC=$(FLOW_ROOT)/constraints/flow.sdc REPAIR_OUTPUT=5_route.odb \
-	  REPAIR_REPORT=$(FLOW_REPORTS)/5_4_route_repair.txt \
+	  REPAIR_REPORT=$(FLOW_REPORTS)/5_4_route_repair.txt REPAIR_AGAIN=$(FLOW_RESULTS)/5_4_route_repair.again \
 	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair
+	if [ -f $(FLOW_RESULTS)/5_4_route_repair.again ]; then \
+	  REPAIR_INPUT=5_route.odb REPAIR_SDC=$(FLOW_ROOT)/constraints/flow.sdc REPAIR_OUTPUT=5_route.odb \
+	    REPAIR_REPORT=$(FLOW_REPORTS)/5_4_route_repair_2.txt \
+	    $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair_2; \
+	fi
 	$(FLOW_ORFS) do-5_route.sdc
 
 # timing of the repaired base after the stage's last routing on a new extraction (flow/route_check.tcl), one

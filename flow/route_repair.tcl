@@ -45,6 +45,9 @@ proc wide_nets {} {
 }
 
 proc repair_figures {stage} {
+  set ::misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [wide_nets] +
+    ([sta::worst_slack -max -corner slow] < 0) + ([sta::worst_slack -min -corner fast] < 0) +
+    ([sta::worst_slack -min -corner slow] < 0)}]
   note [format "%s: %d slew, %d capacitance and %d fanout misses; setup %.1f ps at slow, hold %.1f ps at fast, %.1f ps at slow" \
     $stage [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [wide_nets] \
     [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
@@ -116,6 +119,7 @@ proc name_bus_cells {block} {
       }
     }
     foreach inst $found {
+      if {[string match ${name}_* [$inst getName]]} continue
       $inst rename ${name}_[$inst getName]
       incr renamed
     }
@@ -186,7 +190,9 @@ proc name_bus_repeaters {block} {
       }
     }
   }
-  dict for {inst net} $candidates { $inst rename bus_repeater_[$inst getName] }
+  dict for {inst net} $candidates {
+    if {![string match bus_repeater_* [$inst getName]]} { $inst rename bus_repeater_[$inst getName] }
+  }
   note "[dict size $candidates] repeaters of the bus outside its bands named bus_repeater_*"
 }
 
@@ -203,6 +209,14 @@ if {$rerouted} {
   orfs_write_db $::env(RESULTS_DIR)/$::env(REPAIR_OUTPUT)
   extract_timed 5_4_route_repair_after
   repair_figures after
+
+  # the new routing can itself push a net over a limit; the flow then runs this stage once more on its output
+  if {$::misses && [env_var_exists_and_non_empty REPAIR_AGAIN]} {
+    set channel [open $::env(REPAIR_AGAIN) w]
+    puts $channel "$::misses misses after the routing of [file tail $::env(REPAIR_REPORT)]"
+    close $channel
+    note "$::misses misses after routing: the stage runs again on its output"
+  }
 } else {
   set input [odb::dbDatabase_create]
   odb::read_db $input $::env(RESULTS_DIR)/$::env(REPAIR_INPUT)

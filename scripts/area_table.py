@@ -31,7 +31,8 @@ TABLE_REGISTER_COUNT = 122
 
 # names that the flow gives the cells it adds; the routed repair prefixes those of the bus
 CLOCK_NAME = re.compile(r"^(clkbuf|clkload|clkinv|delaybuf)(_|\d)")
-HOLD_NAME = re.compile(r"^hold\d+$")
+# the bus inputs' delay cells before their flops (flow/bus_bands.tcl) are hold delay too
+HOLD_NAME = re.compile(r"^(hold\d+|input_delay_\d+)$")
 REPAIR_NAME = re.compile(r"^(place|wire|input|output|load_slew|rebuffer|split|max_length|clone)\d+$|"
                          r"^scan_(in|out)_\d+_buffer$")
 BUS_NAME = re.compile(r"^(bus_stage[12]|bus_repeater)_(.*)$")

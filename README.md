@@ -184,6 +184,31 @@ Closed for release 1.1:
   `make eco-check-bad`).
 - One copy of the repair stages' shared procedures, in `flow/reroute.tcl`.
 
+Release 2.0, in progress:
+
+- Done: the area analysis of release 1.1 (run `area_1_1`), the arithmetic
+  in the RTL and the adder cells in synthesis, the review of the outline
+  (R31 to R40), the RTL freeze with its function checks
+  (`runs/function_checks.rst`), the outline frozen at 119.88 x 239.76 um, the
+  routed stages reading the constraints after each extraction, the base's
+  timing check after its last routing, and the views' constraints per corner
+  on the routed parasitics.
+- The first layout (run `dev_2_0`) routed the base with setup +32.2 ps and
+  hold +3.9 ps, 66,959 instances and 9,601.7 um2 of standard cells, and every
+  measurement passed, but the timing check stopped it on one pin at 320.5 ps
+  against the 320 ps slew limit. The repair stage now runs a second round when
+  its own routing leaves a miss; that round has not yet finished a build.
+- Not yet run at the new outline: the ECO revision, the sign-off command on
+  either revision (timing, power, static drop, equivalence, gate-level runs),
+  the scan shift, the views and the release.
+- The ECO's budget is 4% of the new base (2,678 cells for the base of run
+  `dev_2_0`, where the bus cells take 1,936). The locked limit still allows
+  3,997, 4% of release 1.1's base, which is looser than the requirement; the
+  ECO script stops at 4% of the base it reads.
+- The review of the outline estimates the static drop at the smaller core at
+  about 2.3% against 2.5%, so the drop check of the first signed-off run may
+  call for a denser grid.
+
 Open:
 
 - The base's repair stage on the routed database reads its last hold at

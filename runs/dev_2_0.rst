@@ -48,10 +48,16 @@ The check read the one pin at 320.5 ps against the 320 ps limit
 
 The repair stage acted once and did not look again after routing. Commit
 5a8cff0 runs it a second time on its own output when its routing leaves a
-miss. That second round was started by hand on this database with the same
-command as the new recipe (``REPAIR_INPUT=5_route.odb``); it read the same
-slew miss and added one buffer, and its routing had not finished when this
-record was written.
+miss. That second round was run by hand on this database with the same command as
+the new recipe (``REPAIR_INPUT=5_route.odb``). It read the same slew miss,
+added one buffer, routed again (2,603 s in all) and left no miss::
+
+    route repair: before: 1 slew, 0 capacitance and 0 fanout misses; setup 32.2 ps at slow, hold 3.9 ps at fast, 8.8 ps at slow
+    route repair: repair: 1 cells added, 0 resized, 0 kept cells moved; 2 nets changed
+    route repair: after: 0 slew, 0 capacitance and 0 fanout misses; setup 32.3 ps at slow, hold 3.9 ps at fast, 8.8 ps at slow
+
+The timing check and the later stages had not run on it when this record
+was written.
 
 Measurements
 ------------

@@ -197,7 +197,8 @@ Release 2.0, in progress:
   hold +3.9 ps, 66,959 instances and 9,601.7 um2 of standard cells, and every
   measurement passed, but the timing check stopped it on one pin at 320.5 ps
   against the 320 ps slew limit. The repair stage now runs a second round when
-  its own routing leaves a miss; that round has not yet finished a build.
+  its own routing leaves a miss, and that round, run by hand on the same
+  database, left no miss (setup +32.3 ps, hold +3.9 ps at fast).
 - Not yet run at the new outline: the ECO revision, the sign-off command on
   either revision (timing, power, static drop, equivalence, gate-level runs),
   the scan shift, the views and the release.

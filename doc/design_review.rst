@@ -287,4 +287,7 @@ current density, release 1.1's 1.70% becomes about 2.3% at 75.2 mW and 2.47%
 at the 80 mW limit, which is still inside 2.5% but leaves almost no margin.
 The standard-cell area is 34% smaller than release 1.1's, so the workload is
 expected to draw less, and the static drop check of the first routed base
-decides. No new fault was found.
+decides. No new fault was found. The sign-off of the base of release 2.0
+(run ``release_2_0``) read 67.83 mW and a static drop of 1.76% on ``VSS``
+and 1.40% on ``VDD``, again at the west history memory, so R40 needed no
+denser grid.

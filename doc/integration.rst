@@ -24,12 +24,13 @@ drop-in replacement. Its outline, pin positions and row pitch are new,
 while the ports, their order, layers and pitches, and their edges stay as
 they were. The outline was fixed at the RTL freeze of release 2.0 by the rule
 of the specification (Sizing), 12.15 um narrower than the 132.03 um that was
-planned. The figures in this document are those of the frozen outline, read
-from the floorplan of run ``dev_2_0`` (the frozen release 2.0 netlist) and
-the platform's technology LEF, and the views of the release run
-(``make views``) give the final ones. The sections on supplies, clocks and
-resets, and revisions still give the figures of release 1.1 (power, drop,
-latencies and sign-off), which the release run of release 2.0 replaces.
+planned. The pin positions below were read from the floorplan of run
+``dev_2_0`` and are the same in the views of run ``release_2_0``, which made
+release 2.0: its abstract is 119.88 by 239.76 um, and its pin listing gives
+every first and last pin of the table at the position shown. The row pitch
+and channel come from the same outline and the platform's technology LEF.
+The power, drop, clock latencies and revisions below are release 2.0's, from
+the sign-off runs of run ``release_2_0``.
 
 Signal pins
 -----------
@@ -170,28 +171,25 @@ above each ``VSS`` strap, 22 straps of each net. The die's grid must
 join every strap of both nets.
 
 The sustained workload (``test=workload``, 2.25 GBd on both polarizations)
-takes 96.1 mW at the typical corner in release 1.0 (sign-off run of the base
-in run ``release_1_0``), of which 47.3 mW are the SRAM macros at their
-specified power. That is about 137 mA on each rail at 0.7 V. With ideal
-supplies at every M8 pin the largest static drop inside the block is 2.01%
-(14.1 mV) in the same run; in run ``route_final`` it was 2.06% on ``VSS`` and
-1.64% on ``VDD``, both at the west-edge history memory. Release 1.1 clocks
-each memory only when it is read or written, and its base took 75.2 mW, of
-which 26.9 mW are the macros, about 107 mA a rail, with a largest drop of
-1.70% (11.9 mV) (sign-off of the base in run ``release_1_1``, which made
-release 1.1). The whole 2.5% of the specification is taken as the block's
-own, so the drop of the die's grid comes on top and must be budgeted by the
-die.
+takes 67.83 mW at the typical corner in release 2.0 (sign-off of the base in
+run ``release_2_0``), of which 26.94 mW are the SRAM macros at their
+specified power, about 97 mA on each rail at 0.7 V. With ideal supplies at
+every M8 pin the largest static drop inside the block is 1.76% (12.3 mV) on
+``VSS`` and 1.40% (9.8 mV) on ``VDD``, both at the west-edge history memory
+(same run). Release 1.1 took 75.2 mW with a largest drop of 1.70% on its
+larger core (run ``release_1_1``). The whole 2.5% of the specification is
+taken as the block's own, so the drop of the die's grid comes on top and
+must be budgeted by the die.
 
 Clocks and resets
 -----------------
 
 ``core_clk`` and ``mgmt_clk`` enter on the west edge and each has its own tree
-inside the block. The mean insertion delay from the pin to the registers of
-``core_clk`` is 303 ps at SS and 184 ps at FF, and that of ``mgmt_clk`` 165 ps
-and 96 ps (sign-off run of the base in run ``release_1_0``; 304, 183, 167 and
-99 ps in run ``release_1_1``). Each SRAM clock pin has a leaf buffer of its own
-beside its macro, behind the memory's clock gate in release 1.1. The timing models carry these
+inside the block. In release 2.0 the mean insertion delay from the pin to the
+registers of ``core_clk`` is 288 ps at SS and 172 ps at FF, and that of
+``mgmt_clk`` 156 ps and 91 ps (sign-off of the base in run ``release_2_0``;
+304, 183, 167 and 99 ps in release 1.1, run ``release_1_1``). Each SRAM clock pin has a leaf buffer of its own
+beside its macro, behind the memory's clock gate since release 1.1. The timing models carry these
 latencies, so the top level balances its clock to the pins with the models'
 arcs and does not add them again. The port budgets of the interface count from
 the mean arrival at the registers.
@@ -217,10 +215,10 @@ hold buffers outside the    beside the bands                    at the nearest f
 bands)
 sample input budget         320 ps                              420 ps
 soft-decision budget        440 ps                              485 ps
-added cells                 none                                buffers only: 294 in run
-                                                                ``release_1_0b`` (2 by the script,
-                                                                292 by the repair of the routed
-                                                                revision), and 1 cell resized
+added cells                 none                                buffers only: 291 hold buffers by
+                                                                the repair of the routed revision
+                                                                in run ``release_2_0``, none by
+                                                                the script, and no cell resized
 every other cell, clock     as placed and routed                unchanged (the frozen comparison
 cell, SRAM and pin                                              and the listings below show it)
 ==========================  ==================================  ==================================
@@ -228,7 +226,8 @@ cell, SRAM and pin                                              and the listings
 The top level should take the base while the revised floorplan awaits
 approval, since its budgets are the tighter ones and the bus pins line up
 with the current floorplan. Both revisions are signed off in release 1.0
-(run ``release_1_0b``) and in release 1.1 (run ``release_1_1``). The ECO revision drops in at the same place once
+(run ``release_1_0b``), in release 1.1 (run ``release_1_1``) and in release
+2.0 (run ``release_2_0``). The ECO revision drops in at the same place once
 the revised floorplan is approved, because the outline, the supply pins,
 every other signal pin and therefore the channels are the same.
 

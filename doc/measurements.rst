@@ -165,6 +165,12 @@ reason. The scripts exit with status 1 on any miss that is not listed, and
 say when a listed measurement passes, so that its row can be removed. A
 measurement that cannot be made fails even when its key is listed.
 
+Release 2.0 lists one row, ``bus_arrival_slow``, for the ECO revision (27.8
+ps against 25 ps at SS in run ``release_2_0``). The key is not bound to a
+revision, so ``make measure`` on the base, which reads 17.7 ps, prints the
+note that the listed measurement passes; the row stays for the ECO
+revision.
+
 Bad inputs
 ----------
 

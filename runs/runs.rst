@@ -44,6 +44,8 @@ ECO trial, kept wires    ECO repair, halted                                     
 ``area_1_1`` base        final database                                                              13,303.1 um2 cells, 99,944   ``area_1_1.rst``
 ``plan_2_0``             timing repair, place    -0.9         -1          +11.9                      92,957 cells, 51.5%          ``plan_2_0.rst``
 ``dev_2_0`` base         repair, check failed    +32.2        0           +3.9      0                66,959 cells, 45.9%          ``dev_2_0.rst``
+``release_2_0`` base     GDS, sign-off run       +32.3        0           +3.3      0          0     66,960 cells, 45.9%          ``release_2_0.rst``
+``release_2_0`` ECO      GDS, sign-off run       +28.8        0           +11.9     0          0     2,227 cells changed          ``release_2_0.rst``
 =======================  ======================  ===========  ==========  ========  =========  ====  ===========================  ==============================
 
 The testbench, coverage and mutant runs are recorded in

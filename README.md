@@ -10,9 +10,9 @@ through-bus of other tiles crosses it with two register stages. Eight SRAM
 macros hold the input history, 64 tap sets, four constellation captures and a
 trace, and each is clocked only in the cycles that read or write it.
 
-<img src="runs/release_1_1/layout.png" width="400" alt="routed layout of the base, cells coloured by unit">
+<img src="runs/release_2_0/layout.png" width="300" alt="routed layout of the base, cells coloured by unit">
 
-The picture is the routed base of release 1.1 (run `release_1_1`), with the
+The picture is the routed base of release 2.0 (run `release_2_0`), with the
 gated memory clocks, the cells coloured by unit, the SRAMs named, the two
 bus register bands outlined in black and the ECO columns, which the base
 keeps free, in red.
@@ -51,12 +51,29 @@ so it builds the same results and its record is the one that `make release`
 compared against. The run repeated the development run `gates_1_1` figure
 for figure.
 
-Release 2.0 is in progress. It is an area recovery that the top level takes
-as a derivative of release 1.1, with a smaller outline, new pin positions and
-a new row pitch, against the specification's goal of a die of at most 35,000
-um2 for both revisions. Its RTL and outline are frozen (below), and every
-other target of release 1.1 stays. It is not yet signed off, and the goal
-stays listed in `tb/pending` until a release run meets it.
+Release 2.0 is the commit that adds the record of run `release_2_0`, an area recovery that the top level takes
+as a derivative of release 1.1, not as a drop-in replacement: the same
+function, ports, port order, budgets, throughput and ECO rules on a smaller
+outline, with new pin positions and a new row pitch (`doc/integration.rst`).
+The die is 119.88 x 239.76 um (28,742.4 um2), 26.5% smaller than release
+1.1's 139.86 x 279.72 um (39,121.7 um2), against the specification's goal of
+at most 35,000 um2 for both revisions; the routed standard cells take
+9,601.8 um2 against 13,303.1 um2. Run `release_2_0`
+(`runs/release_2_0.rst`) built every result of both revisions with one `make
+signoff` in a clone with `build/` empty, on 10 threads for the flow, and
+`signoff run --record` gave `SIGNOFF PASS` for `ashburton_mimo` (28 passed)
+and `ashburton_mimo_eco` (29 passed), one after the other on 12 cores.
+`make views` built the views of both revisions with the clock cells and pins
+compared, and `make release` then gave `SIGNOFF PASS` for both with
+`--release` on the same build. The own checks passed but one: `make
+measure-eco` reads the bus flops of the ECO revision 27.8 ps from the mean
+clock arrival at SS against the specification's 25 ps, so `make signoff`
+ended with status 1. That miss is listed in `tb/pending` and stays open
+(below); the sign-off's own check of the same port registers passes. The
+sign-off runs were made at commit a5f83aa, whose flow inputs are those of
+commit 7cc6dde, where the build started; the release commit adds the run's
+record, its pictures, the `runs/signoff.csv` that the recording runs wrote,
+the listed miss and the documents.
 
 ## RTL freeze
 
@@ -71,9 +88,10 @@ polarity for the kit's inverting adder cells, weights the phase estimator's
 X + Y sum once, and holds the second bus stage as the complement
 (specification, Sizing). After the review of the outline (review cases R31 to
 R40 in `doc/design_review.rst`) it went through the bench, coverage and
-mutants, the four-state check, the DD loop and the memory clock checker; the
-equivalence, RTL comparison, gate-level runs and the scan shift follow on the
-first layout. Its synthesis, 8,978 um2 of standard cells with scan twins and
+mutants, the four-state check, the DD loop and the memory clock checker
+(`runs/function_checks.rst`), and on the layout of run `release_2_0` through
+the sign-off's equivalence, RTL comparison and gate-level runs and the scan
+shift through every chain. Its synthesis, 8,978 um2 of standard cells with scan twins and
 3,867 um2 of SRAM at 46%, fixes the outline at 119.88 um by 239.76 um. The
 RTL of release 1.1 stays frozen at commit 149d5b4, and that of release 1.0 at
 commit 11c9a50. A later change to `rtl/` or `macros/` must go through the same
@@ -81,71 +99,72 @@ checks and the whole flow again.
 
 ## Targets and results
 
-Release 1.1, as released:
+Release 2.0, as released:
 
 | Target | Specification | Base | ECO revision | Run |
 |---|---|---|---|---|
-| Core clock | 0.889 ns at SS with 5% OCV | setup +28.7 ps at SS | +17.3 ps at SS | sign-off |
-| Hold | SS and FF | +5.5 ps at FF, +12.1 ps at SS | +9.6 ps at FF, +23.6 ps at SS | sign-off |
+| Die area | at most 35,000 um2 | 28,742.4 um2, die 119.88 x 239.76 um, core 117.72 x 237.60 um | the same outline | sign-off goal |
+| Core clock | 0.889 ns at SS with 5% OCV | setup +32.3 ps at SS | +28.8 ps at SS | sign-off |
+| Hold | SS and FF | +3.3 ps at FF, +9.2 ps at SS | +11.9 ps at FF, +28.0 ps at SS | sign-off |
 | Slew, capacitance, fanout | 320 ps, Liberty, 32 loads | all pass | all pass | sign-off |
-| Clock slew | 60 ps at TT | 42.47 ps | 41.53 ps | sign-off |
+| Clock slew | 60 ps at TT | 40.09 ps | 40.29 ps | sign-off |
 | Port budgets | samples 320 ps (ECO 420), soft decisions 440 ps (ECO 485), bus 400 ps, management 1.3 ns | met | met | sign-off |
-| Scan shift | every chain | 32 chains, 7,791 registers pass | same scan netlist | `make scan-shift` |
+| Power | at most 80.0 mW on the workload at TT | 67.83 mW | 67.88 mW | sign-off |
+| Static drop | 2.5% per rail | 1.76% | 1.76% | sign-off |
+| Scan shift | every chain | 32 chains, 7,571 registers pass | same scan netlist | `make scan-shift` |
 | Throughput | 2 symbols a cycle | 2.0 | same RTL | bench, `test=workload` |
 | DD loop | at most 28 cycles | 25 cycles | same RTL | `make dd-loop` |
-| Instances | 52,000 (plan's estimate); 101,000 within 10% (planned size) | 99,944 routed | 100,224 | `make measure` |
-| Utilization | 46% | 45.85% | 45.85% | `make measure` |
-| Outline | exactly 2:1 | die 139.86 x 279.72 um, core 137.70 x 277.56 um | kept by the script | sign-off |
-| SLVT share | at most 35% of cells | 32.4% | 32.3% | `make measure` |
-| core_clk skew | at most 80 ps | 62.2 ps at SS, 50.1 ps at FF | 67.1 ps at SS, 48.5 ps at FF | `make measure` |
-| Bus flops | within 25 ps of the mean arrival | 11.8 ps at SS, 23.0 ps at FF | 9.2 ps at SS, 21.5 ps at FF | `make measure` |
-| Static drop | 2.5% per rail | 1.70% | 1.70% | sign-off |
-| Power | at most 80.0 mW on the workload at TT | 75.21 mW | 75.34 mW | sign-off |
-| ECO disturbance | at most 4% of the base's instances | | 3,778 cells (3.78% of 99,944): 3,498 bus cells moved, 280 buffers added | sign-off goal |
-| Clock cells | unchanged by the ECO | | the same 1,505 cells, masters, places and orientations | sign-off frozen, `make views` |
+| Instances | 52,000 (plan's estimate); 64,000 within 10% (planned size) | 66,960 routed | 67,251 | `make measure` |
+| Utilization | 46% | 45.92% | 45.92% | `make measure` |
+| SLVT share | at most 35% of cells | 32.9% | 32.7% | `make measure` |
+| core_clk skew | at most 80 ps | 53.0 ps at SS, 42.9 ps at FF | 56.1 ps at SS, 37.9 ps at FF | `make measure` |
+| Bus flops | within 25 ps of the mean arrival | 17.7 ps at SS, 17.4 ps at FF | 27.8 ps at SS, a listed miss (below); 14.3 ps at FF | `make measure` |
+| ECO disturbance | at most 4% of the base's instances (2,678 of 66,960) | | 2,227 cells (3.33% of 66,960): 1,936 bus cells moved, 291 buffers added | sign-off goals |
+| Clock cells | unchanged by the ECO | | no change to the clock tree, logic, outline, pin order or kept placement (frozen) | sign-off frozen, `make views` |
 | Testbench | every run passes | 11 of 11 | same RTL | bench |
 | Memory clocks | no read or write with the gate closed | 11 of 11 runs | same RTL | `make memory-gates` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | | mutants |
 | Coverage | 90% of lines and branches | 99.8% of lines, 97.7% of branches | | coverage |
 
-All figures of this table come from run `release_1_1`
-(`runs/release_1_1.rst`), which built both revisions at commit 432ade2. The
-flow repeats exactly at 10 threads: run `power_1_0` rebuilt release 1.0 to the
-last digit of run `release_1_0b`, and run `release_1_1` gave every figure of
-the development run `gates_1_1`.
+All figures of this table come from run `release_2_0`
+(`runs/release_2_0.rst`). The flow repeats exactly at 10 threads: run
+`release_2_0` gave every figure of the development run `dev_2_0` up to the
+repaired base.
 
-Release 1.1 against release 1.0 (runs `release_1_1` and `release_1_0b`; the
-power by kind of release 1.0 is from run `power_1_0`, which rebuilt it to the
-same 96.07 mW). Each cell gives the base, and the ECO revision after the slash
-where it was measured:
+Release 1.1 against release 2.0 (runs `release_1_1`, `area_1_1` and
+`release_2_0`). Each cell gives the base, and the ECO revision after the
+slash where it was measured; areas and instances by kind are those of the
+routed base (`make area`):
 
-| Figure | Release 1.0 | Release 1.1 |
+| Figure | Release 1.1 | Release 2.0 |
 |---|---|---|
-| Workload power at TT | 96.07 / 96.20 mW | 75.21 / 75.34 mW |
-| of it macro Liberty power | 31.30 mW | 10.90 / 10.90 mW |
-| of it registers | 13.89 mW | 13.88 / 13.89 mW |
-| of it logic | 19.99 mW | 19.85 / 19.92 mW |
-| of it clock tree buffers and clock gates | 9.76 mW | 9.53 / 9.53 mW |
-| of it hold buffers | 1.34 mW | 1.27 / 1.30 mW |
-| of it repair and port buffers | 3.79 mW | 3.78 / 3.79 mW |
-| of it the specification's macro_mw | 16.00 mW | 16.00 / 16.00 mW |
-| leakage, within the rows above | 1.48 mW | 1.48 / 1.48 mW |
-| Instances | 100,951 / 101,245 | 99,944 / 100,224 |
-| SLVT share | 32.5% / 32.4% | 32.4% / 32.3% |
-| Setup slack at SS | +32.9 / +20.6 ps | +28.7 / +17.3 ps |
-| Hold slack at FF | +3.2 / +12.2 ps | +5.5 / +9.6 ps |
-| Hold slack at SS | +13.9 / +36.4 ps | +12.1 / +23.6 ps |
-| core_clk skew at SS | 56.1 / 64.8 ps | 62.2 / 67.1 ps |
-| core_clk skew at FF | 47.5 / 51.3 ps | 50.1 / 48.5 ps |
-| Bus flops from the mean arrival, SS | 8.4 / 8.7 ps | 11.8 / 9.2 ps |
-| Bus flops from the mean arrival, FF | 19.2 / 17.5 ps | 23.0 / 21.5 ps |
-| Macro clocks from their data registers, SS | +3.8 to +41.5 ps | -4.5 to +25.6 ps |
-| Static drop | 2.01% / 2.01% | 1.70% / 1.70% |
-| Clock slew at TT | 43.35 / 44.24 ps | 42.47 / 41.53 ps |
-| ECO disturbance (at most 4%) | 3,798 cells | 3,778 cells (3.78%) |
+| Die | 139.86 x 279.72 um, 39,121.7 um2 | 119.88 x 239.76 um, 28,742.4 um2 (-26.5%) |
+| Core | 137.70 x 277.56 um, 38,220.0 um2 | 117.72 x 237.60 um, 27,970.3 um2 (-26.8%) |
+| Standard cells, routed | 13,303.1 um2, 99,936 cells | 9,601.8 um2, 66,952 cells (-27.8%) |
+| of it full-adder groups and half adders | 3,110.0 um2, 21,174 cells | 1,638.8 um2, 10,178 cells |
+| of it table logic | 791.3 um2, 7,783 cells | 796.8 um2, 7,791 cells |
+| of it other logic | 4,854.3 um2, 41,732 cells | 3,124.5 um2, 24,395 cells |
+| of it registers, at scan size | 2,839.8 um2, 7,791 cells | 2,759.6 um2, 7,571 cells |
+| of it clock gates and tie cells | 76.1 um2, 1,653 cells | 10.7 um2, 159 cells |
+| of it buffers and inverters of synthesis | 362.1 um2, 7,881 cells | 349.3 um2, 6,795 cells |
+| of it clock tree buffers | 254.2 um2, 1,488 cells | 242.1 um2, 1,397 cells |
+| of it hold buffers | 414.2 um2, 5,682 cells | 359.6 um2, 4,830 cells |
+| of it repair, port and scan buffers | 601.3 um2, 4,752 cells | 320.2 um2, 3,836 cells |
+| Standard cells with scan at synthesis | 13,656.3 um2, 107,435 cells | 8,977.9 um2, 60,284 cells |
+| SRAM macros | 3,867.1 um2 | 3,867.1 um2 |
+| Instances (`make measure`; plan's estimate 52,000) | 99,944 / 100,224 | 66,960 / 67,251 |
+| Workload power at TT | 75.21 / 75.34 mW | 67.83 / 67.88 mW |
+| Setup slack at SS | +28.7 / +17.3 ps | +32.3 / +28.8 ps |
+| Hold slack at FF | +5.5 / +9.6 ps | +3.3 / +11.9 ps |
+| Hold slack at SS | +12.1 / +23.6 ps | +9.2 / +28.0 ps |
+| core_clk skew at SS | 62.2 / 67.1 ps | 53.0 / 56.1 ps |
+| core_clk skew at FF | 50.1 / 48.5 ps | 42.9 / 37.9 ps |
+| SLVT share | 32.4% / 32.3% | 32.9% / 32.7% |
+| Static drop | 1.70% / 1.70% | 1.76% / 1.76% |
+| ECO disturbance (at most 4% of the base) | 3,778 cells (3.78%) | 2,227 cells (3.33%) |
 
-The full table of release 1.0 as released is in the README of commit 41e0363,
-and its run record in `runs/release_1_0b.rst`.
+The full table of release 1.1 as released is in the README of commit
+f1f63cb, and its run record in `runs/release_1_1.rst`.
 
 ## What is closed and what is open
 
@@ -184,39 +203,64 @@ Closed for release 1.1:
   `make eco-check-bad`).
 - One copy of the repair stages' shared procedures, in `flow/reroute.tcl`.
 
-Release 2.0, in progress:
+Closed for release 2.0:
 
-- Done: the area analysis of release 1.1 (run `area_1_1`), the arithmetic
-  in the RTL and the adder cells in synthesis, the review of the outline
-  (R31 to R40), the RTL freeze with its function checks
-  (`runs/function_checks.rst`), the outline frozen at 119.88 x 239.76 um, the
-  routed stages reading the constraints after each extraction, the base's
-  timing check after its last routing, and the views' constraints per corner
-  on the routed parasitics.
-- The first layout (run `dev_2_0`) routed the base with setup +32.2 ps and
-  hold +3.9 ps, 66,959 instances and 9,601.7 um2 of standard cells, and every
-  measurement passed, but the timing check stopped it on one pin at 320.5 ps
-  against the 320 ps slew limit. The repair stage now runs a second round when
-  its own routing leaves a miss, and that round, run by hand on the same
-  database, left no miss (setup +32.3 ps, hold +3.9 ps at fast).
-- Not yet run at the new outline: the ECO revision, the sign-off command on
-  either revision (timing, power, static drop, equivalence, gate-level runs),
-  the scan shift, the views and the release.
-- The ECO's budget is 4% of the new base (2,678 cells for the base of run
-  `dev_2_0`, where the bus cells take 1,936). The locked limit still allows
-  3,997, 4% of release 1.1's base, which is looser than the requirement; the
-  ECO script stops at 4% of the base it reads.
-- The review of the outline estimates the static drop at the smaller core at
-  about 2.3% against 2.5%, so the drop check of the first signed-off run may
-  call for a denser grid.
+- The area analysis of release 1.1 by unit and kind (run `area_1_1`,
+  `make area`), and the same tables for release 2.0 in its run record.
+- The arithmetic in the RTL: carry-save trees reduced by occupied columns,
+  sign extensions and constants folded into one correction word, each sum
+  trimmed to its reach, bit-exact against the unchanged model on the locked
+  bench; and the kit's full- and half-adder cells in synthesis for the units
+  whose placed timing allows them (specification, Sizing). Together they take
+  the routed standard cells from 13,303.1 to 9,601.8 um2.
+- The review of the outline before the RTL (R31 to R40 in
+  `doc/design_review.rst`), the RTL freeze at commit e49f32e with its
+  function checks, and the outline frozen at 119.88 x 239.76 um from 46% of
+  the synthesized area with scan and the SRAMs. The planned size in the
+  specification (Sizing) is corrected to 64,000 routed instances from the new
+  trial synthesis; the base has 66,960 against the plan's estimate of 52,000.
+- The die area goal: 28,742.4 um2 for both revisions, against at most 35,000.
+- The routed stages read the project's constraints after each extraction:
+  the base's repair stage, the ECO script, the ECO's repair and its check.
+  The base's repair stage is timed after its last routing at both corners,
+  each in a session of its own, and any setup, hold, slew or capacitance miss
+  stops the build (`flow/route_check.tcl`, `make route-check-bad`). On the
+  base of run `release_2_0` that check reads setup +32.3 ps at SS and hold
+  +3.3 ps at FF, the sign-off's figures; in release 1.1 the stage's own last
+  figure was -1.0 ps of hold where the sign-off read +5.5 ps. The stage runs
+  a second round on its own output when its routing leaves a miss, as it did
+  once in run `release_2_0` (one slew pin, 0.5 ps over).
+- The ECO script, its repair stage and its check on the new outline and pins,
+  with the ECO's own stop at 4% of the base it reads, and a goal of the
+  project's own in `signoff/ashburton_mimo_eco.toml` that holds the revision
+  to 4% of this base (2,678 cells).
+- The views' constraints for each corner on the routed parasitics, with each
+  corner's Liberty written in a session of its own.
+- Release 2.0 itself (run `release_2_0`): one `make signoff` from a clean
+  checkout with `build/` empty gave `SIGNOFF PASS` for both revisions with
+  `--record`, `make views` built the views of both revisions with the clock
+  cells and pins compared, and `make release` gave `SIGNOFF PASS` for both.
+  The own checks passed (the scan shift through 32 chains and 7,571
+  registers, four-state, the memory clock checker, wide nets, the
+  measurements of the base, the DD loop, and each bad case failing) except
+  the one listed miss of the ECO revision (open, below).
 
 Open:
 
-- The base's repair stage on the routed database reads its last hold at
-  -1.0 ps at fast in runs `gates_1_1` and `release_1_1` (the path from
-  `scan_in[25]`), where the sign-off reads +5.5 ps on the same path, and does
-  not act on it. The two sessions place that input's external delay 6.5 ps
-  apart.
+- The bus flops of the ECO revision are clocked up to 27.8 ps before the
+  mean arrival at SS, against the specification's 25 ps (ECO plan), so `make
+  measure-eco` misses `bus_arrival_slow`; the miss is listed in `tb/pending`
+  and the check stays. The base reads 17.7 ps. The ECO routes every wire
+  again, clock nets included, and with the clock cells unchanged the mean
+  arrival at SS rose from 288.2 to 295.1 ps while the earliest bus flop moved
+  from 270.5 to 267.2 ps. The sign-off's check of the port registers reads
+  38.3 ps against 44.45 ps (5% of the period) on the same revision and
+  passes, and the ECO revision's sign-off passes. A fix needs the base's bus
+  leaves hung later, or an ECO routing that keeps the clock wires, and so a
+  new base.
+- The locked goal `eco_disturbance` still allows 3,997 cells, 4% of release
+  1.1's base; 4% of the release 2.0 base is 2,678. The project's own goal
+  holds the requirement, and the ECO revision takes 2,227 (3.33%).
 - The mutant that holds a history memory's `ren_in` at 1 survives: the read
   clock is gated by the same enable, so no test can tell it apart.
 - The mutant that holds the old fan-out valid reset survives
@@ -224,6 +268,14 @@ Open:
 - The CMA error is computed in DD mode and thrown away (5.05 mW in release
   1.0). Stopping it would change the error of the pairs in flight when a
   configuration write returns the tile to CMA, so it is left running.
+- The new arithmetic was compared with release 1.1's by Yosys outside the
+  repository's checks (`runs/function_checks.rst`): the phase estimator as a
+  whole module and the smaller trees and Booth rows were proved equal, but
+  the FIR's 41-row tree and the whole FIR, tap filter, CMA error and
+  derotator modules did not finish, so the trimmed FIR and CMA widths rest on
+  their range derivations and the locked bench. The sign-off's equivalence
+  and RTL comparison check the final netlist against the new RTL, not
+  against release 1.1's.
 
 ## Use
 
@@ -235,7 +287,7 @@ KLayout and Python 3. Only `SIGNOFF PASS` from `signoff` is a sign-off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model self-test, vectors, lock, design, bench, coverage and mutants, the four-state and memory clock checks with their bad inputs and the DD loop measurement, side by side with synthesis, floorplan and global placement with their checks (the floorplan check with its bad database) and `signoff run --early` |
-| `make signoff` | every result from a clean checkout: the base and the ECO revision to GDS, then `signoff run --record` on each, one after the other, the scan shift, four-state, fanout and measurement checks with their bad cases, and the hand-off views of both revisions (4 hours 5 minutes in run `release_1_1`) |
+| `make signoff` | every result from a clean checkout: the base and the ECO revision to GDS, then `signoff run --record` on each, one after the other, the scan shift, four-state, fanout and measurement checks with their bad cases, and the hand-off views of both revisions (4 hours 24 minutes in run `release_2_0`) |
 | `make release` | `signoff run --release` on both revisions, one after the other, on what `make signoff` built and recorded (the release bars compare figures with the record, so they run after it) |
 | `make cases` | writes the test vectors from the model |
 | `make bench` | the testbench through the sign-off command |

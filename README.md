@@ -51,7 +51,7 @@ so it builds the same results and its record is the one that `make release`
 compared against. The run repeated the development run `gates_1_1` figure
 for figure.
 
-Release 2.0 is the commit that adds the record of run `release_2_0`, an area recovery that the top level takes
+Release 2.0 is commit 7198885, an area recovery that the top level takes
 as a derivative of release 1.1, not as a drop-in replacement: the same
 function, ports, port order, budgets, throughput and ECO rules on a smaller
 outline, with new pin positions and a new row pitch (`doc/integration.rst`).

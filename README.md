@@ -69,7 +69,10 @@ compared, and `make release` then gave `SIGNOFF PASS` for both with
 measure-eco` reads the bus flops of the ECO revision 27.8 ps from the mean
 clock arrival at SS against the specification's 25 ps, so `make signoff`
 ended with status 1. That miss is listed in `tb/pending` and stays open
-(below); the sign-off's own check of the same port registers passes. The
+(below); the sign-off's own check of the same port registers passes. A
+design is signed off when such a run gives `SIGNOFF PASS` for both revisions
+and every own check passes, so release 2.0 is not signed off in full until
+that miss is closed. The
 sign-off runs were made at commit a5f83aa, whose flow inputs are those of
 commit 7cc6dde, where the build started; the release commit adds the run's
 record, its pictures, the `runs/signoff.csv` that the recording runs wrote,
@@ -236,8 +239,8 @@ Closed for release 2.0:
   to 4% of this base (2,678 cells).
 - The views' constraints for each corner on the routed parasitics, with each
   corner's Liberty written in a session of its own.
-- Release 2.0 itself (run `release_2_0`): one `make signoff` from a clean
-  checkout with `build/` empty gave `SIGNOFF PASS` for both revisions with
+- The release run of release 2.0 (run `release_2_0`): one `make signoff`
+  from a clean checkout with `build/` empty gave `SIGNOFF PASS` for both revisions with
   `--record`, `make views` built the views of both revisions with the clock
   cells and pins compared, and `make release` gave `SIGNOFF PASS` for both.
   The own checks passed (the scan shift through 32 chains and 7,571

@@ -128,14 +128,28 @@ foreach {region_name side} {bus_stage1 north bus_stage2 south} {
   set flops [lmap entry [lsort -integer -index 0 $flops] { lindex $entry 1 }]
   set y [expr {$side eq "north" ? [$box yMin] - $row_height : [$box yMax]}]
 
+  # every group of the region hangs on one tree net: the one two levels above the old leaves of most of the
+  # region's flops, since the buffer ahead of the old leaf moved the bus flops 27 ps later than the mean arrival
+  # at SS and one level higher 8 ps. Taken from each group's first flop, one group of 16 in run release_2_0
+  # (clknet_bus_stage2_11) hung on another branch, 10 to 15 ps earlier than the region's other 15 groups, and
+  # the ECO revision then clocked it 27.8 ps before the mean at SS, against 25 (runs/release_2_0.rst).
+  set taps [dict create]
+  foreach inst $flops {
+    set old_buffer [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$old_buffer eq "NULL"} { error "clock tree: [$inst getName] has no clock driver" }
+    set parent_driver [[[[$old_buffer getInst] findITerm A] getNet] getFirstOutput]
+    if {$parent_driver eq "NULL"} { error "clock tree: the leaf of [$inst getName] has no parent" }
+    set tap [[[$parent_driver getInst] findITerm A] getNet]
+    dict incr taps [$tap getName]
+  }
+  set parent_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $taps] 0]
+  set parent [$block findNet $parent_name]
+  puts "clock tree: bus flops of $region_name below [dict size $taps] tree nets, their groups hang on $parent_name ([dict get $taps $parent_name] flops)"
+
   for {set first 0} {$first < [llength $flops]} {incr first $group_size} {
     set group [lrange $flops $first [expr {$first + $group_size - 1}]]
     set old_leaf [[[lindex $group 0] findITerm CLK] getNet]
     set old_buffer [[$old_leaf getFirstOutput] getInst]
-    # one level above the old leaf, because the 20 um to the midway column made the bus flops 27 ps later than
-    # the mean arrival at SS from the old leaf's parent, and 8 ps from one level higher
-    set parent_buffer [[[$old_buffer findITerm A] getNet] getFirstOutput]
-    set parent [[[$parent_buffer getInst] findITerm A] getNet]
     set x_sum 0
     foreach inst $group { incr x_sum [lindex [$inst getLocation] 0] }
 

@@ -736,7 +736,9 @@ held within 80 ps, and the port registers within 5% of the period of the mean
 arrival. Tree wires are estimated on M5. The leaf buffers
 of the bus flops stand 20 um west of their flops and hang one level above the
 register leaves, which makes up for the longer wire and keeps the bus flops
-within 25 ps of the mean arrival.
+within 25 ps of the mean arrival. All leaf buffers of one band hang on the
+same tree net, the one above the old leaves of most of the band's flops, so
+that no group of 16 takes an earlier branch than the rest of its band.
 
 Timing and cells
 ----------------

@@ -23,6 +23,14 @@ model = ["macros/fakeram7_256x32.sv"]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]
 
+# the locked bench's workload run again, with the memory clock checker bound into the SRAM models as well
+# (tb/macro_clock_checker.sv): the mutant runs read a flattened netlist, in which the checker's binds into the
+# memory wrappers find nothing, and a history memory's ren_in held at 1 changes no output, only the pin
+[[extra_bench]]
+top = "ashburton_mimo_tb"
+files = ["tb/ashburton_mimo_tb.sv", "tb/memory_clock_checker.sv", "tb/macro_clock_checker.sv"]
+plusargs = ["+test=workload"]
+
 # the constraints hold every net to 32 loads
 [timing]
 max_fanout = 32

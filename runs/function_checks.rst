@@ -177,3 +177,48 @@ kept bits (SAT and ABC). The FIR's 41-row tree and the whole FIR, tap
 filter, CMA error and derotator modules did not finish in 20 to 50 minutes,
 so the trimmed FIR and CMA widths rest on their range derivations and the
 bench. The sign-off's equivalence of RTL and netlist follows on the layout.
+
+Release 2.0: an extra bench for mutant 26
+-----------------------------------------
+
+Mutant 26 holds the ``ren_in`` pin of the west history memory at 1. The
+memory clock checker of ``make memory-gates`` sees it: the macro's pin asks
+for a read in a cycle in which its read clock has no edge. But the checker is
+bound into the memory wrappers, and the mutant runs read a flattened netlist
+that has no wrappers, only the SRAM models. ``tb/macro_clock_checker.sv``
+binds the same checker into the four SRAM models, with the bench's core clock
+and test mode by their full names, and both sign-off configurations run it as
+an extra bench: the locked bench's ``test=workload`` with both checker files.
+The bench, its vectors, the model and the RTL are unchanged.
+
+The RTL with the mutant written in by hand (``ren_in`` tied to 1 in
+``rtl/sram_hist.sv``) and only the new binds failed ``test=workload`` at
+1000 ns with "the macro was read or written with its clock gate closed" at
+``u_tap_update.u_hist_x.u_macro``; the unchanged RTL passed ``test=workload``
+and ``test=acquire`` with both checker files (Verilator, run by hand).
+
+``signoff run signoff/ashburton_mimo.toml --only
+design,bench,coverage,mutants -j 4`` on the tree of commit 58f3e6d (its own
+``--out``, 16 minutes):
+
+=============  ===================================================  ==============================
+Check          Result                                               Before
+=============  ===================================================  ==============================
+bench          11 of 11 runs pass (15 of 15 items)                  11 of 11
+coverage       99.8% of lines (658 of 659), 97.7% of branches       99.8%, 97.7%
+               (255 of 261), the same by the design's own bench
+mutants, all   29 of 30 caught, 2 set aside; 27 of 30 (90.0%) by    28 of 30
+               the design's own bench alone
+mutants,       20 of 20 caught, 1 proved equivalent                 20 of 20
+control
+=============  ===================================================  ==============================
+
+Mutant 26 is caught by the extra bench's ``test=workload``, and so is
+mutant 4 of this draw (``post_take`` stuck at 1 in the post-capture memories'
+enable), which the design's own bench leaves to the rule for a memory's idle
+pins: the checker finds a memory that the workload leaves idle clocked. Only
+these two are caught by the extra bench alone. The sign-off
+counts an extra bench for coverage and mutants but not at a release, so a
+``--release`` run reads the design's own bench alone. Mutant 13, the
+fan-out valid register without its reset, still survives, for the reason
+given under Mutants above, and is listed.

@@ -85,7 +85,8 @@ reason = "the bus flops and inverters of u_bus_pipeline, the port, wire and hold
 
 # the specification's ECO rule counts at most 4% of the new base's instances added, resized or moved; the locked
 # goal eco_disturbance still holds release 1.1's figure (3,997, 4% of 99,944), so this goal holds the rule at the
-# release 2.0 base: 4% of its 66,960 routed instances is 2,678
+# release 2.0 base: 4% of its routed instances is 2,678 (66,960 in run release_2_0, 66,965 in run release_2_0b;
+# both give 2,678 when rounded down)
 [[goal]]
 figure = "eco_disturbance_of_base"
 value = "cells_added + cells_resized + cells_moved"

@@ -862,7 +862,7 @@ The repair before routing reads the base's parasitics and cannot see what
 the new routing changes. A second stage therefore repairs the routed
 revision: it extracts it in a session of its own, repairs slew and
 capacitance with 10% margin and hold at both corners with 15 ps, by the same
-means and with its buffers capped at 0.4% of the instances, legalizes the new
+means and with its buffers capped at 1% of the instances, legalizes the new
 cells alone, and, once anything changed, routes the whole design again in
 the same way. In run ``release_1_0`` that last routing moved a write-data
 path of the trace memory by 37 ps, from +25.1 ps to -11.9 ps of hold at FF,

@@ -30,6 +30,14 @@ read_constraints $::env(ECO_SDC) $::env(ECO_REPAIR_SPEF)
 set hold_margin 15
 set slew_margin 10
 set cap_margin 10
+# the added buffers are capped at 1% of the instances, so that a wide repair stops rather than spends the
+# disturbance budget. The cap was 0.4%, set at release 1.0's 101,000 instances (about 400 buffers); on the
+# release 2.0 revision it came to about 285, and in run release_2_0b the hold repair stopped there (RSZ-0060,
+# 284 buffers inserted) with the worst hold at +13.7 ps against the 15 ps margin, where in run release_2_0 it
+# had counted 133 buffers (291 cells added). 1% of the revision's instances is about 710 buffers, which with
+# the script's 1,938 moved bus cells stays under 4% of the base (2,678); the ECO goals of the sign-off count
+# every cell
+set buffer_percent 1
 # the trace memory's inputs keep 40 ps: its clock arrives 58 ps after its data registers' (208.3 against 149.6
 # ps at FF in run release_1_0), so its write-data paths carry the longest hold delay, and routing the whole
 # design again moved them most: trace_data[39] to wd_in[39] missed in run release, and in run release_1_0
@@ -85,7 +93,7 @@ remove_fillers
 trace_margin_on
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
-  -match_cell_footprint -max_buffer_percent 0.4
+  -match_cell_footprint -max_buffer_percent $buffer_percent
 legalize_changed $block $masters [dict create]
 lassign [cell_changes $block $masters $locations] added resized moved
 set rerouted [changed_nets $block $before]

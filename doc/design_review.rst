@@ -290,4 +290,4 @@ expected to draw less, and the static drop check of the first routed base
 decides. No new fault was found. The sign-off of the base of release 2.0
 (run ``release_2_0``) read 67.83 mW and a static drop of 1.76% on ``VSS``
 and 1.40% on ``VDD``, again at the west history memory, so R40 needed no
-denser grid.
+denser grid; run ``release_2_0b`` read 67.86 mW and the same drop.

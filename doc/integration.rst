@@ -25,12 +25,13 @@ while the ports, their order, layers and pitches, and their edges stay as
 they were. The outline was fixed at the RTL freeze of release 2.0 by the rule
 of the specification (Sizing), 12.15 um narrower than the 132.03 um that was
 planned. The pin positions below were read from the floorplan of run
-``dev_2_0`` and are the same in the views of run ``release_2_0``, which made
-release 2.0: its abstract is 119.88 by 239.76 um, and its pin listing gives
-every first and last pin of the table at the position shown. The row pitch
+``dev_2_0`` and are the same in the views of runs ``release_2_0`` and
+``release_2_0b``, the second of which made the release candidate of release
+2.0: its abstract is 119.88 by 239.76 um, and its pin listing gives every
+first and last pin of the table at the position shown. The row pitch
 and channel come from the same outline and the platform's technology LEF.
 The power, drop, clock latencies and revisions below are release 2.0's, from
-the sign-off runs of run ``release_2_0``.
+the sign-off runs of run ``release_2_0b``.
 
 Signal pins
 -----------
@@ -171,8 +172,8 @@ above each ``VSS`` strap, 22 straps of each net. The die's grid must
 join every strap of both nets.
 
 The sustained workload (``test=workload``, 2.25 GBd on both polarizations)
-takes 67.83 mW at the typical corner in release 2.0 (sign-off of the base in
-run ``release_2_0``), of which 26.94 mW are the SRAM macros at their
+takes 67.86 mW at the typical corner in release 2.0 (sign-off of the base in
+run ``release_2_0b``), of which 26.94 mW are the SRAM macros at their
 specified power, about 97 mA on each rail at 0.7 V. With ideal supplies at
 every M8 pin the largest static drop inside the block is 1.76% (12.3 mV) on
 ``VSS`` and 1.40% (9.8 mV) on ``VDD``, both at the west-edge history memory
@@ -186,8 +187,8 @@ Clocks and resets
 
 ``core_clk`` and ``mgmt_clk`` enter on the west edge and each has its own tree
 inside the block. In release 2.0 the mean insertion delay from the pin to the
-registers of ``core_clk`` is 288 ps at SS and 172 ps at FF, and that of
-``mgmt_clk`` 156 ps and 91 ps (sign-off of the base in run ``release_2_0``;
+registers of ``core_clk`` is 289 ps at SS and 173 ps at FF, and that of
+``mgmt_clk`` 156 ps and 91 ps (sign-off of the base in run ``release_2_0b``;
 304, 183, 167 and 99 ps in release 1.1, run ``release_1_1``). Each SRAM clock pin has a leaf buffer of its own
 beside its macro, behind the memory's clock gate since release 1.1. The timing models carry these
 latencies, so the top level balances its clock to the pins with the models'
@@ -215,9 +216,9 @@ hold buffers outside the    beside the bands                    at the nearest f
 bands)
 sample input budget         320 ps                              420 ps
 soft-decision budget        440 ps                              485 ps
-added cells                 none                                buffers only: 291 hold buffers by
-                                                                the repair of the routed revision
-                                                                in run ``release_2_0``, none by
+added cells                 none                                buffers only: 315 buffers by the
+                                                                repair of the routed revision
+                                                                in run ``release_2_0b``, none by
                                                                 the script, and no cell resized
 every other cell, clock     as placed and routed                unchanged (the frozen comparison
 cell, SRAM and pin                                              and the listings below show it)
@@ -227,7 +228,7 @@ The top level should take the base while the revised floorplan awaits
 approval, since its budgets are the tighter ones and the bus pins line up
 with the current floorplan. Both revisions are signed off in release 1.0
 (run ``release_1_0b``), in release 1.1 (run ``release_1_1``) and in release
-2.0 (run ``release_2_0``). The ECO revision drops in at the same place once
+2.0 (run ``release_2_0b``). The ECO revision drops in at the same place once
 the revised floorplan is approved, because the outline, the supply pins,
 every other signal pin and therefore the channels are the same.
 

@@ -165,11 +165,13 @@ reason. The scripts exit with status 1 on any miss that is not listed, and
 say when a listed measurement passes, so that its row can be removed. A
 measurement that cannot be made fails even when its key is listed.
 
-Release 2.0 lists one row, ``bus_arrival_slow``, for the ECO revision (27.8
-ps against 25 ps at SS in run ``release_2_0``). The key is not bound to a
-revision, so ``make measure`` on the base, which reads 17.7 ps, prints the
-note that the listed measurement passes; the row stays for the ECO
-revision.
+Run ``release_2_0`` listed one row, ``bus_arrival_slow``, for the ECO
+revision (27.8 ps against 25 ps at SS). The key is not bound to a revision,
+so ``make measure`` on the base, which read 17.7 ps, printed the note that
+the listed measurement passes while the row stayed for the ECO revision.
+Once the bus leaf buffers of each band hung on one tree net, run
+``release_2_0b`` read 11.3 ps on the base and 13.1 ps on the ECO revision,
+and the list is empty.
 
 Bad inputs
 ----------

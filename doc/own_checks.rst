@@ -316,7 +316,9 @@ capacitance violations at slow, hold -26.5 ps at fast). The revision's check,
 run on that ``6_final.odb`` with the base's constraints, gave the same figures
 and read hold +13.3 ps at fast into the trace memory. On the routed ECO revision
 of run ``release_2_0`` it read setup +28.8 ps and hold +28.0 ps at slow, hold
-+11.9 ps at fast and +39.0 ps at fast into the trace memory, and passed.
++11.9 ps at fast and +39.0 ps at fast into the trace memory, and passed; on
+that of run ``release_2_0b``, setup +23.8 ps and hold +26.3 ps at slow, hold
++12.4 ps at fast and +34.2 ps at fast into the trace memory, and passed.
 
 The checks time the flow's constraints, in which the scan enable is free, and
 not the sign-off's two modes one at a time.

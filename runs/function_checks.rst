@@ -207,8 +207,8 @@ Check          Result                                               Before
 bench          11 of 11 runs pass (15 of 15 items)                  11 of 11
 coverage       99.8% of lines (658 of 659), 97.7% of branches       99.8%, 97.7%
                (255 of 261), the same by the design's own bench
-mutants, all   29 of 30 caught, 2 set aside; 27 of 30 (90.0%) by    28 of 30
-               the design's own bench alone
+mutants, all   29 of 30 caught, 2 set aside; the design's own       28 of 30
+               bench alone catches 27 of them (90.0%)
 mutants,       20 of 20 caught, 1 proved equivalent                 20 of 20
 control
 =============  ===================================================  ==============================

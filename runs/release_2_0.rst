@@ -1,6 +1,10 @@
 Run release_2_0: release 2.0 from one commit
 ============================================
 
+This run's ECO revision missed the bus-flop measurement (below). Its cause
+was found in the clock tree and fixed, and release 2.0 was built again by
+run ``release_2_0b`` (``release_2_0b.rst``).
+
 Run ``release_2_0`` built the base and the ECO revision of release 2.0 with
 one ``make signoff FLOW_CORES=10`` in a clone of the repository with
 ``build/`` empty, and then ran ``make release`` in the same clone on the same

@@ -10,9 +10,9 @@ through-bus of other tiles crosses it with two register stages. Eight SRAM
 macros hold the input history, 64 tap sets, four constellation captures and a
 trace, and each is clocked only in the cycles that read or write it.
 
-<img src="runs/release_2_0/layout.png" width="300" alt="routed layout of the base, cells coloured by unit">
+<img src="runs/release_2_0b/layout.png" width="300" alt="routed layout of the base, cells coloured by unit">
 
-The picture is the routed base of release 2.0 (run `release_2_0`), with the
+The picture is the routed base of release 2.0 (run `release_2_0b`), with the
 gated memory clocks, the cells coloured by unit, the SRAMs named, the two
 bus register bands outlined in black and the ECO columns, which the base
 keeps free, in red.
@@ -51,32 +51,36 @@ so it builds the same results and its record is the one that `make release`
 compared against. The run repeated the development run `gates_1_1` figure
 for figure.
 
-Release 2.0 is commit 7198885, an area recovery that the top level takes
-as a derivative of release 1.1, not as a drop-in replacement: the same
-function, ports, port order, budgets, throughput and ECO rules on a smaller
-outline, with new pin positions and a new row pitch (`doc/integration.rst`).
-The die is 119.88 x 239.76 um (28,742.4 um2), 26.5% smaller than release
-1.1's 139.86 x 279.72 um (39,121.7 um2), against the specification's goal of
-at most 35,000 um2 for both revisions; the routed standard cells take
-9,601.8 um2 against 13,303.1 um2. Run `release_2_0`
-(`runs/release_2_0.rst`) built every result of both revisions with one `make
-signoff` in a clone with `build/` empty, on 10 threads for the flow, and
-`signoff run --record` gave `SIGNOFF PASS` for `ashburton_mimo` (28 passed)
-and `ashburton_mimo_eco` (29 passed), one after the other on 12 cores.
-`make views` built the views of both revisions with the clock cells and pins
-compared, and `make release` then gave `SIGNOFF PASS` for both with
-`--release` on the same build. The own checks passed but one: `make
-measure-eco` reads the bus flops of the ECO revision 27.8 ps from the mean
-clock arrival at SS against the specification's 25 ps, so `make signoff`
-ended with status 1. That miss is listed in `tb/pending` and stays open
-(below); the sign-off's own check of the same port registers passes. A
-design is signed off when such a run gives `SIGNOFF PASS` for both revisions
-and every own check passes, so release 2.0 is not signed off in full until
-that miss is closed. The
-sign-off runs were made at commit a5f83aa, whose flow inputs are those of
-commit 7cc6dde, where the build started; the release commit adds the run's
-record, its pictures, the `runs/signoff.csv` that the recording runs wrote,
-the listed miss and the documents.
+Release 2.0 is an area recovery that the top level takes as a derivative of
+release 1.1, not as a drop-in replacement: the same function, ports, port
+order, budgets, throughput and ECO rules on a smaller outline, with new pin
+positions and a new row pitch (`doc/integration.rst`). The die is 119.88 x
+239.76 um (28,742.4 um2), 26.5% smaller than release 1.1's 139.86 x 279.72
+um (39,121.7 um2), against the specification's goal of at most 35,000 um2
+for both revisions; the routed standard cells take 9,602.2 um2 against
+13,303.1 um2. Its release candidate is the commit that adds the record of run
+`release_2_0b` (`runs/release_2_0b.rst`), which built it on 10 threads for
+the flow:
+`signoff run --record` gave `SIGNOFF PASS` for `ashburton_mimo` (28
+passed) and `ashburton_mimo_eco` (29 passed), one after the other on
+12 cores, every own check passed, `make views` built the views of both
+revisions with the clock cells and pins compared, and `make release` then
+gave `SIGNOFF PASS` for both with `--release` on the same build.
+
+Release 2.0 is not signed off in full yet, for one reason: it did not come
+from one `make signoff` from an empty build. The first `make signoff` of the
+run built the base and the ECO script from an empty build, and then stopped
+in the repair stage of the routed ECO revision, whose buffer cap (0.4% of the
+instances) had become too small for the smaller revision. Commit 386ed5c
+raises the cap to 1%, and a second `make signoff` on the same build rebuilt
+the ECO revision's repair and everything after it, since each stage depends
+on the content of its inputs. A single `make signoff` from an empty build at
+the release candidate's flow inputs is still to be made (about 4.5 hours).
+The run before it, `release_2_0` (`runs/release_2_0.rst`, commit 7198885),
+came from one `make signoff` but its ECO revision clocked the bus flops
+27.8 ps before the mean arrival at SS, against the specification's 25 ps;
+that was fixed in the clock tree (commit 1750e96) and the ECO revision now
+reads 13.1 ps.
 
 ## RTL freeze
 
@@ -92,7 +96,7 @@ X + Y sum once, and holds the second bus stage as the complement
 (specification, Sizing). After the review of the outline (review cases R31 to
 R40 in `doc/design_review.rst`) it went through the bench, coverage and
 mutants, the four-state check, the DD loop and the memory clock checker
-(`runs/function_checks.rst`), and on the layout of run `release_2_0` through
+(`runs/function_checks.rst`), and on the layout of run `release_2_0b` through
 the sign-off's equivalence, RTL comparison and gate-level runs and the scan
 shift through every chain. Its synthesis, 8,978 um2 of standard cells with scan twins and
 3,867 um2 of SRAM at 46%, fixes the outline at 119.88 um by 239.76 um. The
@@ -102,40 +106,41 @@ checks and the whole flow again.
 
 ## Targets and results
 
-Release 2.0, as released:
+Release 2.0, release candidate (run `release_2_0b`):
 
 | Target | Specification | Base | ECO revision | Run |
 |---|---|---|---|---|
 | Die area | at most 35,000 um2 | 28,742.4 um2, die 119.88 x 239.76 um, core 117.72 x 237.60 um | the same outline | sign-off goal |
-| Core clock | 0.889 ns at SS with 5% OCV | setup +32.3 ps at SS | +28.8 ps at SS | sign-off |
-| Hold | SS and FF | +3.3 ps at FF, +9.2 ps at SS | +11.9 ps at FF, +28.0 ps at SS | sign-off |
+| Core clock | 0.889 ns at SS with 5% OCV | setup +32.2 ps at SS | +23.8 ps at SS | sign-off |
+| Hold | SS and FF | +3.7 ps at FF, +8.2 ps at SS | +12.4 ps at FF, +26.3 ps at SS | sign-off |
 | Slew, capacitance, fanout | 320 ps, Liberty, 32 loads | all pass | all pass | sign-off |
-| Clock slew | 60 ps at TT | 40.09 ps | 40.29 ps | sign-off |
+| Clock slew | 60 ps at TT | 41.08 ps | 41.87 ps | sign-off |
 | Port budgets | samples 320 ps (ECO 420), soft decisions 440 ps (ECO 485), bus 400 ps, management 1.3 ns | met | met | sign-off |
-| Power | at most 80.0 mW on the workload at TT | 67.83 mW | 67.88 mW | sign-off |
+| Power | at most 80.0 mW on the workload at TT | 67.86 mW | 67.90 mW | sign-off |
 | Static drop | 2.5% per rail | 1.76% | 1.76% | sign-off |
 | Scan shift | every chain | 32 chains, 7,571 registers pass | same scan netlist | `make scan-shift` |
 | Throughput | 2 symbols a cycle | 2.0 | same RTL | bench, `test=workload` |
 | DD loop | at most 28 cycles | 25 cycles | same RTL | `make dd-loop` |
-| Instances | 52,000 (plan's estimate); 64,000 within 10% (planned size) | 66,960 routed | 67,251 | `make measure` |
+| Instances | 52,000 (plan's estimate); 64,000 within 10% (planned size) | 66,965 routed | 67,280 | `make measure` |
 | Utilization | 46% | 45.92% | 45.92% | `make measure` |
 | SLVT share | at most 35% of cells | 32.9% | 32.7% | `make measure` |
-| core_clk skew | at most 80 ps | 53.0 ps at SS, 42.9 ps at FF | 56.1 ps at SS, 37.9 ps at FF | `make measure` |
-| Bus flops | within 25 ps of the mean arrival | 17.7 ps at SS, 17.4 ps at FF | 27.8 ps at SS, a listed miss (below); 14.3 ps at FF | `make measure` |
-| ECO disturbance | at most 4% of the base's instances (2,678 of 66,960) | | 2,227 cells (3.33% of 66,960): 1,936 bus cells moved, 291 buffers added | sign-off goals |
+| core_clk skew | at most 80 ps | 54.8 ps at SS, 43.8 ps at FF | 55.4 ps at SS, 45.8 ps at FF | `make measure` |
+| Bus flops | within 25 ps of the mean arrival | 11.3 ps at SS, 18.1 ps at FF | 13.1 ps at SS, 17.7 ps at FF | `make measure` |
+| ECO disturbance | at most 4% of the base's instances (2,678 of 66,965) | | 2,253 cells (3.36% of 66,965): 1,938 bus cells moved, 315 buffers added | sign-off goals |
 | Clock cells | unchanged by the ECO | | no change to the clock tree, logic, outline, pin order or kept placement (frozen) | sign-off frozen, `make views` |
 | Testbench | every run passes | 11 of 11 | same RTL | bench |
 | Memory clocks | no read or write with the gate closed | 11 of 11 runs | same RTL | `make memory-gates` |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | | mutants |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 with the extra bench; 28 of 30 at a release, which counts the design's own bench alone | | mutants |
 | Coverage | 90% of lines and branches | 99.8% of lines, 97.7% of branches | | coverage |
 
-All figures of this table come from run `release_2_0`
-(`runs/release_2_0.rst`). The flow repeats exactly at 10 threads: run
+All figures of this table come from run `release_2_0b`
+(`runs/release_2_0b.rst`). The flow repeats exactly at 10 threads: run
 `release_2_0` gave every figure of the development run `dev_2_0` up to the
-repaired base.
+repaired base, and run `release_2_0b` every figure of run `release_2_0` up to
+the clock tree, whose script it changes.
 
 Release 1.1 against release 2.0 (runs `release_1_1`, `area_1_1` and
-`release_2_0`). Each cell gives the base, and the ECO revision after the
+`release_2_0b`). Each cell gives the base, and the ECO revision after the
 slash where it was measured; areas and instances by kind are those of the
 routed base (`make area`):
 
@@ -143,7 +148,7 @@ routed base (`make area`):
 |---|---|---|
 | Die | 139.86 x 279.72 um, 39,121.7 um2 | 119.88 x 239.76 um, 28,742.4 um2 (-26.5%) |
 | Core | 137.70 x 277.56 um, 38,220.0 um2 | 117.72 x 237.60 um, 27,970.3 um2 (-26.8%) |
-| Standard cells, routed | 13,303.1 um2, 99,936 cells | 9,601.8 um2, 66,952 cells (-27.8%) |
+| Standard cells, routed | 13,303.1 um2, 99,936 cells | 9,602.2 um2, 66,957 cells (-27.8%) |
 | of it full-adder groups and half adders | 3,110.0 um2, 21,174 cells | 1,638.8 um2, 10,178 cells |
 | of it table logic | 791.3 um2, 7,783 cells | 796.8 um2, 7,791 cells |
 | of it other logic | 4,854.3 um2, 41,732 cells | 3,124.5 um2, 24,395 cells |
@@ -151,20 +156,20 @@ routed base (`make area`):
 | of it clock gates and tie cells | 76.1 um2, 1,653 cells | 10.7 um2, 159 cells |
 | of it buffers and inverters of synthesis | 362.1 um2, 7,881 cells | 349.3 um2, 6,795 cells |
 | of it clock tree buffers | 254.2 um2, 1,488 cells | 242.1 um2, 1,397 cells |
-| of it hold buffers | 414.2 um2, 5,682 cells | 359.6 um2, 4,830 cells |
-| of it repair, port and scan buffers | 601.3 um2, 4,752 cells | 320.2 um2, 3,836 cells |
+| of it hold buffers | 414.2 um2, 5,682 cells | 360.0 um2, 4,836 cells |
+| of it repair, port and scan buffers | 601.3 um2, 4,752 cells | 320.2 um2, 3,835 cells |
 | Standard cells with scan at synthesis | 13,656.3 um2, 107,435 cells | 8,977.9 um2, 60,284 cells |
 | SRAM macros | 3,867.1 um2 | 3,867.1 um2 |
-| Instances (`make measure`; plan's estimate 52,000) | 99,944 / 100,224 | 66,960 / 67,251 |
-| Workload power at TT | 75.21 / 75.34 mW | 67.83 / 67.88 mW |
-| Setup slack at SS | +28.7 / +17.3 ps | +32.3 / +28.8 ps |
-| Hold slack at FF | +5.5 / +9.6 ps | +3.3 / +11.9 ps |
-| Hold slack at SS | +12.1 / +23.6 ps | +9.2 / +28.0 ps |
-| core_clk skew at SS | 62.2 / 67.1 ps | 53.0 / 56.1 ps |
-| core_clk skew at FF | 50.1 / 48.5 ps | 42.9 / 37.9 ps |
+| Instances (`make measure`; plan's estimate 52,000) | 99,944 / 100,224 | 66,965 / 67,280 |
+| Workload power at TT | 75.21 / 75.34 mW | 67.86 / 67.90 mW |
+| Setup slack at SS | +28.7 / +17.3 ps | +32.2 / +23.8 ps |
+| Hold slack at FF | +5.5 / +9.6 ps | +3.7 / +12.4 ps |
+| Hold slack at SS | +12.1 / +23.6 ps | +8.2 / +26.3 ps |
+| core_clk skew at SS | 62.2 / 67.1 ps | 54.8 / 55.4 ps |
+| core_clk skew at FF | 50.1 / 48.5 ps | 43.8 / 45.8 ps |
 | SLVT share | 32.4% / 32.3% | 32.9% / 32.7% |
 | Static drop | 1.70% / 1.70% | 1.76% / 1.76% |
-| ECO disturbance (at most 4% of the base) | 3,778 cells (3.78%) | 2,227 cells (3.33%) |
+| ECO disturbance (at most 4% of the base) | 3,778 cells (3.78%) | 2,253 cells (3.36%) |
 
 The full table of release 1.1 as released is in the README of commit
 f1f63cb, and its run record in `runs/release_1_1.rst`.
@@ -215,21 +220,21 @@ Closed for release 2.0:
   trimmed to its reach, bit-exact against the unchanged model on the locked
   bench; and the kit's full- and half-adder cells in synthesis for the units
   whose placed timing allows them (specification, Sizing). Together they take
-  the routed standard cells from 13,303.1 to 9,601.8 um2.
+  the routed standard cells from 13,303.1 to 9,602.2 um2.
 - The review of the outline before the RTL (R31 to R40 in
   `doc/design_review.rst`), the RTL freeze at commit e49f32e with its
   function checks, and the outline frozen at 119.88 x 239.76 um from 46% of
   the synthesized area with scan and the SRAMs. The planned size in the
   specification (Sizing) is corrected to 64,000 routed instances from the new
-  trial synthesis; the base has 66,960 against the plan's estimate of 52,000.
+  trial synthesis; the base has 66,965 against the plan's estimate of 52,000.
 - The die area goal: 28,742.4 um2 for both revisions, against at most 35,000.
 - The routed stages read the project's constraints after each extraction:
   the base's repair stage, the ECO script, the ECO's repair and its check.
   The base's repair stage is timed after its last routing at both corners,
   each in a session of its own, and any setup, hold, slew or capacitance miss
   stops the build (`flow/route_check.tcl`, `make route-check-bad`). On the
-  base of run `release_2_0` that check reads setup +32.3 ps at SS and hold
-  +3.3 ps at FF, the sign-off's figures; in release 1.1 the stage's own last
+  base of run `release_2_0b` that check reads setup +32.2 ps at SS and hold
+  +3.7 ps at FF, the sign-off's figures; in release 1.1 the stage's own last
   figure was -1.0 ps of hold where the sign-off read +5.5 ps. The stage runs
   a second round on its own output when its routing leaves a miss, as it did
   once in run `release_2_0` (one slew pin, 0.5 ps over).
@@ -239,35 +244,40 @@ Closed for release 2.0:
   to 4% of this base (2,678 cells).
 - The views' constraints for each corner on the routed parasitics, with each
   corner's Liberty written in a session of its own.
-- The release run of release 2.0 (run `release_2_0`): one `make signoff`
-  from a clean checkout with `build/` empty gave `SIGNOFF PASS` for both revisions with
-  `--record`, `make views` built the views of both revisions with the clock
-  cells and pins compared, and `make release` gave `SIGNOFF PASS` for both.
-  The own checks passed (the scan shift through 32 chains and 7,571
-  registers, four-state, the memory clock checker, wide nets, the
-  measurements of the base, the DD loop, and each bad case failing) except
-  the one listed miss of the ECO revision (open, below).
+- The bus flops within 25 ps of the mean clock arrival in both revisions:
+  every bus leaf buffer of a band now hangs on the one tree net above most of
+  the band's flops (`flow/cts_post.tcl`). In run `release_2_0` one group of
+  16 hung on another, earlier branch and the ECO revision read 27.8 ps at
+  SS; run `release_2_0b` reads 11.3 and 13.1 ps at SS and 18.1 and 17.7 ps
+  at FF, and `tb/pending` is empty.
+- The mutant that holds a history memory's `ren_in` at 1 (mutant 26) is
+  caught by an extra bench that binds the memory clock checker into the SRAM
+  models (`tb/macro_clock_checker.sv`, `runs/function_checks.rst`).
+- The release candidate's run (run `release_2_0b`): `SIGNOFF PASS` for both
+  revisions with `--record`, every own check passing (the scan shift through
+  32 chains and 7,571 registers, four-state, the memory clock checker, wide
+  nets, the measurements of both revisions, the DD loop, and each bad case
+  failing), `make views` with the clock cells and pins compared, and `make
+  release` giving `SIGNOFF PASS` for both.
 
 Open:
 
-- The bus flops of the ECO revision are clocked up to 27.8 ps before the
-  mean arrival at SS, against the specification's 25 ps (ECO plan), so `make
-  measure-eco` misses `bus_arrival_slow`; the miss is listed in `tb/pending`
-  and the check stays. The base reads 17.7 ps. The ECO routes every wire
-  again, clock nets included, and with the clock cells unchanged the mean
-  arrival at SS rose from 288.2 to 295.1 ps while the earliest bus flop moved
-  from 270.5 to 267.2 ps. The sign-off's check of the port registers reads
-  38.3 ps against 44.45 ps (5% of the period) on the same revision and
-  passes, and the ECO revision's sign-off passes. A fix needs the base's bus
-  leaves hung later, or an ECO routing that keeps the clock wires, and so a
-  new base.
+- Release 2.0 did not come from one `make signoff` from an empty build. The
+  first `make signoff` of run `release_2_0b` stopped in the repair stage of
+  the routed ECO revision, whose buffer cap of 0.4% of the instances had
+  become too small on the smaller revision (RSZ-0060 at 284 buffers, hold
+  +13.7 ps against its 15 ps margin). After commit 386ed5c raised the cap to
+  1%, a second `make signoff` on the same build rebuilt the ECO repair and
+  everything after it. One `make signoff` from an empty build at these flow
+  inputs, about 4.5 hours, is still to be made, and release 2.0 is not
+  signed off in full until it gives the same result.
 - The locked goal `eco_disturbance` still allows 3,997 cells, 4% of release
   1.1's base; 4% of the release 2.0 base is 2,678. The project's own goal
-  holds the requirement, and the ECO revision takes 2,227 (3.33%).
-- The mutant that holds a history memory's `ren_in` at 1 survives: the read
-  clock is gated by the same enable, so no test can tell it apart.
-- The mutant that holds the old fan-out valid reset survives
-  (`runs/function_checks.rst`).
+  holds the requirement, and the ECO revision takes 2,253 (3.36%).
+- The mutant that holds the old fan-out valid reset survives (mutant 13,
+  `runs/function_checks.rst`). A `--release` run counts the design's own
+  bench alone, sets mutant 4 aside as a memory's idle pins and redraws it,
+  and reads 28 of 30 with mutants 13 and 26 surviving.
 - The CMA error is computed in DD mode and thrown away (5.05 mW in release
   1.0). Stopping it would change the error of the pairs in flight when a
   configuration write returns the tile to CMA, so it is left running.
@@ -279,6 +289,10 @@ Open:
   their range derivations and the locked bench. The sign-off's equivalence
   and RTL comparison check the final netlist against the new RTL, not
   against release 1.1's.
+- The worst setup path of the ECO revision (+23.8 ps, from
+  `u_sample_input/south_data[10]` into the Y filter's tree) read +38.0 ps on
+  the ECO revision of run `release_2_0`; why routing again moved it so far
+  was not looked into.
 
 ## Use
 
@@ -290,7 +304,7 @@ KLayout and Python 3. Only `SIGNOFF PASS` from `signoff` is a sign-off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model self-test, vectors, lock, design, bench, coverage and mutants, the four-state and memory clock checks with their bad inputs and the DD loop measurement, side by side with synthesis, floorplan and global placement with their checks (the floorplan check with its bad database) and `signoff run --early` |
-| `make signoff` | every result from a clean checkout: the base and the ECO revision to GDS, then `signoff run --record` on each, one after the other, the scan shift, four-state, fanout and measurement checks with their bad cases, and the hand-off views of both revisions (4 hours 24 minutes in run `release_2_0`) |
+| `make signoff` | every result from a clean checkout: the base and the ECO revision to GDS, then `signoff run --record` on each, one after the other, the scan shift, four-state, fanout and measurement checks with their bad cases, and the hand-off views of both revisions (4 hours 24 minutes in run `release_2_0`, from an empty build) |
 | `make release` | `signoff run --release` on both revisions, one after the other, on what `make signoff` built and recorded (the release bars compare figures with the record, so they run after it) |
 | `make cases` | writes the test vectors from the model |
 | `make bench` | the testbench through the sign-off command |

@@ -58,9 +58,9 @@ positions and a new row pitch (`doc/integration.rst`). The die is 119.88 x
 239.76 um (28,742.4 um2), 26.5% smaller than release 1.1's 139.86 x 279.72
 um (39,121.7 um2), against the specification's goal of at most 35,000 um2
 for both revisions; the routed standard cells take 9,602.2 um2 against
-13,303.1 um2. Its release candidate is the commit that adds the record of run
-`release_2_0b` (`runs/release_2_0b.rst`), which built it on 10 threads for
-the flow:
+13,303.1 um2. Its release candidate is commit a300f9a, which adds the record
+of run `release_2_0b` (`runs/release_2_0b.rst`); the run built it on 10
+threads for the flow:
 `signoff run --record` gave `SIGNOFF PASS` for `ashburton_mimo` (28
 passed) and `ashburton_mimo_eco` (29 passed), one after the other on
 12 cores, every own check passed, `make views` built the views of both

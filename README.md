@@ -252,7 +252,8 @@ Closed for release 2.0:
   at FF, and `tb/pending` is empty.
 - The mutant that holds a history memory's `ren_in` at 1 (mutant 26) is
   caught by an extra bench that binds the memory clock checker into the SRAM
-  models (`tb/macro_clock_checker.sv`, `runs/function_checks.rst`).
+  models (`tb/macro_clock_checker.sv`, `runs/function_checks.rst`). The
+  sign-off counts an extra bench everywhere but at a release (open, below).
 - The release candidate's run (run `release_2_0b`): `SIGNOFF PASS` for both
   revisions with `--record`, every own check passing (the scan shift through
   32 chains and 7,571 registers, four-state, the memory clock checker, wide

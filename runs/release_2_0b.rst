@@ -373,9 +373,14 @@ hold +12.4 ps at FF and +26.3 ps at SS, its drop 1.757% and its clock slew at
 TT 41.87 ps; the sign-off's figures equal the ECO check's to the tenth of a
 picosecond. Its worst setup path, from ``u_sample_input/south_data[10]`` into
 the Y filter's tree, read +38.0 ps on the ECO revision of run
-``release_2_0`` and is not among the base's five worst here; the ECO routes
-every wire again, and here the path reads 14.2 ps less than there. Why this
-one path moved so far was not looked into.
+``release_2_0`` and is not among the base's five worst here. Timed alone on
+the base's database and SPEF (one OpenSTA session at SS, run by hand), the
+same path reads +44.7 ps. On the ECO revision its launch clock comes 8.7 ps
+later and its capture clock 9.2 ps later, which cancel, and its data path is
+21.4 ps slower, 17.8 ps of it in two full adders of the tree
+(``u_tree/_287_`` and ``_331_``), whose rerouted output wires carry more
+load (4.06 against 3.65 fF and 2.95 against 2.75 fF). The ECO routes every
+wire again, and this is what that cost on this path.
 
 Five worst paths of the ECO revision:
 

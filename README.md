@@ -290,10 +290,12 @@ Open:
   their range derivations and the locked bench. The sign-off's equivalence
   and RTL comparison check the final netlist against the new RTL, not
   against release 1.1's.
-- The worst setup path of the ECO revision (+23.8 ps, from
-  `u_sample_input/south_data[10]` into the Y filter's tree) read +38.0 ps on
-  the ECO revision of run `release_2_0`; why routing again moved it so far
-  was not looked into.
+- The ECO routes every wire again, and that costs the ECO revision setup
+  margin: its worst setup path (+23.8 ps, from
+  `u_sample_input/south_data[10]` into the Y filter's tree) reads +44.7 ps on
+  the base, and two full adders on it are 17.8 ps slower on their rerouted
+  wires (`runs/release_2_0b.rst`). Routing only the changed nets would keep
+  it, but the router does not keep the other wires here (`flow/reroute.tcl`).
 
 ## Use
 

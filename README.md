@@ -294,7 +294,7 @@ Open:
   margin: its worst setup path (+23.8 ps, from
   `u_sample_input/south_data[10]` into the Y filter's tree) reads +44.7 ps on
   the base, and two full adders on it are 17.8 ps slower on their rerouted
-  wires (`runs/release_2_0b.rst`). Routing only the changed nets would keep
+  wires (`runs/release_2_0b.rst`). Routing only the changed nets might keep
   it, but the router does not keep the other wires here (`flow/reroute.tcl`).
 
 ## Use

@@ -58,7 +58,7 @@ module mgmt_handler #(
   localparam logic [3:0] INDEX_STATUS       = 4'd10;
 
   localparam logic [5:0]  CONTROL_DEFAULT      = 6'h08;
-  localparam logic [15:0] SWITCH_COUNT_DEFAULT = 16'h0100;
+  localparam logic [15:0] SWITCH_COUNT_DEFAULT = 16'h1000;
   localparam logic [19:0] WEIGHTS_DEFAULT      = 20'h45678;
   localparam logic [15:0] CMA_RADIUS_DEFAULT   = 16'h0200;
   localparam logic [5:0]  DD_AMPLITUDE_DEFAULT = 6'h10;
@@ -176,6 +176,9 @@ module mgmt_handler #(
   logic [5:0]  dd_amplitude;
 
   // write checks
+  // an arm, a tap command or a memory request is refused while this side sees
+  // the core in its reset, since the reset would drop it; one written in the
+  // hold after the reset waits for the hold and is then executed
   logic capture_busy;
   logic capture_done;
   logic write_allowed;
@@ -216,9 +219,10 @@ module mgmt_handler #(
       INDEX_WEIGHTS,
       INDEX_CMA_RADIUS,
       INDEX_DD_AMPLITUDE: write_allowed = 1'b1;
-      INDEX_CAPTURE:      write_allowed = ~(arm_bit & capture_busy);
-      INDEX_TAP_COMMAND:  write_allowed = ~command_busy & ((operation == OPERATION_STORE) | (operation == OPERATION_RESTORE));
-      INDEX_MEM_REQUEST:  write_allowed = ~read_busy & lane_valid;
+      INDEX_CAPTURE:      write_allowed = ~(arm_bit & (capture_busy | core_reset_seen));
+      INDEX_TAP_COMMAND:  write_allowed = ~command_busy & ~core_reset_seen &
+                                          ((operation == OPERATION_STORE) | (operation == OPERATION_RESTORE));
+      INDEX_MEM_REQUEST:  write_allowed = ~read_busy & ~core_reset_seen & lane_valid;
       default:            write_allowed = 1'b0;
     endcase
   end
@@ -355,7 +359,11 @@ module mgmt_handler #(
       end else if (arm_complete | arm_abort | arm_drop) begin
         arm_busy <= 1'b0;
       end
-      if (arm_complete | arm_abort | arm_drop) begin
+      // a core in its reset or hold holds no capture, and the mirror is
+      // cleared when this side sees the hold
+      if (core_hold_seen) begin
+        arm_settle <= 2'd0;
+      end else if (arm_complete | arm_abort | arm_drop) begin
         arm_settle <= 2'd2;
       end else if (status_loaded & (arm_settle != 2'd0)) begin
         arm_settle <= arm_settle - 2'd1;

@@ -9,6 +9,7 @@ module tap_filter #(
   input  logic                    load,
   input  logic [32*TAPS-1:0]      load_value,
   input  logic [2:0]              mu,
+  input  logic [2:0]              mu_stage,
   input  logic [15:0]             error,
   input  logic [12*(TAPS+1)-1:0]  symbols,
   output logic [32*TAPS-1:0]      accumulators,
@@ -33,6 +34,8 @@ module tap_filter #(
 
   // The step is ((G << mu) + 8) >> 4. For mu up to 3 the rounding term is
   // added to G before the shift, and above that it falls below the kept bits.
+  // The rounding term takes mu at edge e+23 and the shift takes mu_stage, the
+  // same value registered at that edge, so each pair uses one mu.
   logic [3:0] rounding;
 
   assign rounding = {mu == 3'd0, mu == 3'd1, mu == 3'd2, mu == 3'd3};
@@ -100,7 +103,7 @@ module tap_filter #(
       logic [18:0] shifted;
       /* verilator lint_on UNUSEDSIGNAL */
 
-      assign shifted = {{7{gradient[WIDTH-1]}}, gradient} << mu;
+      assign shifted = {{7{gradient[WIDTH-1]}}, gradient} << mu_stage;
       assign step = shifted[18:4];
 
       always_ff @(posedge clk) begin

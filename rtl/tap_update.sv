@@ -239,6 +239,13 @@ module tap_update #(
   logic apply_y_adapt;
   logic gradient_y_load;
   logic apply_y_load;
+  logic [2:0] gradient_mu;
+
+  // the mu that each pair's rounding term took at edge e+23, for its shift at
+  // edge e+24
+  always_ff @(posedge clk) begin
+    gradient_mu <= cfg_mu;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -405,6 +412,7 @@ module tap_update #(
       .load(filter_load),
       .load_value(load_value),
       .mu(cfg_mu),
+      .mu_stage(gradient_mu),
       .error(filter_error),
       .symbols(filter_symbols),
       .accumulators(accumulators),

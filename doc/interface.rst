@@ -106,7 +106,10 @@ unmapped or read-only address, and a command that is refused (see
 Registers) is forwarded without the done bit and has no effect.
 
 The forwarding latency is fixed: byte ``i`` of a packet that is on
-``mgmt_in_*`` in cycle ``c + i`` is on ``mgmt_out_*`` in cycle ``c + i + 10``.
+``mgmt_in_*`` in cycle ``c + i`` is on ``mgmt_out_*`` in cycle ``c + i + 10``. A packet whose byte 0 enters in cycle
+``c`` is executed in cycle ``c + 9``, the cycle before that byte leaves: a read
+takes the register's value, and a write takes effect, at the end of that
+cycle.
 A packet may start in the cycle after the last byte of the previous one. In
 every cycle without an outgoing byte, ``mgmt_out_valid``, ``mgmt_out_last``
 and ``mgmt_out_data`` are 0.
@@ -130,7 +133,7 @@ Address  Name              Access  Reset         Fields
 =======  ================  ======  ============  =====================================================
 0x0000   ``ID``            RO      0x415301TT    [31:16] 0x4153, [15:8] version 1, [7:0] ``TAPS``
 0x0004   ``CONTROL``       RW      0x00000008    [0] force_dd, [1] freeze, [4:2] mu, [5] frame_trigger
-0x0008   ``SWITCH_COUNT``  RW      0x00000100    [15:0] valid pairs in CMA before DD
+0x0008   ``SWITCH_COUNT``  RW      0x00001000    [15:0] valid pairs in CMA before DD
 0x000C   ``WEIGHTS``       RW      0x00045678    [3:0] g0, [7:4] g1, [11:8] g2, [15:12] g3, [19:16] g4
 0x0010   ``CMA_RADIUS``    RW      0x00000200    [15:0] radius R, unsigned
 0x0014   ``DD_AMPLITUDE``  RW      0x00000010    [5:0] amplitude D, unsigned
@@ -157,7 +160,9 @@ Commands
 ~~~~~~~~
 
 ``CAPTURE``, ``TAP_COMMAND`` and ``MEM_REQUEST`` start an action in the core.
-A write to one of them while its previous action is still busy is refused.
+A write to one of them while its previous action is still busy is refused. A
+write that starts an action is also refused while the management domain sees
+the core in its reset (see Resets).
 
 ============  ==========================================================================
 Register      Action
@@ -165,17 +170,23 @@ Register      Action
 CAPTURE       Arms a capture. With ``frame_trigger`` clear the first valid pair that
               reaches the FIR output after the arm arrives is the trigger pair. With it
               set, the first such pair with its frame marker set is. An arm while a
-              capture is armed or running is refused.
+              capture is armed or running is refused. A write with bit 0 clear is
+              accepted and has no effect.
 TAP_COMMAND   Operation 1 stores the accumulators in the slot. Operation 2 restores
               the slot into the accumulators. Other operations are refused.
 MEM_REQUEST   Reads one 32-bit lane of a word into ``MEM_DATA``. Memory 0 to 3 are
               ``u_cap_pre_x``, ``u_cap_pre_y``, ``u_cap_post_x`` and ``u_cap_post_y``
               (lane 0), 4 is ``u_trace`` (lanes 0 and 1, lane 0 for bits [31:0]) and
-              5 is ``u_tap_store`` (lanes 0 to 7, lane 0 for bits [31:0]). A read of
-              a capture memory or the trace memory while a capture is armed or
-              running is refused and leaves ``MEM_DATA`` unchanged. Other memory or
-              lane numbers are refused.
+              5 is ``u_tap_store`` (lanes 0 to 7, lane 0 for bits [31:0]). The tap
+              store takes the word modulo 64. A read of a capture memory or the trace
+              memory while a capture is armed or running is accepted and then refused
+              by the core: ``read_refused`` is set and ``MEM_DATA`` is unchanged.
+              Other memory or lane numbers are refused at the packet (no done bit).
 ============  ==========================================================================
+
+A command reaches the core within 2 management cycles of the cycle that
+executes its packet, and its busy bit falls within 8, or within 16 when a core
+reset meets the command.
 
 Status
 ~~~~~~
@@ -205,19 +216,26 @@ Reset                     Effect
 ========================  =================================================================================
 core reset alone          ``sample_valid`` is ignored and ``soft_valid`` is low. Every valid bit in the
                           pipeline is cleared, the accumulators return to their reset taps, the unwrap
-                          phase and the pair counter are cleared, and a capture stops. The core's copy of
-                          the configuration returns to its defaults. Requests from the management domain
-                          that reach the core during its reset, or in the 32 core cycles after it ends,
-                          are finished without effect (a read is refused, an arm or tap command is
-                          dropped), so a request that was in flight when the reset came is never half
-                          executed. The management domain then sends the configuration again. Packets
-                          keep flowing.
+                          phase and the pair counter are cleared, a capture stops and ``capture_done`` is
+                          cleared. The core's copy of the configuration returns to its defaults. The
+                          management domain sees a reset of at least one management cycle from at most 3
+                          management cycles after it reaches the core until at most 3 after it ends, and
+                          refuses an arm, a tap command or a memory request written while it sees the
+                          reset. A shorter reset can pass unseen. A request that was accepted and reaches
+                          the core during its reset, or in the 32 core cycles after it ends, is finished
+                          without effect (a read is refused, an arm or tap command is dropped), so it is
+                          never half executed. A request written in those 32 cycles waits for them and is
+                          then executed. From 16 management cycles after the reset reaches the core,
+                          ``capture_busy`` is clear until the next arm is written. The configuration
+                          reaches the core again within 32 core cycles plus 4 management cycles of the
+                          reset's end. Packets keep flowing.
 management reset alone    ``mgmt_in_valid`` is ignored and ``mgmt_out_valid`` is low. A packet being
                           received or sent is dropped. The registers return to their reset values.
                           A configuration transfer in flight is completed with the values it started
                           with, and when the reset ends the defaults are sent to the core. The core runs
                           on the configuration that it last received until then. An action that the core
-                          has already taken (capture, tap command, read) is completed in the core.
+                          has already taken (capture, tap command, read) is completed in the core. The
+                          result of a read is not written to ``MEM_DATA``.
 both                      Both of the above. The registers and the core's copy of the configuration both
                           return to their defaults, whichever reset ends first, and a transfer that was
                           in flight is dropped or completed with its starting values. When both resets
@@ -253,8 +271,9 @@ restore and core reset                             The reset wins, and the resto
                                                    too.
 capture or trace write and readback                A readback while a capture is armed or running is refused,
                                                    so the two never meet.
-configuration transfer and core reset              A transfer that arrives during the reset is dropped, and the
-                                                   configuration is sent again when the reset ends.
+configuration transfer and core reset              A transfer that arrives during the reset, or in the 32 core
+                                                   cycles after it, is dropped, and the configuration is sent
+                                                   again when the reset ends.
 configuration transfer and management reset        The transfer in flight is completed with its starting values,
                                                    and the defaults follow when the reset ends.
 register write and configuration transfer          The write is sent by the next transfer.

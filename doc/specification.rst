@@ -166,7 +166,9 @@ where a slot that is not valid adds zero. ``g[0]`` to ``g[4]`` are the window
 weights, four bits unsigned each, from configuration. They are meant to satisfy
 ``g[0] >= g[1] >= ... >= g[4] > 0``, and the hardware accepts any value. The
 window of the slots of one pair reaches two pairs ahead, so the window waits
-two cycles for them.
+two cycles for them. When the weights change, each term ``g[|i|] * v[s+i]``
+takes the weights that the core holds when the pair of slot ``s+i`` reaches
+its products at edge e+9.
 
 Argument and unwrap
 ~~~~~~~~~~~~~~~~~~~
@@ -258,7 +260,7 @@ applying its Y gradient:
 with ``c`` the centre tap, each component negated with saturation to 16 bits,
 the X accumulators as they are held before that cycle, and 0 where ``2c - k``
 lies outside 0 to ``TAPS`` - 1. From the next valid pair on, yx and yy adapt
-like xx and xy. The count alone decides the start, whatever the mode, and
+like xx and xy for each pair whose count before it is at least ``h``. The count alone decides the start, whatever the mode, and
 ``freeze`` does not stop the load. A restore in the load cycle wins, and the
 load is lost. The load happens once after each core reset.
 
@@ -275,8 +277,10 @@ ones that the FIR used for that pair. Each accumulator component becomes
 
 ``sat_16(acc + (((G << mu) + 8) >> 4))``
 
-with ``mu`` the step shift from configuration. The tap is bits [15:8] of the
-accumulator. The step is divided by 16 because the loop closes 25 cycles after
+with ``mu`` the step shift from configuration. The rounding term and the
+shift of a pair take the same ``mu``, the one that the core holds when the
+pair reaches its gradient products at edge e+23, so a change of ``mu`` takes
+effect between two pairs. The tap is bits [15:8] of the accumulator. The step is divided by 16 because the loop closes 25 cycles after
 the pin register. A centre tap corrects about ``2^mu / 256`` of its error for
 each pair, against a stability limit of about 0.064 for a delay of 24 pairs,
 so every ``mu`` up to 3 converges.
@@ -428,8 +432,9 @@ Memory                         Word
                                [23:16] later I, [31:24] later Q
 ``u_cap_post_x``, ``_y``       derotated symbols, in the same layout
 ``u_trace``                    [9:0] phase of the earlier slot, [19:10] phase of
-                               the later slot, [35:20] quantized errors of the
-                               earlier slot, [51:36] those of the later slot,
+                               the later slot, [35:20] the quantized errors that
+                               the earlier slot's update uses (DD or CMA, as bit
+                               52 shows), [51:36] those of the later slot,
                                [52] DD mode, [53] frame marker, [63:54] zero
 =============================  ====================================================
 
@@ -445,6 +450,10 @@ Clock       Port        Functional period    Shift period  Uncertainty (hold, se
 core_clk    core_clk    0.889 ns             10 ns         8 ps, 25 ps
 mgmt_clk    mgmt_clk    3.2 ns               10 ns         8 ps, 100 ps
 ==========  ==========  ===================  ============  ==========================
+
+The latencies given in management cycles hold at the functional periods.
+Either clock may run slower than its functional period, in any ratio in which
+32 cycles of ``core_clk`` last at least four cycles of ``mgmt_clk``.
 
 The two clocks are asynchronous. Every crossing goes through ``sync_2ff`` or
 ``reset_sync``, or carries data that is held while a synchronized request

@@ -1816,6 +1816,315 @@ module ashburton_mimo_tb;
       fail($sformatf("%s: STATUS %h, the core should run the defaults", what, status));
   endtask
 
+  // commands and STATUS against a long core reset
+
+  // Pseudo-random pairs in every core cycle while free_traffic is set. These
+  // runs have no model response, so the soft outputs go unchecked meanwhile.
+  bit free_traffic = 1'b0;
+  logic [63:0] free_seed = 64'h2545_F491_4F6C_DD1D;
+
+  always @(posedge core_clk) begin
+    #(DRIVE_NS);
+    if (free_traffic) begin
+      free_seed = xorshift(free_seed);
+      sample_data = free_seed[47:0];
+      sample_valid = 1'b1;
+      sample_frame = 1'b0;
+    end
+  end
+
+  task automatic start_free_traffic();
+    soft_idle_check = 1'b0;
+    free_traffic = 1'b1;
+  endtask
+
+  task automatic stop_free_traffic();
+    free_traffic = 1'b0;
+    sample_valid = 1'b0;
+    sample_data = '0;
+  endtask
+
+  task automatic read_tap_slot(input int slot, output logic [255:0] word, input string what);
+    word = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      logic [31:0] data;
+      bit refused;
+      memory_read(MEMORY_TAP_STORE, lane, slot, data, refused);
+      if (refused)
+        fail($sformatf("%s: read of slot %0d lane %0d refused", what, slot, lane));
+      word[32 * lane +: 32] = data;
+    end
+  endtask
+
+  // The STATUS read follows the command back to back, so that a busy bit
+  // raised by the command is still seen.
+  task automatic refused_command(input logic [15:0] address, input logic [31:0] data, input string what);
+    int unsigned command_start;
+    int unsigned status_start;
+    bit done;
+    logic [31:0] status;
+    logic [31:0] forwarded;
+    mgmt_send(packet_of(8'h00, OP_WRITE, address, data), 0, 1'b0, '0, command_start);
+    mgmt_send(packet_of(8'h00, OP_READ, REG_STATUS, '0), 1, 1'b0, '0, status_start);
+    mgmt_idle(1);
+    mgmt_collect(status_start, done, status);
+    mgmt_result(command_start, done, forwarded);
+    if (done)
+      fail($sformatf("%s during the core reset: write of %h to %h left with the done bit", what, data, address));
+    if (status !== 32'h0)
+      fail($sformatf("%s during the core reset: STATUS %h right after it, expected 00000000", what, status));
+  endtask
+
+  task automatic test_reset_commands();
+    logic [255:0] trained_set;
+    logic [31:0] last_command;
+    logic [31:0] last_request;
+    logic [31:0] last_data;
+    logic [31:0] hold_command;
+    logic [31:0] status;
+    logic [31:0] value;
+    int unsigned start;
+    bit done;
+    bit refused;
+    string outcome;
+    power_up();
+
+    // taps away from their reset values in slots 6, 7 and 8
+    start_free_traffic();
+    repeat (300)
+      core_next();
+    stop_free_traffic();
+    repeat (TRAFFIC_LATENCY + 8)
+      core_next();
+    soft_idle_check = 1'b1;
+    store_slot(8);
+    store_slot(6);
+    store_slot(7);
+    read_tap_slot(6, trained_set, "trained taps");
+    if (trained_set == reset_tap_set())
+      fail("the free traffic left the taps at their reset values");
+    last_command = 32'h1 | (32'd7 << 2);
+    last_request = memory_request(MEMORY_TAP_STORE, 7, 6);
+    last_data = trained_set[7 * 32 +: 32];
+    check_register(REG_TAP_COMMAND, last_command, "TAP_COMMAND before the core reset");
+    check_register(REG_MEM_REQUEST, last_request, "MEM_REQUEST before the core reset");
+    check_register(REG_MEM_DATA, last_data, "MEM_DATA before the core reset");
+
+    // every command refused during a long core reset
+    core_next();
+    core_rst_n = 1'b0;
+    repeat (20)
+      mgmt_next();
+    refused_command(REG_TAP_COMMAND, 32'h1 | (32'd6 << 2), "store to slot 6");
+    refused_command(REG_TAP_COMMAND, 32'h2 | (32'd7 << 2), "restore of slot 7");
+    refused_command(REG_MEM_REQUEST, memory_request(MEMORY_TAP_STORE, 2, 6), "read of the tap store");
+    refused_command(REG_MEM_REQUEST, memory_request(1, 0, 17), "read of u_cap_pre_y");
+    refused_command(REG_CAPTURE, 32'h1, "arm");
+    check_register(REG_TAP_COMMAND, last_command, "TAP_COMMAND after commands refused in the core reset");
+    check_register(REG_MEM_REQUEST, last_request, "MEM_REQUEST after requests refused in the core reset");
+    check_register(REG_MEM_DATA, last_data, "MEM_DATA after requests refused in the core reset");
+    check_register(REG_CAPTURE, 32'h0, "CAPTURE after an arm refused in the core reset");
+
+    // configuration is still taken, and reaches the core after the reset
+    reg_write(REG_CONTROL, CONTROL_RESET | CONTROL_FORCE_DD);
+    check_register(REG_CONTROL, CONTROL_RESET | CONTROL_FORCE_DD, "CONTROL written in the core reset");
+    repeat (CONFIG_CYCLES + MIRROR_CYCLES + 4)
+      mgmt_next();
+    check_register(REG_STATUS, 32'h0, "STATUS late in the core reset");
+    if (core_rst_n !== 1'b0)
+      fail("the core reset ended before the commands were written");
+
+    // The reset ends in the cycle before the last byte of this store, which
+    // may wait for the hold and be executed, or be refused. Either way it must
+    // not be acknowledged and then dropped.
+    hold_command = 32'h1 | (32'd8 << 2);
+    fork
+      mgmt_send(packet_of(8'h00, OP_WRITE, REG_TAP_COMMAND, hold_command), 2, 1'b0, '0, start);
+      begin
+        repeat (7)
+          mgmt_next();
+        clear_of_core_edge();
+        core_rst_n = 1'b1;
+      end
+    join
+    mgmt_idle(1);
+    mgmt_collect(start, done, value);
+    repeat (20)
+      mgmt_next();
+    wait_status(STATUS_COMMAND_BUSY, 32'h0, "store written as the core reset ends", status);
+    check_register(REG_TAP_COMMAND, done ? hold_command : last_command, "store written as the core reset ends");
+    check_tap_slot(8, done ? reset_tap_set() : trained_set, "store written as the core reset ends");
+    outcome = done ? "accepted" : "refused";
+    $display("case reset_commands: a store written as the core reset ends was %s", outcome);
+
+    // the refused store left slot 6 alone, and force_dd arrived
+    check_tap_slot(6, trained_set, "slot 6 after a store refused in the core reset");
+    check_register(REG_STATUS, STATUS_DD_MODE, "STATUS after the core reset");
+
+    // the same commands after the hold
+    store_slot(6);
+    check_tap_slot(6, reset_tap_set(), "store after the core reset, following a refused restore");
+    restore_slot(7);
+    store_slot(6);
+    check_tap_slot(6, trained_set, "restore of slot 7 after the core reset");
+    memory_read(1, 0, 17, value, refused);
+    if (refused)
+      fail("read of u_cap_pre_y after the core reset was refused");
+    reg_write(REG_CAPTURE, 32'h1);
+    wait_status(STATUS_CAPTURE_BUSY, STATUS_CAPTURE_BUSY, "arm after the core reset", status);
+    core_reset_pulse();
+    wait_status(STATUS_CAPTURE_BUSY, 32'h0, "arm stopped by a short core reset", status);
+    reg_write(REG_CONTROL, CONTROL_RESET);
+    check_dd_mode(1'b0, "defaults after the core reset");
+  endtask
+
+  localparam int ARM_LEAD = 40;
+  localparam int ARM_RESET_CYCLES = 100;
+  localparam int ARM_READ_STEP = 20;
+  localparam int ARM_READS = 8;
+  localparam int ARM_EARLY = -30;
+
+  // The core reset reaches the core within the management cycle in which the
+  // pin falls, and its level comes back through a two-flop synchronizer. An
+  // arm whose last byte comes six or more cycles after that must be refused.
+  localparam int ARM_REFUSED_FROM = 6;
+
+  // An arm whose last byte is on the pins `offset` management cycles after
+  // the cycle in which core_rst_n falls, a core reset of ARM_RESET_CYCLES, and
+  // STATUS read every ARM_READ_STEP cycles from 20 cycles after the fall.
+  task automatic arm_around_core_reset(input int offset, input bit traffic, output bit accepted);
+    logic [63:0] packets [$];
+    int unsigned starts [$];
+    int executed [$];
+    int unsigned fall;
+    int unsigned stop;
+    bit done;
+    logic [31:0] value;
+    string what;
+    string condition;
+    condition = traffic ? "with traffic" : "without traffic";
+    what = $sformatf("arm %0d management cycles from the fall of core_rst_n, %s", offset, condition);
+
+    mgmt_next();
+    fall = mgmt_cycle + ARM_LEAD;
+    packets.push_back(packet_of(8'h00, OP_WRITE, REG_CAPTURE, 32'h1));
+    starts.push_back(fall + offset - 7);
+    executed.push_back(2);
+    if (offset <= ARM_EARLY) begin
+      packets.push_back(packet_of(8'h00, OP_READ, REG_STATUS, '0));
+      starts.push_back(fall - 11);
+      executed.push_back(1);
+    end
+    for (int read = 1; read <= ARM_READS; read++) begin
+      packets.push_back(packet_of(8'h00, OP_READ, REG_STATUS, '0));
+      starts.push_back(fall + ARM_READ_STEP * read);
+      executed.push_back(1);
+    end
+    stop = starts[starts.size() - 1] + MGMT_LATENCY + 8;
+
+    if (traffic)
+      start_free_traffic();
+    while (mgmt_cycle < stop) begin
+      int current;
+      mgmt_next();
+      current = -1;
+      foreach (starts[index])
+        if (mgmt_cycle >= starts[index] && mgmt_cycle < starts[index] + 8)
+          current = index;
+      if (current >= 0) begin
+        int position;
+        position = int'(mgmt_cycle - starts[current]);
+        if (position == 0) begin
+          logic [63:0] expected;
+          logic [63:0] mask;
+          forward_of(packets[current], executed[current], 1'b0, '0, expected, mask);
+          mgmt_expect(mgmt_cycle, expected, mask);
+        end
+        mgmt_in_data = packets[current][63 - 8 * position -: 8];
+        mgmt_in_valid = 1'b1;
+        mgmt_in_last = position == 7;
+      end else begin
+        mgmt_in_data = 8'h00;
+        mgmt_in_valid = 1'b0;
+        mgmt_in_last = 1'b0;
+      end
+      if (mgmt_cycle == fall) begin
+        stop_free_traffic();
+        clear_of_core_edge();
+        core_rst_n = 1'b0;
+      end
+      if (mgmt_cycle == fall + 2)
+        soft_idle_check = 1'b1;
+      if (mgmt_cycle == fall + ARM_RESET_CYCLES) begin
+        clear_of_core_edge();
+        core_rst_n = 1'b1;
+      end
+    end
+    mgmt_idle(1);
+
+    // the arm itself
+    mgmt_result(starts[0], done, value);
+    accepted = done;
+    if (offset < 0 && !done)
+      fail($sformatf("%s: taken before the reset, but refused", what));
+    if (offset >= ARM_REFUSED_FROM && done)
+      fail($sformatf("%s: written during the reset, but left with the done bit", what));
+
+    // the early arm is running or armed when the reset comes
+    if (offset <= ARM_EARLY) begin
+      mgmt_result(starts[1], done, value);
+      if ((value & (STATUS_CAPTURE_BUSY | STATUS_CAPTURE_DONE)) !== STATUS_CAPTURE_BUSY)
+        fail($sformatf("%s: STATUS %h before the reset, expected capture_busy alone of bits 1 and 2", what, value));
+    end
+
+    // nothing held from 16 cycles after the reset reached the core
+    for (int read = 0; read < ARM_READS; read++) begin
+      int index;
+      string when;
+      index = starts.size() - ARM_READS + read;
+      when = starts[index] >= fall + ARM_RESET_CYCLES ? "after" : "during";
+      mgmt_result(starts[index], done, value);
+      if (value !== 32'h0)
+        fail($sformatf("%s: STATUS %h %s the reset, read from management cycle %0d after the fall, expected 00000000",
+                       what, value, when, starts[index] - fall));
+    end
+  endtask
+
+  task automatic test_reset_status();
+    bit variants [2];
+    bit accepted;
+    int last_accepted;
+    string condition;
+    logic [31:0] status;
+    variants = '{1'b1, 1'b0};
+    power_up();
+    foreach (variants[variant]) begin
+      arm_around_core_reset(ARM_EARLY, variants[variant], accepted);
+      last_accepted = ARM_EARLY;
+      for (int offset = -3; offset <= 10; offset++) begin
+        arm_around_core_reset(offset, variants[variant], accepted);
+        if (accepted)
+          last_accepted = offset;
+      end
+      condition = variants[variant] ? "with traffic" : "without traffic";
+      $display("case reset_status: arms at %0d and from -3 to 10 management cycles from a core reset %s, the last accepted at %0d",
+               ARM_EARLY, condition, last_accepted);
+    end
+
+    // an arm after the sweep is taken
+    reg_write(REG_CAPTURE, 32'h1);
+    wait_status(STATUS_CAPTURE_BUSY, STATUS_CAPTURE_BUSY, "arm after the reset sweep", status);
+    core_reset_pulse();
+    wait_status(STATUS_CAPTURE_BUSY, 32'h0, "arm stopped by a short core reset", status);
+  endtask
+
+  // The sign-off takes at most twelve runs of the bench, so both reset tests
+  // share one run there.
+  task automatic test_reset_commands_status();
+    test_reset_commands();
+    test_reset_status();
+  endtask
+
   task automatic test_reset_crossing();
     int tries;
     power_up();
@@ -1854,6 +2163,9 @@ module ashburton_mimo_tb;
       "taps": return 40000;
       "mgmt_reset": return 30000;
       "reset_crossing": return 500000;
+      "reset_commands": return 40000;
+      "reset_status": return 75000;
+      "reset_commands_status": return 115000;
       default: return 15000;
     endcase
   endfunction
@@ -1885,6 +2197,9 @@ module ashburton_mimo_tb;
       "mgmt_reset": test_mgmt_reset();
       "rotation": test_rotation();
       "reset_crossing": test_reset_crossing();
+      "reset_commands": test_reset_commands();
+      "reset_status": test_reset_status();
+      "reset_commands_status": test_reset_commands_status();
       default: fail($sformatf("unknown test '%s'", test));
     endcase
     repeat (4)

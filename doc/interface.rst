@@ -133,7 +133,7 @@ Address  Name              Access  Reset         Fields
 =======  ================  ======  ============  =====================================================
 0x0000   ``ID``            RO      0x415301TT    [31:16] 0x4153, [15:8] version 1, [7:0] ``TAPS``
 0x0004   ``CONTROL``       RW      0x00000008    [0] force_dd, [1] freeze, [4:2] mu, [5] frame_trigger
-0x0008   ``SWITCH_COUNT``  RW      0x00001000    [15:0] valid pairs in CMA before DD
+0x0008   ``SWITCH_COUNT``  RW      0x00002000    [15:0] valid pairs in CMA before DD
 0x000C   ``WEIGHTS``       RW      0x00045678    [3:0] g0, [7:4] g1, [11:8] g2, [15:12] g3, [19:16] g4
 0x0010   ``CMA_RADIUS``    RW      0x00000200    [15:0] radius R, unsigned
 0x0014   ``DD_AMPLITUDE``  RW      0x00000010    [5:0] amplitude D, unsigned

@@ -58,7 +58,7 @@ module mgmt_handler #(
   localparam logic [3:0] INDEX_STATUS       = 4'd10;
 
   localparam logic [5:0]  CONTROL_DEFAULT      = 6'h08;
-  localparam logic [15:0] SWITCH_COUNT_DEFAULT = 16'h1000;
+  localparam logic [15:0] SWITCH_COUNT_DEFAULT = 16'h2000;
   localparam logic [19:0] WEIGHTS_DEFAULT      = 20'h45678;
   localparam logic [15:0] CMA_RADIUS_DEFAULT   = 16'h0200;
   localparam logic [5:0]  DD_AMPLITUDE_DEFAULT = 6'h10;

@@ -7,6 +7,7 @@ from tables import C, S, UC, US, angle1024
 
 PIN_TO_OUTPUT = 19
 PIN_TO_SELECT = 21
+PIN_TO_GRADIENT = 23
 PIN_TO_UPDATE = 25
 PIN_TO_FIR = 5
 WINDOW_AHEAD = 2
@@ -14,7 +15,7 @@ CAPTURE_WORDS = 256
 
 DEFAULT_REGISTERS = {
     "control": 0x00000008,
-    "switch_count": 0x00000100,
+    "switch_count": 0x00001000,
     "weights": 0x00045678,
     "cma_radius": 0x00000200,
     "dd_amplitude": 0x00000010,
@@ -175,9 +176,18 @@ def cma_error(y, radius):
             clamp((y[1] * (radius - power)) >> 10, -8, 7))
 
 
+def accumulator_step(gradient, pair):
+    """Step of one accumulator component, with the mu that the pair took at edge e+23."""
+    if FAULT == "mu_stage":
+        # rounding term of one mu and shift of the next, as before the mu was staged
+        return ((gradient + (8 >> pair.mu)) << pair.shift_mu) >> 4
+    return ((gradient << pair.mu) + 8) >> 4
+
+
 class Pair:
     __slots__ = ("edge", "frame", "inputs", "fir", "units", "phase", "rotated",
-                 "dd", "cma", "mode", "error", "capture_word", "y_adapt", "y_load")
+                 "dd", "cma", "mode", "error", "mu", "shift_mu", "capture_word", "y_adapt",
+                 "y_load")
 
     def __init__(self, edge, frame, inputs, fir):
         self.edge = edge
@@ -191,6 +201,8 @@ class Pair:
         self.cma = None
         self.mode = None
         self.error = None
+        self.mu = None
+        self.shift_mu = None
         self.capture_word = None
         self.y_adapt = False
         self.y_load = False
@@ -259,6 +271,7 @@ class Core:
         self.capture_pin(edge, valid, frame, data)
         self.estimate(edge)
         self.select(edge)
+        self.gradient(edge)
         self.trigger(edge)
         self.output = self.output_register(edge)
         while self.flight and self.flight[0].edge <= edge - PIN_TO_UPDATE:
@@ -285,7 +298,6 @@ class Core:
             self.acc[2:4] = orthogonal_y(self.acc, self.taps)
         if self.config.freeze:
             return
-        mu = self.config.mu
         for f in range(4):
             out = f >> 1
             if out == 1 and (pair.y_load or not pair.y_adapt):
@@ -299,8 +311,17 @@ class Core:
                     g_re += term[0]
                     g_im += term[1]
                 bits = 15 if FAULT == "saturation" else 16
-                self.acc[f][k][0] = sat(self.acc[f][k][0] + (((g_re << mu) + 8) >> 4), bits)
-                self.acc[f][k][1] = sat(self.acc[f][k][1] + (((g_im << mu) + 8) >> 4), bits)
+                self.acc[f][k][0] = sat(self.acc[f][k][0] + accumulator_step(g_re, pair), bits)
+                self.acc[f][k][1] = sat(self.acc[f][k][1] + accumulator_step(g_im, pair), bits)
+
+    def gradient(self, edge):
+        pair = self.find(edge - PIN_TO_GRADIENT)
+        if pair is not None:
+            pair.mu = self.config.mu
+        if FAULT == "mu_stage":
+            pair = self.find(edge - PIN_TO_GRADIENT - 1)
+            if pair is not None:
+                pair.shift_mu = self.config.mu
 
     def capture_pin(self, edge, valid, frame, data):
         if not valid:

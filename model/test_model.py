@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Properties of the model that the specification states.
 
-MODEL_FAULT=latency, saturation, packing or y_start plants a fault in the model,
-and the matching test must then fail.
+MODEL_FAULT=latency, saturation, packing, y_start or mu_stage plants a fault in
+the model, and the matching test must then fail.
 """
 
 import cmath
@@ -13,7 +13,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from core import (Core, from_field, pack_pair, pack_tap_set, reset_accumulators, sat,
+from core import (Config, Core, DEFAULT_REGISTERS, from_field, pack_pair, pack_tap_set, reset_accumulators, sat,
                   tap_width, unpack_tap_set)
 from mgmt import DONE, READ, WRITE, Mgmt, packet
 from channel import Channel
@@ -285,6 +285,38 @@ def test_y_start_load():
             assert n == 25 + 4
             held = [[list(c) for c in f] for f in core.acc]
     assert loaded
+
+
+def test_y_start_from_reset():
+    # four of these starts at 45 degrees put both outputs on one polarization with a switch count of 256
+    assert DEFAULT_REGISTERS["switch_count"] == 0x1000
+    for seed, phase in ((25, 2.0), (27, 2.0), (27, 4.0), (22, 0.7), (34, 5.2)):
+        case = generate_cases.acquisitions("y_start", seed, ((45, 0.9, phase),))
+        words, sent = generate_cases.stimulus(case, 2)
+        core, responses = generate_cases.simulate(case, 2, words)
+        decided, exact, ambiguous = generate_cases.errors(case, responses, sent)
+        assert ambiguous * 100 < decided, (seed, phase, ambiguous, decided)
+
+
+def test_mu_taken_once_per_pair():
+    # one pair alone, so that only its gradient reaches the accumulators
+    start = pack_pair([(31, -20), (25, 31)], [(-31, 9), (31, 31)])
+    before = {"control": control(force_dd=1, mu=0), "dd_amplitude": 63}
+    after = Config(dict(before, control=control(force_dd=1, mu=5)))
+    steps = {}
+    for change in range(18, 30):
+        core = Core(2, before)
+        for cycle in range(40):
+            if cycle == change:
+                core.config = after
+            core.step(1, int(cycle == 0), 0, start)
+        steps[change] = [value - reset for f, reset_f in zip(core.acc, reset_accumulators(2))
+                         for tap, reset_tap in zip(f, reset_f) for value, reset in zip(tap, reset_tap)]
+    # the pair took mu at edge 23: the new one when the change came before it
+    for change in range(18, 30):
+        assert steps[change] == steps[18 if change <= 23 else 29], change
+    assert steps[18] != steps[29]
+    assert any(value != 0 for value in steps[29])
 
 
 def test_frame_marks_same_pair():

@@ -2,6 +2,7 @@
 """Writes the testbench cases of Ashburton-MIMO into a folder."""
 
 import argparse
+import copy
 import math
 import os
 import random
@@ -10,7 +11,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from channel import Channel, decisions
-from core import (Core, DEFAULT_REGISTERS, PIN_TO_OUTPUT, PIN_TO_UPDATE, WINDOW_AHEAD,
+from core import (Config, Core, DEFAULT_REGISTERS, PIN_TO_OUTPUT, PIN_TO_UPDATE, WINDOW_AHEAD,
                   from_field, pack_pair, tap_set_lanes, unit_vector, unpack_tap_set)
 from mgmt import ADDRESS, DONE, PACKET_BYTES, READ, RESET, WRITE, Mgmt, packet
 
@@ -40,6 +41,8 @@ class Case:
         self.first_capture = None
         self.steady = (cycles // 3, cycles - DRAIN)
         self.segments = {}
+        self.rotations = {}
+        self.change = None
         self.check = None
 
     def frame_every(self, period):
@@ -61,6 +64,8 @@ def stimulus(case, taps):
     for cycle in range(case.cycles):
         if cycle in case.segments:
             channel.phase = case.segments[cycle]
+        if cycle in case.rotations:
+            channel.theta, channel.phi = case.rotations[cycle]
         if case.valid[cycle]:
             # received symbol m carries transmitted symbol m + centre, so the
             # centre tap lines the decisions of a pair up with its own symbols
@@ -348,6 +353,125 @@ def check_separated(case, responses, tx):
     assert ambiguous <= decided // 100, f"{case.name}: {ambiguous} of {decided} decisions wrong up to swap and rotation"
 
 
+# acquisitions from the reset configuration, each after a core reset of four cycles but the first
+ACQUISITION = 6000
+SEPARATION_PAIRS = 1000
+
+
+def acquisitions(name, seed, settings):
+    """settings: rotation in degrees, phase difference and carrier phase in radians of each acquisition"""
+    channel = Channel(seed, amplitude=12.0, frequency=5e-4, noise=0.6)
+    case = Case(name, {}, channel, ACQUISITION * len(settings) + DRAIN, seed)
+    for index, (degrees, phi, phase) in enumerate(settings):
+        start = ACQUISITION * index
+        case.rotations[start] = (math.radians(degrees), phi)
+        case.segments[start] = phase
+        if index:
+            for cycle in range(start, start + 4):
+                case.rst_n[cycle] = 0
+    case.steady = (ACQUISITION * len(settings) - SEPARATION_PAIRS, ACQUISITION * len(settings))
+    case.check = check_acquisitions
+    return case
+
+
+def check_acquisitions(case, responses, tx):
+    """The last pairs before each core reset and at the end are on separate polarizations.
+
+    The pairs of the last cycles before a reset are lost in it and are left out.
+    """
+    last = case.cycles - DRAIN
+    for end in range(ACQUISITION, last + 1, ACQUISITION):
+        if end < last:
+            end -= PIN_TO_OUTPUT + 1
+        window = (end - SEPARATION_PAIRS, end)
+        decided, exact, ambiguous = errors(case, responses, tx, window)
+        assert ambiguous * 100 < decided, f"{case.name}: {ambiguous} of {decided} wrong in cycles {window}"
+
+
+def rotation_reset_a(seed):
+    return acquisitions("rotation_reset_a", 26, ((45, 0.9, 0.0), (45, 0.9, 1.0)))
+
+
+def rotation_reset_b(seed):
+    return acquisitions("rotation_reset_b", 27, ((45, 0.9, 2.0), (75, 0.0, 3.0)))
+
+
+def rotation_reset_c(seed):
+    return acquisitions("rotation_reset_c", 28, ((15, 0.9, 1.0), (60, 0.0, 4.0)))
+
+
+def rotation_reset_d(seed):
+    return acquisitions("rotation_reset_d", 29, ((30, 0.0, 5.0), (90, 0.9, 2.0)))
+
+
+# a CONTROL write while pairs adapt, which reaches the core at an edge that the
+# testbench cannot know, so every edge of the window is a candidate
+CHANGE_WRITE = 600
+CHANGE_WINDOW = 160
+CHANGE_RUN = 240
+
+
+def mu_change(name, seed, before, after, spaced):
+    channel = Channel(seed, theta=0.3, phi=0.5, phase=0.2, frequency=1e-4, walk=0.003, noise=0.6)
+    registers = {"control": control(mu=before), "switch_count": 64}
+    stop = CHANGE_WRITE + CHANGE_RUN
+    case = Case(name, registers, channel, stop + DRAIN, seed)
+    case.change = control(mu=after)
+    if spaced:
+        case.garbage = True
+        case.valid = [0] * case.cycles
+        cycle = 0
+        while cycle < stop:
+            case.valid[cycle] = 1
+            cycle += case.random.randint(2, 13)
+    case.steady = (0, 0)
+    return case
+
+
+def change_candidates(case, taps, words):
+    """Tap sets and the first differing response cycle over every edge at which the change can land."""
+    core = Core(taps, case.registers)
+    changed = Config(dict(case.registers, control=case.change))
+    base = []
+    branches = []
+    for cycle, word in enumerate(words):
+        if CHANGE_WRITE < cycle <= CHANGE_WRITE + CHANGE_WINDOW:
+            branch = copy.deepcopy(core)
+            branch.config = changed
+            responses = [branch.step(w >> 50 & 1, w >> 48 & 1, w >> 49 & 1, w & (1 << 48) - 1)
+                         for w in words[cycle:]]
+            branches.append((cycle, responses, branch.store()))
+        base.append(core.step(word >> 50 & 1, word >> 48 & 1, word >> 49 & 1, word & (1 << 48) - 1))
+    limit = len(words)
+    for cycle, responses, _ in branches:
+        for offset, response in enumerate(responses):
+            if response != base[cycle + offset]:
+                limit = min(limit, cycle + offset + 1)
+                break
+    sets = []
+    for _, _, word in branches:
+        if word not in sets:
+            sets.append(word)
+    assert core.store() not in sets
+    return limit, sets
+
+
+def mu_change_a(seed):
+    return mu_change("mu_change_a", seed, 2, 3, False)
+
+
+def mu_change_b(seed):
+    return mu_change("mu_change_b", seed, 0, 5, False)
+
+
+def mu_change_c(seed):
+    return mu_change("mu_change_c", seed, 2, 3, True)
+
+
+def mu_change_d(seed):
+    return mu_change("mu_change_d", seed, 0, 5, True)
+
+
 CASES = {
     "workload": workload,
     "phases": phases,
@@ -361,6 +485,14 @@ CASES = {
     "mgmt_reset": mgmt_reset,
     "axis": axis,
     "rotation": rotation,
+    "rotation_reset_a": rotation_reset_a,
+    "rotation_reset_b": rotation_reset_b,
+    "rotation_reset_c": rotation_reset_c,
+    "rotation_reset_d": rotation_reset_d,
+    "mu_change_a": mu_change_a,
+    "mu_change_b": mu_change_b,
+    "mu_change_c": mu_change_c,
+    "mu_change_d": mu_change_d,
 }
 
 
@@ -375,6 +507,14 @@ def generate(name, folder, taps, seed, stored):
     write_lines(prefix + ".resp", responses, 13)
     write_lines(prefix + ".tx", tx, 2)
     write_lines(prefix + ".taps", tap_set_lanes(core.store()), 8)
+    if case.change is not None:
+        limit, sets = change_candidates(case, taps, words)
+        lines = [case.change, CHANGE_WRITE, limit, len(sets)]
+        for word in sets:
+            lines += tap_set_lanes(word)
+        write_lines(prefix + ".mu", lines, 8)
+        print(f"{name:12s} CONTROL {case.change:08x} written in cycle {CHANGE_WRITE}, "
+              f"responses compared to cycle {limit}, {len(sets)} tap sets")
     if case.capture:
         assert core.capture_count == 2 and core.status() & 6 == 4
         write_lines(prefix + ".cap", core.capture_image(), 8)

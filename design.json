@@ -76,7 +76,8 @@
       "+test=mgmt",
       "+test=mgmt_reset",
       "+test=rotation",
-      "+test=reset_crossing"
+      "+test=reset_crossing",
+      "+test=tap_update"
     ]
   },
   "spec": "doc/specification.rst",

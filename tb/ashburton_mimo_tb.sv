@@ -43,7 +43,7 @@ module ashburton_mimo_tb;
 
   localparam logic [31:0] ID_VALUE = {16'h4153, 8'h01, 8'(TAPS)};
   localparam logic [31:0] CONTROL_RESET = 32'h0000_0008;
-  localparam logic [31:0] SWITCH_COUNT_RESET = 32'h0000_0100;
+  localparam logic [31:0] SWITCH_COUNT_RESET = 32'h0000_1000;
   localparam logic [31:0] WEIGHTS_RESET = 32'h0004_5678;
   localparam logic [31:0] CMA_RADIUS_RESET = 32'h0000_0200;
   localparam logic [31:0] DD_AMPLITUDE_RESET = 32'h0000_0010;
@@ -534,6 +534,7 @@ module ashburton_mimo_tb;
   bit traffic_running = 1'b0;
   int traffic_cycle = 0;
   bit frame_in_gaps = 1'b0;
+  int compare_cycles = MAX_CYCLES;
 
   // drives the stimulus and compares every cycle with the response
   task automatic run_traffic();
@@ -553,7 +554,7 @@ module ashburton_mimo_tb;
       got = {soft_frame, soft_valid, soft_data};
       expected = case_resp[cycle][49:0];
       case_got[cycle] = got;
-      if (got !== expected) begin
+      if (cycle < compare_cycles && got !== expected) begin
         mismatches++;
         if (mismatches <= 12)
           fail($sformatf("%s cycle %0d: soft frame,valid,data %013h, expected %013h",
@@ -574,7 +575,8 @@ module ashburton_mimo_tb;
     if (mismatches > 0)
       fail($sformatf("%s: %0d of %0d cycles differ from the response", case_name, mismatches, case_cycles));
     else
-      $display("case %s: %0d cycles match the response", case_name, case_cycles);
+      $display("case %s: %0d cycles match the response", case_name,
+               compare_cycles < case_cycles ? compare_cycles : case_cycles);
   endtask
 
   function automatic logic [7:0] soft_signs(logic [47:0] data);
@@ -704,30 +706,42 @@ module ashburton_mimo_tb;
     int total;
     int seen;
     int first;
+    total = 0;
+    for (int cycle = 0; cycle < case_cycles; cycle++)
+      if (case_stim[cycle][48])
+        total++;
+    seen = 0;
+    first = case_cycles;
+    for (int cycle = 0; cycle + TRAFFIC_LATENCY < case_cycles; cycle++) begin
+      if (!case_stim[cycle][48])
+        continue;
+      seen++;
+      if (seen > total - total / 3) begin
+        first = cycle;
+        break;
+      end
+    end
+    check_separated_window(first, case_cycles, 1);
+  endtask
+
+  // the pairs driven in [start, stop), with fewer than per_mille wrong decisions on each output
+  task automatic check_separated_window(input int start, input int stop, input int per_mille);
+    int first;
     int decisions;
     int wrong [2][2][4];
     int best_source [2];
     int best_turns [2];
     int best_wrong [2];
-    total = 0;
-    for (int cycle = 0; cycle < case_cycles; cycle++)
-      if (case_stim[cycle][48])
-        total++;
-
-    seen = 0;
     first = -1;
     decisions = 0;
     for (int out = 0; out < 2; out++)
       for (int source = 0; source < 2; source++)
         for (int turns = 0; turns < 4; turns++)
           wrong[out][source][turns] = 0;
-    for (int cycle = 0; cycle + TRAFFIC_LATENCY < case_cycles; cycle++) begin
+    for (int cycle = start; cycle < stop && cycle + TRAFFIC_LATENCY < case_cycles; cycle++) begin
       logic [49:0] got;
       logic [7:0] signs;
       if (!case_stim[cycle][48])
-        continue;
-      seen++;
-      if (seen <= total - total / 3)
         continue;
       if (first < 0)
         first = cycle;
@@ -744,7 +758,7 @@ module ashburton_mimo_tb;
                   : 2;
     end
     if (decisions == 0) begin
-      fail($sformatf("%s: no valid pair in the last third", case_name));
+      fail($sformatf("%s: no valid pair in cycles %0d to %0d", case_name, start, stop - 1));
       return;
     end
 
@@ -760,12 +774,13 @@ module ashburton_mimo_tb;
       $display("case %s: output %s follows transmitted %s turned by %0d quarter turns, %0d of %0d decisions wrong from cycle %0d",
                case_name, out ? "Y" : "X", best_source[out] ? "Y" : "X", best_turns[out], best_wrong[out],
                decisions, first);
-      if (best_wrong[out] * 1000 >= decisions)
+      if (best_wrong[out] * 1000 >= decisions * per_mille)
         fail($sformatf("%s: output %s follows no transmitted polarization, best %0d of %0d decisions wrong",
                        case_name, out ? "Y" : "X", best_wrong[out], decisions));
     end
     if (best_source[0] == best_source[1])
-      fail($sformatf("%s: both outputs follow transmitted %s", case_name, best_source[0] ? "Y" : "X"));
+      fail($sformatf("%s: both outputs follow transmitted %s from cycle %0d", case_name,
+                     best_source[0] ? "Y" : "X", first));
   endtask
 
   // expected STATUS after a case, from its configuration and stimulus
@@ -848,6 +863,129 @@ module ashburton_mimo_tb;
     traffic_case("rotation");
     if (case_cycles > 0)
       check_separated_outputs();
+  endtask
+
+  // Acquisitions from the reset configuration, the later one of each case
+  // after a core reset of four cycles in mid-traffic. The last pairs before
+  // each reset and at the end must be on separate polarizations. The pairs
+  // of the last 20 cycles before a reset are lost in it and are left out.
+  localparam int SEPARATION_PAIRS = 1000;
+
+  task automatic check_acquisitions();
+    int ends [$];
+    int last;
+    last = last_valid_cycle();
+    for (int cycle = 1; cycle <= last; cycle++)
+      if (!case_stim[cycle][50] && case_stim[cycle - 1][50])
+        ends.push_back(cycle - TRAFFIC_LATENCY);
+    ends.push_back(last + 1);
+    foreach (ends[index]) begin
+      int start;
+      int pairs;
+      start = ends[index];
+      pairs = 0;
+      while (start > 0 && pairs < SEPARATION_PAIRS) begin
+        start--;
+        if (case_stim[start][48])
+          pairs++;
+      end
+      check_separated_window(start, ends[index], 10);
+    end
+  endtask
+
+  task automatic test_rotation_reset();
+    string names [4];
+    names = '{"rotation_reset_a", "rotation_reset_b", "rotation_reset_c", "rotation_reset_d"};
+    power_up();
+    check_register(REG_CONTROL, CONTROL_RESET, "CONTROL before the acquisitions");
+    check_register(REG_SWITCH_COUNT, SWITCH_COUNT_RESET, "SWITCH_COUNT before the acquisitions");
+    foreach (names[index]) begin
+      load_case(names[index], 1'b0);
+      if (case_cycles == 0)
+        return;
+      if (case_cfg[0][31:0] != CONTROL_RESET || case_cfg[1][31:0] != SWITCH_COUNT_RESET
+          || case_cfg[2][31:0] != WEIGHTS_RESET || case_cfg[3][31:0] != CMA_RADIUS_RESET
+          || case_cfg[4][31:0] != DD_AMPLITUDE_RESET || case_cfg[6][0] || case_cfg[7][0])
+        fail($sformatf("%s.cfg is not the default configuration", names[index]));
+      core_reset_pulse();
+      run_traffic();
+      check_case_status(1'b0);
+      check_acquisitions();
+    end
+  endtask
+
+  // A change of mu reaches the core at an edge that the testbench does not
+  // know, so the case holds the tap set of every edge in the window, and the
+  // responses are compared only up to the first cycle that any of them moves.
+  localparam int CHANGE_SETS = 256;
+
+  logic [63:0] change_file [4 + 8 * CHANGE_SETS];
+
+  task automatic test_mu_change();
+    string names [4];
+    names = '{"mu_change_a", "mu_change_b", "mu_change_c", "mu_change_d"};
+    power_up();
+    foreach (names[index]) begin
+      logic [31:0] control;
+      int write_cycle;
+      int sets;
+      logic [255:0] stored;
+      int match;
+      load_case(names[index], 1'b0);
+      if (case_cycles == 0)
+        return;
+      for (int line = 0; line < 4 + 8 * CHANGE_SETS; line++)
+        change_file[line] = '1;
+      $readmemh({"tests/cases/", names[index], ".mu"}, change_file);
+      control = change_file[0][31:0];
+      write_cycle = int'(change_file[1][31:0]);
+      sets = int'(change_file[3][31:0]);
+      if (change_file[0][63:32] != 0 || sets == 0 || sets > CHANGE_SETS
+          || change_file[3 + 8 * sets][63:32] != 0) begin
+        fail($sformatf("tests/cases/%s.mu is missing or short", names[index]));
+        return;
+      end
+
+      prepare_case();
+      compare_cycles = int'(change_file[2][31:0]);
+
+      // the write starts in the first management cycle after the write cycle is driven
+      fork
+        run_traffic();
+        begin
+          wait (traffic_running);
+          while (traffic_cycle < write_cycle)
+            @(posedge core_clk);
+          reg_write(REG_CONTROL, control);
+        end
+      join
+      compare_cycles = MAX_CYCLES;
+      check_register(REG_CONTROL, control, {names[index], " CONTROL after the change"});
+
+      // slot 0 against every candidate
+      store_slot(0);
+      for (int lane = 0; lane < 8; lane++) begin
+        logic [31:0] data;
+        bit refused;
+        memory_read(MEMORY_TAP_STORE, lane, 0, data, refused);
+        if (refused)
+          fail($sformatf("%s: read of slot 0 lane %0d refused", names[index], lane));
+        stored[32 * lane +: 32] = data;
+      end
+      match = -1;
+      for (int candidate = 0; candidate < sets && match < 0; candidate++) begin
+        logic [255:0] expected;
+        for (int lane = 0; lane < 8; lane++)
+          expected[32 * lane +: 32] = change_file[4 + 8 * candidate + lane][31:0];
+        if (stored == expected)
+          match = candidate;
+      end
+      if (match < 0)
+        fail($sformatf("%s: slot 0 reads %h, which no landing of CONTROL %h between two pairs gives",
+                       names[index], stored, control));
+      else
+        $display("case %s: slot 0 holds tap set %0d of %0d", names[index], match, sets);
+    end
   endtask
 
   // noiseless segments at fixed phases sit on the diagonals with the transmitted signs
@@ -1854,6 +1992,9 @@ module ashburton_mimo_tb;
       "taps": return 40000;
       "mgmt_reset": return 30000;
       "reset_crossing": return 500000;
+      "rotation_reset": return 160000;
+      "mu_change": return 60000;
+      "tap_update": return 220000;
       default: return 15000;
     endcase
   endfunction
@@ -1885,6 +2026,13 @@ module ashburton_mimo_tb;
       "mgmt_reset": test_mgmt_reset();
       "rotation": test_rotation();
       "reset_crossing": test_reset_crossing();
+      "rotation_reset": test_rotation_reset();
+      "mu_change": test_mu_change();
+      // the sign-off command allows twelve runs, so the two share one
+      "tap_update": begin
+        test_rotation_reset();
+        test_mu_change();
+      end
       default: fail($sformatf("unknown test '%s'", test));
     endcase
     repeat (4)

@@ -77,7 +77,7 @@
       "+test=mgmt_reset",
       "+test=rotation",
       "+test=reset_crossing",
-      "+test=reset_commands_status"
+      "+test=reset_commands_tap_update"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1464,6 +1464,7 @@ module ashburton_mimo_tb;
     bit done;
     bit refused;
     int unsigned starts [6];
+    int outcomes [3];
 
     power_up();
     run_packet_file();
@@ -1583,38 +1584,53 @@ module ashburton_mimo_tb;
     expect_refused(OP_WRITE, REG_CAPTURE, 32'h1, "arm while armed");
     check_refused_capture_read("read while armed without traffic");
     core_reset_pulse();
-    wait_mirror();
-    wait_status(STATUS_CAPTURE_BUSY, 32'h0, "capture stopped by the core reset", status);
+    check_capture_clear("capture stopped by the core reset");
     reg_write(REG_MEM_REQUEST, memory_request(1, 0, 255));
     wait_status(STATUS_READ_BUSY | STATUS_READ_REFUSED, 32'h0, "read after the capture stopped", status);
 
-    // requests that reach the core during its reset
+    // requests written while the management side sees the core reset
     reg_read(REG_MEM_DATA, value);
     fork
       begin
         core_next();
         core_rst_n = 1'b0;
-        repeat (400)
+        repeat (800)
           core_next();
         core_rst_n = 1'b1;
       end
       begin
         repeat (4)
           mgmt_next();
+        refused_command(REG_MEM_REQUEST, memory_request(MEMORY_TAP_STORE, 0, 2), "read of the tap store");
+        refused_command(REG_TAP_COMMAND, 32'h1 | (32'd9 << 2), "store to slot 9");
+        refused_command(REG_CAPTURE, 32'h1, "arm");
+        check_register(REG_MEM_REQUEST, memory_request(1, 0, 255), "MEM_REQUEST after a read refused in the core reset");
+        check_register(REG_TAP_COMMAND, 32'h0000_00FD, "TAP_COMMAND after a store refused in the core reset");
+        check_register(REG_MEM_DATA, value, "MEM_DATA after a read refused in the core reset");
         reg_write(REG_CONTROL, CONTROL_RESET | CONTROL_FORCE_DD);
-        reg_write(REG_MEM_REQUEST, memory_request(MEMORY_TAP_STORE, 0, 2));
-        reg_write(REG_TAP_COMMAND, 32'h1 | (32'd9 << 2));
         if (core_rst_n)
           fail("the core reset ended before the requests were sent");
       end
     join
-    wait_status(STATUS_READ_BUSY | STATUS_COMMAND_BUSY, 32'h0, "requests during a core reset", status);
-    if (!status[4])
-      fail($sformatf("a read during the core reset was not refused (STATUS %h)", status));
-    check_register(REG_MEM_DATA, value, "MEM_DATA after a read during the core reset");
+    reg_read(REG_STATUS, status);
+    if ((status & 32'h0000_003E) !== 32'h0)
+      fail($sformatf("STATUS %h after requests refused in the core reset, expected no busy, done or refused bit", status));
+    check_register(REG_MEM_DATA, value, "MEM_DATA after the core reset");
     check_dd_mode(1'b1, "CONTROL written during the core reset");
     reg_write(REG_CONTROL, CONTROL_RESET);
     check_dd_mode(1'b0, "defaults again");
+
+    // reads taken just before a core reset
+    outcomes = '{0, 0, 0};
+    for (int offset = -40; offset <= 16; offset += 2) begin
+      int outcome;
+      read_before_core_reset(offset, outcome);
+      outcomes[outcome]++;
+    end
+    if (outcomes[1] == 0)
+      fail("no tap-store read was accepted and then cut off by the core reset");
+    $display("case mgmt: tap-store reads around a core reset, %0d refused at the packet, %0d cut off, %0d finished",
+             outcomes[0], outcomes[1], outcomes[2]);
 
     // arms still in flight when a short core reset comes
     for (int delay = 8; delay <= 16; delay++)
@@ -1627,18 +1643,33 @@ module ashburton_mimo_tb;
     reg_write(REG_CAPTURE, 32'h1);
     wait_status(STATUS_CAPTURE_BUSY, STATUS_CAPTURE_BUSY, "arm well after the core reset", status);
     core_reset_pulse();
-    wait_status(STATUS_CAPTURE_BUSY, 32'h0, "capture stopped by the last core reset", status);
+    check_capture_clear("capture stopped by the last core reset");
+  endtask
+
+  // The reset reaches the core before core_reset_pulse returns, so a STATUS
+  // read that starts MIRROR_CYCLES later executes more than 16 management
+  // cycles after it. Capture bits must be clear then and after the hold.
+  task automatic check_capture_clear(input string what);
+    logic [31:0] status;
+    repeat (MIRROR_CYCLES)
+      mgmt_next();
+    reg_read(REG_STATUS, status);
+    if ((status & (STATUS_CAPTURE_BUSY | STATUS_CAPTURE_DONE)) !== 32'h0)
+      fail($sformatf("%s: STATUS %h 16 management cycles after the core reset", what, status));
+    wait_mirror();
+    reg_read(REG_STATUS, status);
+    if ((status & (STATUS_CAPTURE_BUSY | STATUS_CAPTURE_DONE)) !== 32'h0)
+      fail($sformatf("%s: STATUS %h after the hold of the core reset", what, status));
   endtask
 
   // The core reset pin falls `delay` core cycles after the last byte of an arm
-  // is on the pins, for the shortest pulse. The arm reaches the core before the
-  // reset, which stops it, or during the reset or the 32 cycles after it, where
-  // it is dropped. Either way nothing is armed afterwards.
+  // is on the pins, for the shortest pulse. The arm may be refused, or taken
+  // and then stopped or dropped by the reset, and in no case is anything armed
+  // from 16 management cycles after the reset reaches the core.
   task automatic arm_before_core_reset(input int delay);
     int unsigned start;
     bit done;
     logic [31:0] result;
-    logic [31:0] status;
     mgmt_send(packet_of(8'h00, OP_WRITE, REG_CAPTURE, 32'h1), 2, 1'b0, '0, start);
     fork
       begin
@@ -1654,8 +1685,100 @@ module ashburton_mimo_tb;
         mgmt_collect(start, done, result);
       end
     join
-    wait_status(STATUS_CAPTURE_BUSY | STATUS_CAPTURE_DONE, 32'h0,
-                $sformatf("arm %0d core cycles before a core reset", delay), status);
+    check_capture_clear($sformatf("arm %0d core cycles before a core reset", delay));
+  endtask
+
+  localparam int CUT_RESET_CYCLES = 100;
+
+  // A tap-store read whose packet executes `offset` eighths of a management
+  // cycle before the core reset pin falls (after, for a positive offset), in a
+  // reset of CUT_RESET_CYCLES. It is refused at the packet, or taken and then
+  // either finished before the reset or dropped with read_refused, and never
+  // half done. A reset that reaches the core 3 cycles or more before the packet
+  // executes must refuse it, and one that falls after it cannot. The outcome
+  // is 0 for refused at the packet, 1 for cut off and 2 for finished.
+  task automatic read_before_core_reset(input int offset, output int outcome);
+    logic [31:0] old_data;
+    logic [31:0] new_data;
+    logic [31:0] word;
+    logic [31:0] request;
+    logic [31:0] value;
+    logic [31:0] early_status;
+    logic [31:0] late_status;
+    int unsigned start;
+    int unsigned early_start;
+    int unsigned late_start;
+    int unsigned fall_edge;
+    int whole;
+    bit done;
+    bit refused;
+    string what;
+    what = $sformatf("tap-store read with core_rst_n falling %0d/8 management cycles after its packet executes", offset);
+    word = reset_tap_set()[31:0];
+    request = memory_request(MEMORY_TAP_STORE, 0, 63);
+
+    // MEM_DATA holds another lane of slot 63 and read_refused is clear
+    memory_read(MEMORY_TAP_STORE, 1, 63, old_data, refused);
+    if (refused || old_data === word)
+      fail($sformatf("%s: lane 1 of slot 63 read %h, refused %b", what, old_data, refused));
+
+    // the packet executes in the cycle that ends at edge start + 10
+    mgmt_next();
+    whole = offset >>> 3;
+    fall_edge = mgmt_cycle + 11 + whole;
+    fork
+      begin
+        while (mgmt_cycle < fall_edge)
+          mgmt_next();
+        #(MGMT_HALF_NS * (offset & 7) / 4.0);
+        clear_of_core_edge();
+        core_rst_n = 1'b0;
+        #(CUT_RESET_CYCLES * core_period_ns);
+        clear_of_core_edge();
+        core_rst_n = 1'b1;
+      end
+      begin
+        mgmt_send(packet_of(8'h00, OP_WRITE, REG_MEM_REQUEST, request), 2, 1'b0, '0, start);
+        mgmt_send(packet_of(8'h00, OP_READ, REG_STATUS, '0), 1, 1'b0, '0, early_start);
+        mgmt_idle(1);
+        mgmt_send(packet_of(8'h00, OP_READ, REG_STATUS, '0), 1, 1'b0, '0, late_start);
+        mgmt_idle(1);
+        mgmt_collect(late_start, done, late_status);
+        mgmt_result(early_start, done, early_status);
+        mgmt_result(start, done, value);
+      end
+    join
+
+    // the management side sees the reset for 32 core cycles and 3 management cycles after it
+    repeat (16)
+      mgmt_next();
+    reg_read(REG_MEM_DATA, new_data);
+    reg_read(REG_MEM_REQUEST, value);
+    if (offset <= -36 && done)
+      fail($sformatf("%s: taken although the core was in reset for 3 management cycles", what));
+    if (offset >= 0 && !done)
+      fail($sformatf("%s: refused although the reset reached the core after the packet", what));
+    outcome = !done ? 0 : late_status[4] ? 1 : 2;
+    if (!done) begin
+      if (value !== memory_request(MEMORY_TAP_STORE, 1, 63))
+        fail($sformatf("%s: refused, but MEM_REQUEST reads %h", what, value));
+      if ((early_status | late_status) & (STATUS_READ_BUSY | STATUS_READ_REFUSED))
+        fail($sformatf("%s: refused, but STATUS read %h and then %h", what, early_status, late_status));
+      if (new_data !== old_data)
+        fail($sformatf("%s: refused, but MEM_DATA changed from %h to %h", what, old_data, new_data));
+    end else begin
+      if (value !== request)
+        fail($sformatf("%s: taken, but MEM_REQUEST reads %h", what, value));
+      if (late_status[3])
+        fail($sformatf("%s: read_busy still set 17 management cycles after the packet (STATUS %h)", what,
+                       late_status));
+      if (late_status[4]) begin
+        if (new_data !== old_data)
+          fail($sformatf("%s: refused by the core, but MEM_DATA changed from %h to %h", what, old_data, new_data));
+      end else if (new_data !== word) begin
+        fail($sformatf("%s: finished, but MEM_DATA reads %h, expected %h", what, new_data, word));
+      end
+    end
   endtask
 
   // management reset from byte `position` on, then the rest of the packet or a new packet
@@ -1826,6 +1949,48 @@ module ashburton_mimo_tb;
     $display("case mgmt_reset: %0d management resets during the traffic", resets);
     check_case_status(1'b0);
     check_frame_markers();
+    count_to_switch();
+  endtask
+
+  // Pairs after the case take the count to one below SWITCH_COUNT and then to
+  // it, so dd_mode shows that the core kept the default count through the
+  // management resets. The soft outputs of these pairs are not checked.
+  task automatic drive_pairs(input int pairs);
+    logic [63:0] seed;
+    seed = 64'h6A09_E667_F3BC_C909;
+    soft_idle_check = 1'b0;
+    for (int pair = 0; pair < pairs; pair++) begin
+      core_next();
+      seed = xorshift(seed);
+      sample_data = seed[47:0];
+      sample_valid = 1'b1;
+    end
+    core_next();
+    sample_valid = 1'b0;
+    sample_data = '0;
+    repeat (TRAFFIC_LATENCY + 8)
+      core_next();
+    soft_idle_check = 1'b1;
+  endtask
+
+  task automatic count_to_switch();
+    logic [31:0] status;
+    int seen;
+    int below;
+    wait_mirror();
+    reg_read(REG_STATUS, status);
+    seen = int'(status[31:16]);
+    below = int'(SWITCH_COUNT_RESET[15:0]) - 1;
+    if (seen >= below) begin
+      fail($sformatf("mgmt_reset: %0d pairs counted after the case, no room below the switch count", seen));
+      return;
+    end
+    drive_pairs(below - seen);
+    wait_mirror();
+    check_register(REG_STATUS, 32'(below) << 16, "one pair below the default switch count");
+    drive_pairs(1);
+    wait_mirror();
+    check_register(REG_STATUS, (32'(below + 1) << 16) | STATUS_DD_MODE, "at the default switch count");
   endtask
 
   // reset crossings
@@ -2297,9 +2462,9 @@ module ashburton_mimo_tb;
   function automatic int unsigned watchdog_limit(string name);
     case (name)
       "capture": return 400000;
-      "mgmt": return 50000;
+      "mgmt": return 110000;
       "taps": return 40000;
-      "mgmt_reset": return 30000;
+      "mgmt_reset": return 40000;
       "reset_crossing": return 500000;
       "reset_commands": return 40000;
       "reset_status": return 75000;

@@ -15,7 +15,7 @@ CAPTURE_WORDS = 256
 
 DEFAULT_REGISTERS = {
     "control": 0x00000008,
-    "switch_count": 0x00001000,
+    "switch_count": 0x00002000,
     "weights": 0x00045678,
     "cma_radius": 0x00000200,
     "dd_amplitude": 0x00000010,

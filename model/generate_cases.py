@@ -162,7 +162,9 @@ def configuration(case):
 def workload(seed):
     channel = Channel(seed, theta=0.08, theta_rate=2e-5, phi=0.4, phase=0.3,
                       frequency=1.5e-4, walk=0.004, noise=0.4)
-    case = Case("workload", {"control": control(force_dd=1)}, channel, 3000, seed)
+    # a short switch count starts yx and yy early, so that they adapt for most of the case
+    registers = {"control": control(force_dd=1), "switch_count": 0x100}
+    case = Case("workload", registers, channel, 3000, seed)
     case.frame_every(64)
     return case
 
@@ -272,7 +274,8 @@ def acquire(seed):
 def gaps(seed):
     channel = Channel(seed, theta=0.1, theta_rate=-2e-5, phi=-0.5, phase=-0.3,
                       frequency=2e-4, walk=0.004, noise=0.4)
-    case = Case("gaps", {"control": control(force_dd=1)}, channel, 4000, seed)
+    registers = {"control": control(force_dd=1), "switch_count": 0x100}
+    case = Case("gaps", registers, channel, 4000, seed)
     case.garbage = True
     cycle = 0
     while cycle < case.cycles - DRAIN:
@@ -354,7 +357,7 @@ def check_separated(case, responses, tx):
 
 
 # acquisitions from the reset configuration, each after a core reset of four cycles but the first
-ACQUISITION = 6000
+ACQUISITION = 10000
 SEPARATION_PAIRS = 1000
 
 
@@ -389,11 +392,11 @@ def check_acquisitions(case, responses, tx):
 
 
 def rotation_reset_a(seed):
-    return acquisitions("rotation_reset_a", 26, ((45, 0.9, 0.0), (45, 0.9, 1.0)))
+    return acquisitions("rotation_reset_a", 41, ((45, 0.9, 0.0), (45, 0.9, 1.0)))
 
 
 def rotation_reset_b(seed):
-    return acquisitions("rotation_reset_b", 27, ((45, 0.9, 2.0), (75, 0.0, 3.0)))
+    return acquisitions("rotation_reset_b", 51, ((45, 0.9, 2.0), (75, 0.0, 3.0)))
 
 
 def rotation_reset_c(seed):

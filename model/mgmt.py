@@ -2,6 +2,8 @@
 
 from collections import deque
 
+from core import DEFAULT_REGISTERS
+
 LATENCY = 10
 PACKET_BYTES = 8
 
@@ -19,16 +21,7 @@ ADDRESS = {
     "status": 0x28,
 }
 
-RESET = {
-    "control": 0x00000008,
-    "switch_count": 0x00000100,
-    "weights": 0x00045678,
-    "cma_radius": 0x00000200,
-    "dd_amplitude": 0x00000010,
-    "tap_command": 0,
-    "mem_request": 0,
-    "mem_data": 0,
-}
+RESET = dict(DEFAULT_REGISTERS, tap_command=0, mem_request=0, mem_data=0)
 
 MASK = {
     "control": 0x0000003F,

@@ -288,8 +288,8 @@ def test_y_start_load():
 
 
 def test_y_start_from_reset():
-    # four of these starts at 45 degrees put both outputs on one polarization with a switch count of 256
-    assert DEFAULT_REGISTERS["switch_count"] == 0x1000
+    # four of these starts at 45 degrees lose a polarization with a switch count of 256
+    assert DEFAULT_REGISTERS["switch_count"] == 0x2000
     for seed, phase in ((25, 2.0), (27, 2.0), (27, 4.0), (22, 0.7), (34, 5.2)):
         case = generate_cases.acquisitions("y_start", seed, ((45, 0.9, phase),))
         words, sent = generate_cases.stimulus(case, 2)

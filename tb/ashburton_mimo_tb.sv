@@ -5,7 +5,7 @@ module ashburton_mimo_tb;
   // the testbench expects the default TAPS of the top level
   localparam int TAPS = 2;
 
-  localparam int MAX_CYCLES = 16384;
+  localparam int MAX_CYCLES = 32768;
   localparam int MGMT_RING = 1024;
   localparam int TRAFFIC_LATENCY = 20;
   localparam int MGMT_LATENCY = 10;
@@ -43,7 +43,7 @@ module ashburton_mimo_tb;
 
   localparam logic [31:0] ID_VALUE = {16'h4153, 8'h01, 8'(TAPS)};
   localparam logic [31:0] CONTROL_RESET = 32'h0000_0008;
-  localparam logic [31:0] SWITCH_COUNT_RESET = 32'h0000_1000;
+  localparam logic [31:0] SWITCH_COUNT_RESET = 32'h0000_2000;
   localparam logic [31:0] WEIGHTS_RESET = 32'h0004_5678;
   localparam logic [31:0] CMA_RADIUS_RESET = 32'h0000_0200;
   localparam logic [31:0] DD_AMPLITUDE_RESET = 32'h0000_0010;
@@ -2299,9 +2299,9 @@ module ashburton_mimo_tb;
       "core_reset": return 130000;
       "reset_commands": return 40000;
       "reset_status": return 75000;
-      "rotation_reset": return 160000;
+      "rotation_reset": return 260000;
       "mu_change": return 60000;
-      "tap_update": return 220000;
+      "tap_update": return 300000;
       default: return 15000;
     endcase
   endfunction

@@ -4,7 +4,7 @@ TOP    := ashburton_mimo
 CONFIG := signoff/$(TOP).toml
 SIGNOFF_CORES ?= 10
 
-.PHONY: ci test model cases check-cases bench function signoff signoff-run own-checks clean
+.PHONY: ci test model model-bad cases check-cases bench function signoff signoff-run own-checks clean
 
 # continuous integration: the function checks and the flow to global placement run side by side, on 8 and
 # 6 threads of the 15 cores, each in well under half of the memory
@@ -13,13 +13,28 @@ ci:
 	$(MAKE) -j2 --output-sync=target ci-function ci-flow FLOW_CORES=6 SIGNOFF_CORES=8
 
 ci-function:
-	$(MAKE) -j1 model check-cases function four-state four-state-bad memory-gates memory-gates-bad dd-loop
+	$(MAKE) -j1 model model-bad check-cases function four-state four-state-bad memory-gates memory-gates-bad dd-loop
 
 test: ci
 
 # reference model
 model:
 	$(PYTHON) model/test_model.py
+
+# each fault that test_model.py plants must fail the test named with it, and an exit of 2 (a test that could not
+# run) fails the target
+MODEL_PLANTS := latency saturation packing y_start mu_stage
+
+model-bad:
+	mkdir -p build/model_bad
+	for plant in $(MODEL_PLANTS); do \
+	  log=build/model_bad/$$plant.log; \
+	  status=0; $(PYTHON) model/test_model.py --plant $$plant > $$log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "the model tests passed the planted fault $$plant"; exit 1; \
+	  elif [ $$status -ne 1 ] || ! grep -q '^FAIL test_' $$log; then \
+	    tail -20 $$log; echo "the model tests did not run with the planted fault $$plant"; exit 1; \
+	  else grep '^FAIL' $$log; echo "the model tests failed the planted fault $$plant, as they must"; fi; \
+	done
 
 cases:
 	$(PYTHON) model/generate_cases.py tests/cases

@@ -1,6 +1,5 @@
 """Cycle-level model of the Ashburton-MIMO core clock domain."""
 
-import os
 from collections import deque
 
 from tables import C, S, UC, US, angle1024
@@ -20,8 +19,6 @@ DEFAULT_REGISTERS = {
     "cma_radius": 0x00000200,
     "dd_amplitude": 0x00000010,
 }
-
-FAULT = os.environ.get("MODEL_FAULT", "")
 
 
 def sat(value, bits):
@@ -96,7 +93,7 @@ def pack_tap_set(acc, taps):
     for f in range(4):
         for k in range(taps):
             for c in range(2):
-                a = 2 * (taps * f + k) + (1 - c if FAULT == "packing" else c)
+                a = 2 * (taps * f + k) + c
                 bits = to_field(acc[f][k][c], 16) >> (16 - width)
                 word |= bits << (width * a)
     return word
@@ -178,16 +175,12 @@ def cma_error(y, radius):
 
 def accumulator_step(gradient, pair):
     """Step of one accumulator component, with the mu that the pair took at edge e+23."""
-    if FAULT == "mu_stage":
-        # rounding term of one mu and shift of the next, as before the mu was staged
-        return ((gradient + (8 >> pair.mu)) << pair.shift_mu) >> 4
     return ((gradient << pair.mu) + 8) >> 4
 
 
 class Pair:
     __slots__ = ("edge", "frame", "inputs", "fir", "units", "phase", "rotated",
-                 "dd", "cma", "mode", "error", "mu", "shift_mu", "capture_word", "y_adapt",
-                 "y_load")
+                 "dd", "cma", "mode", "error", "mu", "capture_word", "y_adapt", "y_load")
 
     def __init__(self, edge, frame, inputs, fir):
         self.edge = edge
@@ -202,7 +195,6 @@ class Pair:
         self.mode = None
         self.error = None
         self.mu = None
-        self.shift_mu = None
         self.capture_word = None
         self.y_adapt = False
         self.y_load = False
@@ -290,8 +282,6 @@ class Core:
             self.restore_word = None
             return
         pair = self.find(edge - PIN_TO_UPDATE)
-        if FAULT == "latency":
-            pair = self.find(edge - PIN_TO_UPDATE + 1)
         if pair is None:
             return
         if pair.y_load:
@@ -310,18 +300,13 @@ class Core:
                     term = cmul_conj(pair.error[out][lane], pair.inputs[source][lane][k])
                     g_re += term[0]
                     g_im += term[1]
-                bits = 15 if FAULT == "saturation" else 16
-                self.acc[f][k][0] = sat(self.acc[f][k][0] + accumulator_step(g_re, pair), bits)
-                self.acc[f][k][1] = sat(self.acc[f][k][1] + accumulator_step(g_im, pair), bits)
+                self.acc[f][k][0] = sat(self.acc[f][k][0] + accumulator_step(g_re, pair), 16)
+                self.acc[f][k][1] = sat(self.acc[f][k][1] + accumulator_step(g_im, pair), 16)
 
     def gradient(self, edge):
         pair = self.find(edge - PIN_TO_GRADIENT)
         if pair is not None:
             pair.mu = self.config.mu
-        if FAULT == "mu_stage":
-            pair = self.find(edge - PIN_TO_GRADIENT - 1)
-            if pair is not None:
-                pair.shift_mu = self.config.mu
 
     def capture_pin(self, edge, valid, frame, data):
         if not valid:
@@ -404,8 +389,6 @@ class Core:
         config = self.config
         pair.mode = 1 if config.force_dd or self.pairs_seen >= config.switch_count else 0
         pair.y_adapt = self.pairs_seen >= config.switch_count >> 1
-        if FAULT == "y_start":
-            pair.y_adapt = True
         pair.y_load = pair.y_adapt and not self.y_loaded
         self.y_loaded = self.y_loaded or pair.y_adapt
         self.pairs_seen = min(self.pairs_seen + 1, 0xFFFF)

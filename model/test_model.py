@@ -1,10 +1,7 @@
 #!/usr/bin/env python3
-"""Properties of the model that the specification states.
+"""Properties of the model that the specification states."""
 
-MODEL_FAULT=latency, saturation, packing, y_start or mu_stage plants a fault in
-the model, and the matching test must then fail.
-"""
-
+import argparse
 import cmath
 import math
 import os
@@ -13,6 +10,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import core
 from core import (Config, Core, DEFAULT_REGISTERS, from_field, pack_pair, pack_tap_set, reset_accumulators, sat,
                   tap_width, unpack_tap_set)
 from mgmt import DONE, READ, WRITE, Mgmt, packet
@@ -337,11 +335,98 @@ def test_frame_marks_same_pair():
     assert signs_out == signs_in
 
 
+# planted faults, each with the test that must catch it
+
+def plant_latency():
+    core.PIN_TO_UPDATE -= 1
+
+
+def plant_saturation():
+    correct = core.sat
+    core.sat = lambda value, bits: correct(value, 15 if bits == 16 else bits)
+
+
+def plant_packing():
+    global pack_tap_set
+    correct = core.pack_tap_set
+
+    def swapped(acc, taps):
+        return correct([[[im, re] for re, im in f] for f in acc], taps)
+
+    core.pack_tap_set = swapped
+    pack_tap_set = swapped
+
+
+def plant_y_start():
+    correct = core.Core.select
+
+    # yx and yy adapt from the first pair, on their reset taps
+    def select(self, edge):
+        correct(self, edge)
+        pair = self.find(edge - core.PIN_TO_SELECT)
+        if pair is not None and not pair.y_adapt:
+            pair.y_adapt = True
+            pair.y_load = not self.y_loaded
+            self.y_loaded = True
+
+    core.Core.select = select
+
+
+def plant_mu_stage():
+    correct = core.Core.gradient
+    shift_mu = {}
+
+    # release 2.0 took the shift one edge after the rounding term, so a change of mu
+    # between the two gave one pair both values
+    def gradient(self, edge):
+        correct(self, edge)
+        pair = self.find(edge - core.PIN_TO_GRADIENT - 1)
+        if pair is not None:
+            shift_mu[pair] = self.config.mu
+
+    def accumulator_step(value, pair):
+        return ((value + (8 >> pair.mu)) << shift_mu[pair]) >> 4
+
+    core.Core.gradient = gradient
+    core.accumulator_step = accumulator_step
+
+
+PLANTS = {
+    "latency": (plant_latency, "test_loop_latency"),
+    "saturation": (plant_saturation, "test_accumulator_saturation"),
+    "packing": (plant_packing, "test_tap_set_packing"),
+    "y_start": (plant_y_start, "test_y_start_load"),
+    "mu_stage": (plant_mu_stage, "test_mu_taken_once_per_pair"),
+}
+
+
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--plant", choices=sorted(PLANTS),
+                        help="plant a fault and run only the test that must catch it")
+    args = parser.parse_args()
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
+    if args.plant:
+        plant, name = PLANTS[args.plant]
+        plant()
+        tests = [globals()[name]]
+
+    # exit 1 for a failed property and 2 for a test that could not run
+    failed = 0
     for test in tests:
-        test()
+        try:
+            test()
+        except AssertionError as error:
+            print(f"FAIL {test.__name__} {error}")
+            failed += 1
+            continue
+        except Exception as error:
+            print(f"ERROR {test.__name__} {type(error).__name__}: {error}")
+            sys.exit(2)
         print("pass", test.__name__)
+    if failed:
+        print(f"{failed} of {len(tests)} tests failed")
+        sys.exit(1)
     print(f"{len(tests)} tests passed")
 
 

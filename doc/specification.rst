@@ -264,6 +264,19 @@ like xx and xy for each pair whose count before it is at least ``h``. The count 
 ``freeze`` does not stop the load. A restore in the load cycle wins, and the
 load is lost. The load happens once after each core reset.
 
+X must have left the saddle point before the load, so the start separates the
+polarizations only when ``h`` is long enough for the acquisition at the
+configured ``mu``. The pairs that X needs scale with ``2^-mu``. From the reset
+configuration, with ``switch_count`` at its reset value of 8,192, the start is
+specified to separate them at every rotation for ``mu`` from 1 to 4, and at
+``mu`` 2 for ``switch_count`` from 6,144 to 16,384. These are the settings at
+which every start of run ``y_start_sweep`` separated (model, each component at
+amplitude 12 with Gaussian noise of 0.6 LSB, a carrier turning 0.0005 rad a
+symbol, phase differences of 0 and 0.9 rad, rotations of 0 to 90 degrees in
+steps of 15). At 45 degrees and ``mu`` 2 a start failed at every smaller count
+that was run, once in 200 at 4,096 and three times in 8 at 256, and ``mu`` 0
+failed once in 56 at 8,192.
+
 Gradient and accumulators
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -918,12 +931,17 @@ Run                         Property
 ``test=rotation``           a 45 degree rotation, each output on its own polarization
 ``test=gaps``               gaps of 1 to 40 cycles, frame markers next to gaps
 ``test=phases``             fixed carrier phases, decisions on the diagonals
-``test=core_reset``         core reset in mid-traffic, input in the first cycle after it
+``test=core_reset``         core reset in mid-traffic, input in the first cycle after it, each
+                            command written during a long core reset refused, ``STATUS`` through
+                            a long core reset after an arm written around its start
 ``test=capture``            two captures and their readback
 ``test=taps``               tap store, readback and restore, freeze, busy bits
 ``test=mgmt``               registers, packet forwarding and hop counts
 ``test=mgmt_reset``         management reset at each byte position, bad packet lengths
 ``test=reset_crossing``     shortest core resets at swept phases during a transfer, both resets
+``test=tap_update``         starts from the reset configuration at 15 to 90 degrees, one after a
+                            core reset of four cycles, each output on its own polarization, and
+                            changes of ``mu`` under traffic, one ``mu`` for each pair
 ==========================  ====================================================================
 
 In every case whose decisions equal the transmitted symbols, the k-th output

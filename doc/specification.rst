@@ -274,8 +274,8 @@ which every start of run ``y_start_sweep`` separated (model, each component at
 amplitude 12 with Gaussian noise of 0.6 LSB, a carrier turning 0.0005 rad a
 symbol, phase differences of 0 and 0.9 rad, rotations of 0 to 90 degrees in
 steps of 15). At 45 degrees and ``mu`` 2 a start failed at every smaller count
-that was run, once in 200 at 4,096 and three times in 8 at 256, and ``mu`` 0
-failed once in 56 at 8,192.
+that was run, once in 200 at 4,096 and three times in 8 at 256. At 8,192 and
+45 degrees ``mu`` 0 failed 9 of 48 starts and ``mu`` 5 failed 38 of 48.
 
 Gradient and accumulators
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -639,6 +639,11 @@ core of 117.72 um by 237.60 um (27,970.3 um2). The die is 26.5% smaller than
 release 1.1's and 12.15 um narrower than the planned 132.03 um. Every position
 of the floorplan and the power grid follows from it by the same scripts, and
 the sections Floorplan and Power grid give them at this die.
+
+The repairs of release 2.0 (the Y start, the refusals during a core reset
+and the staged ``mu``) add three registers. Their synthesis (run
+``repair_2_0``) gives 8,985.5 um2 of standard cells with scan twins, and the
+rule gives the same die.
 
 Floorplan
 ---------

@@ -222,3 +222,80 @@ counts an extra bench for coverage and mutants but not at a release, so a
 ``--release`` run reads the design's own bench alone. Mutant 13, the
 fan-out valid register without its reset, still survives, for the reason
 given under Mutants above, and is listed.
+
+Release 2.0 repairs
+-------------------
+
+Four faults of the release 2.0 RTL are mended, and the RTL is frozen again at
+the commit that records this section:
+
+* The Y filters' start from the reset configuration: ``SWITCH_COUNT`` resets
+  to 8,192 in place of 256 (run ``y_start_sweep``).
+* An arm, a tap command or a memory request written while the management
+  side sees the core in its reset is refused, not acknowledged and dropped.
+* The settle count of an arm is cleared while the core is in its reset or
+  hold, so ``capture_busy`` no longer stays set through a core reset.
+* Each pair's gradient registers ``mu`` at edge e+23, so its shift at e+24
+  takes the ``mu`` of its rounding term.
+
+The bench gained ``test=tap_update`` (four pairs of starts from the reset
+configuration, the second of each after a core reset of four cycles, and
+four changes of ``mu`` under traffic whose stored slot must match one pair
+boundary of the model), and ``test=core_reset`` now also runs every command
+during a long core reset and ``STATUS`` through it after an arm around its
+start. ``test=mgmt`` checks the refusal at the packet and a read swept across
+the start of a core reset, and ``test=mgmt_reset`` checks the switch to DD at
+exactly the reset ``SWITCH_COUNT``. The sign-off command allows twelve bench
+runs, so the new tests share runs. Every vector was written again by the
+model, which now takes ``mu`` at edge e+23 and the new reset value.
+
+Each new check failed on the RTL of commit e49f32e with the new bench
+(Verilator with the sign-off command's flags, run by hand): every command
+written during the reset left with the done bit (opcode 0x82) and the
+registers changed; ``STATUS`` read 0x00000002 through the reset at every arm
+offset from 3 management cycles before the fall of ``core_rst_n`` to 10
+after it; two of the four start cases put both outputs on one polarization
+(``rotation_reset_a`` and ``_b``, 45 degrees), and the others fail only on
+the reset value; the every-cycle change of ``mu`` read back a slot that no
+landing of the change gives. ``make model-bad`` plants release 2.0's staging
+of ``mu`` in the model and ``test_mu_taken_once_per_pair`` fails, as the four
+older planted faults fail their tests.
+
+``make ci-function SIGNOFF_CORES=3`` on the repaired tree:
+
+=============  ===================================================  ==============================
+Check          Result                                               Release 2.0
+=============  ===================================================  ==============================
+bench          12 of 12 runs pass (16 of 16 items), 9.2 s of        11 of 11
+               simulation
+coverage       99.8% of lines (662 of 663), 98.1% of branches       99.8%, 97.7%
+               (257 of 262)
+mutants, all   29 of 30 caught with the extra bench, 27 of 30 by    28 of 30
+               the design's own bench alone, 2 set aside
+mutants,       20 of 20 caught, 1 proved equivalent                 20 of 20
+control
+model          every test passes, and every planted fault fails     the same
+               its test (``make model``, ``make model-bad``)
+vectors        the committed vectors are what the model writes      the same
+four-state     passes, and fails on the RTL without the reset of    the same
+               ``soft_valid``
+memory clocks  12 of 12 runs pass, and ``memory-gates-bad`` fails   11 of 11
+DD loop        25 cycles                                            25
+=============  ===================================================  ==============================
+
+The survivor is mutant 13, the fan-out valid register without its reset,
+which no test within the specification can tell apart (above). Mutants 4
+(``post_take`` stuck at 1 in the post-capture memories' enable) and 26 (a
+history memory's ``ren_in`` held at 1) are caught only by the extra bench's
+workload run with the memory clock checker bound into the SRAM models. The
+sign-off's equivalence and RTL comparison, the gate-level runs and the scan
+shift through every chain need the new layout and have not been run on this
+RTL.
+
+The flow's synthesis of this RTL (run ``repair_2_0``, ``make synth`` and
+``make area-synthesis`` on 2 threads) gives 60,664 cells with the eight
+SRAMs, 8,433.4 um2 of standard cells and 8,985.5 um2 with the registers at
+the size of their scan twins (7,574 registers, the three more being the
+staged ``mu``). With the SRAMs at 46% that needs 27,940 um2 of core, and the
+frozen core of 117.72 x 237.60 um holds 27,970.3 um2, so the specification's
+rule (Sizing) keeps the outline.

@@ -11,8 +11,9 @@ name = ["soft_*"]
 modes = ["func"]
 output_ns = [0.0, 0.485]
 
-# cells added, resized and moved, at most 4% of the gated base's 99,944 instances (run gates_1_1)
+# cells added, resized and moved, at most 4% of the routed base's instances, 66,965 in run release_2_0c;
+# set again from the base of each new layout
 [[goal]]
 figure = "eco_disturbance"
 value = "cells_added + cells_resized + cells_moved"
-max = 3997
+max = 2678

@@ -83,11 +83,3 @@ keep = ["logic", "clock_tree", "outline", "pin_order", "placement"]
 except = ["u_bus_pipeline/*", "bus_stage1_*", "bus_stage2_*", "bus_repeater_*"]
 reason = "the bus flops and inverters of u_bus_pipeline, the port, wire and hold buffers that the base names after their bus band, and the bus's repeaters outside the bands (the wire buffers of the stage-to-stage wires and hold buffers beside the bands), which the base names bus_repeater_*, follow the through-bus pins 40 um west: the bands' cells into the reserved ECO columns, the repeaters to the nearest free sites 40 um west of their places"
 
-# the specification's ECO rule counts at most 4% of the new base's instances added, resized or moved; the locked
-# goal eco_disturbance still holds release 1.1's figure (3,997, 4% of 99,944), so this goal holds the rule at the
-# release 2.0 base: 4% of its routed instances is 2,678 (66,960 in run release_2_0, 66,965 in run release_2_0b;
-# both give 2,678 when rounded down)
-[[goal]]
-figure = "eco_disturbance_of_base"
-value = "cells_added + cells_resized + cells_moved"
-max = 2678

@@ -25,13 +25,14 @@ while the ports, their order, layers and pitches, and their edges stay as
 they were. The outline was fixed at the RTL freeze of release 2.0 by the rule
 of the specification (Sizing), 12.15 um narrower than the 132.03 um that was
 planned. The pin positions below were read from the floorplan of run
-``dev_2_0`` and are the same in the views of runs ``release_2_0`` and
-``release_2_0b``, the second of which made the release candidate of release
-2.0: its abstract is 119.88 by 239.76 um, and its pin listing gives every
+``dev_2_0`` and are the same in the views of runs ``release_2_0``,
+``release_2_0b`` and ``release_2_0c``, the last of which made release 2.0:
+its abstract is 119.88 by 239.76 um, and its pin listing gives every
 first and last pin of the table at the position shown. The row pitch
 and channel come from the same outline and the platform's technology LEF.
 The power, drop, clock latencies and revisions below are release 2.0's, from
-the sign-off runs of run ``release_2_0b``.
+the sign-off runs of run ``release_2_0b``, which run ``release_2_0c``
+repeated.
 
 Signal pins
 -----------

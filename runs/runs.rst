@@ -48,6 +48,8 @@ ECO trial, kept wires    ECO repair, halted                                     
 ``release_2_0`` ECO      GDS, sign-off run       +28.8        0           +11.9     0          0     2,227 cells changed          ``release_2_0.rst``
 ``release_2_0b`` base    GDS, sign-off run       +32.2        0           +3.7      0          0     66,965 cells, 45.9%          ``release_2_0b.rst``
 ``release_2_0b`` ECO     GDS, sign-off run       +23.8        0           +12.4     0          0     2,253 cells changed          ``release_2_0b.rst``
+``release_2_0c`` base    GDS, sign-off run       +32.2        0           +3.7      0          0     66,965 cells, 45.9%          ``release_2_0c.rst``
+``release_2_0c`` ECO     GDS, sign-off run       +23.8        0           +12.4     0          0     2,253 cells changed          ``release_2_0c.rst``
 =======================  ======================  ===========  ==========  ========  =========  ====  ===========================  ==============================
 
 The testbench, coverage and mutant runs are recorded in

@@ -10,9 +10,9 @@ through-bus of other tiles crosses it with two register stages. Eight SRAM
 macros hold the input history, 64 tap sets, four constellation captures and a
 trace, and each is clocked only in the cycles that read or write it.
 
-<img src="runs/release_2_0b/layout.png" width="300" alt="routed layout of the base, cells coloured by unit">
+<img src="runs/release_2_0c/layout.png" width="300" alt="routed layout of the base, cells coloured by unit">
 
-The picture is the routed base of release 2.0 (run `release_2_0b`), with the
+The picture is the routed base of release 2.0 (run `release_2_0c`), with the
 gated memory clocks, the cells coloured by unit, the SRAMs named, the two
 bus register bands outlined in black and the ECO columns, which the base
 keeps free, in red.
@@ -58,29 +58,20 @@ positions and a new row pitch (`doc/integration.rst`). The die is 119.88 x
 239.76 um (28,742.4 um2), 26.5% smaller than release 1.1's 139.86 x 279.72
 um (39,121.7 um2), against the specification's goal of at most 35,000 um2
 for both revisions; the routed standard cells take 9,602.2 um2 against
-13,303.1 um2. Its release candidate is commit a300f9a, which adds the record
-of run `release_2_0b` (`runs/release_2_0b.rst`); the run built it on 10
-threads for the flow:
-`signoff run --record` gave `SIGNOFF PASS` for `ashburton_mimo` (28
-passed) and `ashburton_mimo_eco` (29 passed), one after the other on
-12 cores, every own check passed, `make views` built the views of both
-revisions with the clock cells and pins compared, and `make release` then
-gave `SIGNOFF PASS` for both with `--release` on the same build.
-
-Release 2.0 is not signed off in full yet, for one reason: it did not come
-from one `make signoff` from an empty build. The first `make signoff` of the
-run built the base and the ECO script from an empty build, and then stopped
-in the repair stage of the routed ECO revision, whose buffer cap (0.4% of the
-instances) had become too small for the smaller revision. Commit 386ed5c
-raises the cap to 1%, and a second `make signoff` on the same build rebuilt
-the ECO revision's repair and everything after it, since each stage depends
-on the content of its inputs. A single `make signoff` from an empty build at
-the release candidate's flow inputs is still to be made (about 4.5 hours).
-The run before it, `release_2_0` (`runs/release_2_0.rst`, commit 7198885),
-came from one `make signoff` but its ECO revision clocked the bus flops
-27.8 ps before the mean arrival at SS, against the specification's 25 ps;
-that was fixed in the clock tree (commit 1750e96) and the ECO revision now
-reads 13.1 ps.
+13,303.1 um2. Release 2.0 is the commit that records run `release_2_0c`. Run `release_2_0c`
+(`runs/release_2_0c.rst`) built every result of both revisions with one
+`make signoff` at commit eac2120, from a clone with `build/` empty, on 10
+threads for the flow: `signoff run --record` gave `SIGNOFF PASS` for
+`ashburton_mimo` (28 passed) and `ashburton_mimo_eco` (29 passed), one after
+the other on 12 cores, every own check passed, and `make views` built the
+views of both revisions with the clock cells and pins compared. `make
+release` then gave `SIGNOFF PASS` for both with `--release` on the same
+build. That commit adds to commit eac2120 only documents: the run's
+record, its pictures, this README and the `runs/signoff.csv` that the
+recording runs wrote, so it builds the same results and its record is the one that `make release`
+compared against. The run repeated run `release_2_0b`, whose base and ECO
+revision had come from two `make signoff` runs on one build, figure for
+figure, and its layout pictures are identical to that run's.
 
 ## RTL freeze
 
@@ -96,7 +87,8 @@ X + Y sum once, and holds the second bus stage as the complement
 (specification, Sizing). After the review of the outline (review cases R31 to
 R40 in `doc/design_review.rst`) it went through the bench, coverage and
 mutants, the four-state check, the DD loop and the memory clock checker
-(`runs/function_checks.rst`), and on the layout of run `release_2_0b` through
+(`runs/function_checks.rst`), and on the layouts of runs `release_2_0b` and
+`release_2_0c` through
 the sign-off's equivalence, RTL comparison and gate-level runs and the scan
 shift through every chain. Its synthesis, 8,978 um2 of standard cells with scan twins and
 3,867 um2 of SRAM at 46%, fixes the outline at 119.88 um by 239.76 um. The
@@ -106,7 +98,7 @@ checks and the whole flow again.
 
 ## Targets and results
 
-Release 2.0, release candidate (run `release_2_0b`):
+Release 2.0 (run `release_2_0c`):
 
 | Target | Specification | Base | ECO revision | Run |
 |---|---|---|---|---|
@@ -133,14 +125,16 @@ Release 2.0, release candidate (run `release_2_0b`):
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 with the extra bench; 28 of 30 at a release, which counts the design's own bench alone | | mutants |
 | Coverage | 90% of lines and branches | 99.8% of lines, 97.7% of branches | | coverage |
 
-All figures of this table come from run `release_2_0b`
+All figures of this table come from run `release_2_0c`
+(`runs/release_2_0c.rst`), which gave every figure of run `release_2_0b`
 (`runs/release_2_0b.rst`). The flow repeats exactly at 10 threads: run
 `release_2_0` gave every figure of the development run `dev_2_0` up to the
-repaired base, and run `release_2_0b` every figure of run `release_2_0` up to
-the clock tree, whose script it changes.
+repaired base, run `release_2_0b` every figure of run `release_2_0` up to the
+clock tree, whose script it changes, and run `release_2_0c` every figure of
+run `release_2_0b` from an empty build.
 
-Release 1.1 against release 2.0 (runs `release_1_1`, `area_1_1` and
-`release_2_0b`). Each cell gives the base, and the ECO revision after the
+Release 1.1 against release 2.0 (runs `release_1_1`, `area_1_1`,
+`release_2_0b` and `release_2_0c`). Each cell gives the base, and the ECO revision after the
 slash where it was measured; areas and instances by kind are those of the
 routed base (`make area`):
 
@@ -254,24 +248,19 @@ Closed for release 2.0:
   caught by an extra bench that binds the memory clock checker into the SRAM
   models (`tb/macro_clock_checker.sv`, `runs/function_checks.rst`). The
   sign-off counts an extra bench everywhere but at a release (open, below).
-- The release candidate's run (run `release_2_0b`): `SIGNOFF PASS` for both
-  revisions with `--record`, every own check passing (the scan shift through
-  32 chains and 7,571 registers, four-state, the memory clock checker, wide
-  nets, the measurements of both revisions, the DD loop, and each bad case
-  failing), `make views` with the clock cells and pins compared, and `make
-  release` giving `SIGNOFF PASS` for both.
+- Release 2.0 itself (run `release_2_0c`): one `make signoff` from a clean
+  checkout with `build/` empty gave `SIGNOFF PASS` for both revisions with
+  `--record`, every own check passed (the scan shift through 32 chains and
+  7,571 registers, four-state, the memory clock checker, wide nets, the
+  measurements of both revisions, the DD loop, and each bad case failing),
+  `make views` built the views of both revisions with the clock cells and
+  pins compared, and `make release` gave `SIGNOFF PASS` for both with
+  `--release`. It repeated run `release_2_0b`, whose ECO repair stage had
+  stopped at its old buffer cap of 0.4% and was run again after commit
+  386ed5c raised the cap to 1%.
 
 Open:
 
-- Release 2.0 did not come from one `make signoff` from an empty build. The
-  first `make signoff` of run `release_2_0b` stopped in the repair stage of
-  the routed ECO revision, whose buffer cap of 0.4% of the instances had
-  become too small on the smaller revision (RSZ-0060 at 284 buffers, hold
-  +13.7 ps against its 15 ps margin). After commit 386ed5c raised the cap to
-  1%, a second `make signoff` on the same build rebuilt the ECO repair and
-  everything after it. One `make signoff` from an empty build at these flow
-  inputs, about 4.5 hours, is still to be made, and release 2.0 is not
-  signed off in full until it gives the same result.
 - The locked goal `eco_disturbance` still allows 3,997 cells, 4% of release
   1.1's base; 4% of the release 2.0 base is 2,678. The project's own goal
   holds the requirement, and the ECO revision takes 2,253 (3.36%).
@@ -307,7 +296,7 @@ KLayout and Python 3. Only `SIGNOFF PASS` from `signoff` is a sign-off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model self-test, vectors, lock, design, bench, coverage and mutants, the four-state and memory clock checks with their bad inputs and the DD loop measurement, side by side with synthesis, floorplan and global placement with their checks (the floorplan check with its bad database) and `signoff run --early` |
-| `make signoff` | every result from a clean checkout: the base and the ECO revision to GDS, then `signoff run --record` on each, one after the other, the scan shift, four-state, fanout and measurement checks with their bad cases, and the hand-off views of both revisions (4 hours 24 minutes in run `release_2_0`, from an empty build) |
+| `make signoff` | every result from a clean checkout: the base and the ECO revision to GDS, then `signoff run --record` on each, one after the other, the scan shift, four-state, fanout and measurement checks with their bad cases, and the hand-off views of both revisions (3 hours 47 minutes in run `release_2_0c`, from an empty build) |
 | `make release` | `signoff run --release` on both revisions, one after the other, on what `make signoff` built and recorded (the release bars compare figures with the record, so they run after it) |
 | `make cases` | writes the test vectors from the model |
 | `make bench` | the testbench through the sign-off command |

@@ -58,7 +58,7 @@ positions and a new row pitch (`doc/integration.rst`). The die is 119.88 x
 239.76 um (28,742.4 um2), 26.5% smaller than release 1.1's 139.86 x 279.72
 um (39,121.7 um2), against the specification's goal of at most 35,000 um2
 for both revisions; the routed standard cells take 9,602.2 um2 against
-13,303.1 um2. Release 2.0 is the commit that records run `release_2_0c`. Run `release_2_0c`
+13,303.1 um2. Release 2.0 is commit 7cead12. Run `release_2_0c`
 (`runs/release_2_0c.rst`) built every result of both revisions with one
 `make signoff` at commit eac2120, from a clone with `build/` empty, on 10
 threads for the flow: `signoff run --record` gave `SIGNOFF PASS` for
@@ -66,12 +66,13 @@ threads for the flow: `signoff run --record` gave `SIGNOFF PASS` for
 the other on 12 cores, every own check passed, and `make views` built the
 views of both revisions with the clock cells and pins compared. `make
 release` then gave `SIGNOFF PASS` for both with `--release` on the same
-build. That commit adds to commit eac2120 only documents: the run's
+build. Commit 7cead12 adds to commit eac2120 only documents: the run's
 record, its pictures, this README and the `runs/signoff.csv` that the
-recording runs wrote, so it builds the same results and its record is the one that `make release`
-compared against. The run repeated run `release_2_0b`, whose base and ECO
-revision had come from two `make signoff` runs on one build, figure for
-figure, and its layout pictures are identical to that run's.
+recording runs wrote, so it builds the same results and its record is the
+one that `make release` compared against. The run repeated run
+`release_2_0b`, whose base and ECO revision had come from two `make signoff`
+runs on one build, figure for figure, and its layout pictures are identical
+to that run's.
 
 ## RTL freeze
 

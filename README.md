@@ -97,9 +97,27 @@ RTL of release 1.1 stays frozen at commit 149d5b4, and that of release 1.0 at
 commit 11c9a50. A later change to `rtl/` or `macros/` must go through the same
 checks and the whole flow again.
 
+The RTL of the release 2.0 repairs is frozen at commit 5dbe809 and is the RTL
+of this tree. It mends four faults of release 2.0's RTL. `SWITCH_COUNT`
+resets to 8,192, so that from the reset configuration the Y filters start
+from a separated X at every rotation (run `y_start_sweep`, specification,
+Start of the Y filters). An arm, a tap command or a memory request written
+while the management side sees a core reset is refused at the packet.
+`capture_busy` clears within 16 management cycles of a core reset, whatever
+arm the reset met. Each pair's gradient takes one `mu` for its rounding and
+its shift. The RTL went through the bench, coverage and mutants, the model
+with its planted faults, the four-state check, the DD loop (25 cycles) and
+the memory clock checker (`runs/function_checks.rst`, Release 2.0 repairs),
+and its synthesis keeps the frozen outline (run `repair_2_0`). Its layout has
+not been made, so the sign-off's equivalence, RTL comparison and gate-level
+runs, the scan shift through every chain and every layout figure of this RTL
+are still to come from one `make signoff` from an empty build, for both
+revisions. Until then `make signoff` on this tree builds a layout that no run
+has checked, and release 2.0 is built from commit 7cead12.
+
 ## Targets and results
 
-Release 2.0 (run `release_2_0c`):
+Release 2.0 (run `release_2_0c`, the RTL of commit e49f32e):
 
 | Target | Specification | Base | ECO revision | Run |
 |---|---|---|---|---|
@@ -260,11 +278,26 @@ Closed for release 2.0:
   stopped at its old buffer cap of 0.4% and was run again after commit
   386ed5c raised the cap to 1%.
 
+Closed for the release 2.0 repairs, in RTL and function checks:
+
+- The four faults of release 2.0's RTL, each with a bench test that failed
+  on that RTL and passes now (`test=tap_update` for the start from the
+  reset configuration and for a change of `mu` under traffic, and
+  `test=core_reset` for the commands and `STATUS` during a long core reset),
+  the model and every vector brought to the repaired design, and
+  `make model-bad`, which plants each of the model's five faults in its test
+  and passes only when that test fails.
+- The specification's range for the start of the Y filters (`mu` 1 to 4 at
+  the reset `SWITCH_COUNT`, and `SWITCH_COUNT` 6,144 to 16,384 at `mu` 2),
+  and the interface's reset table, commands and status for the refusals
+  during a core reset.
+- The ECO revision's `eco_disturbance` goal holds 4% of the routed base it
+  is measured against (2,678 of 66,965), in the project's own ECO limits.
+
 Open:
 
-- The locked goal `eco_disturbance` still allows 3,997 cells, 4% of release
-  1.1's base; 4% of the release 2.0 base is 2,678. The project's own goal
-  holds the requirement, and the ECO revision takes 2,253 (3.36%).
+- The repaired RTL has not been laid out (RTL freeze, above). Release 2.0's
+  figures in this README are those of the RTL of commit e49f32e.
 - The mutant that holds the old fan-out valid reset survives (mutant 13,
   `runs/function_checks.rst`). A `--release` run counts the design's own
   bench alone, sets mutant 4 aside as a memory's idle pins and redraws it,
@@ -296,7 +329,7 @@ KLayout and Python 3. Only `SIGNOFF PASS` from `signoff` is a sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, vectors, lock, design, bench, coverage and mutants, the four-state and memory clock checks with their bad inputs and the DD loop measurement, side by side with synthesis, floorplan and global placement with their checks (the floorplan check with its bad database) and `signoff run --early` |
+| `make ci` | the test command: model self-test with its planted faults, vectors, lock, design, bench, coverage and mutants, the four-state and memory clock checks with their bad inputs and the DD loop measurement, side by side with synthesis, floorplan and global placement with their checks (the floorplan check with its bad database) and `signoff run --early` |
 | `make signoff` | every result from a clean checkout: the base and the ECO revision to GDS, then `signoff run --record` on each, one after the other, the scan shift, four-state, fanout and measurement checks with their bad cases, and the hand-off views of both revisions (3 hours 47 minutes in run `release_2_0c`, from an empty build) |
 | `make release` | `signoff run --release` on both revisions, one after the other, on what `make signoff` built and recorded (the release bars compare figures with the record, so they run after it) |
 | `make cases` | writes the test vectors from the model |

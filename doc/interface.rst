@@ -106,13 +106,12 @@ unmapped or read-only address, and a command that is refused (see
 Registers) is forwarded without the done bit and has no effect.
 
 The forwarding latency is fixed: byte ``i`` of a packet that is on
-``mgmt_in_*`` in cycle ``c + i`` is on ``mgmt_out_*`` in cycle ``c + i + 10``. A packet whose byte 0 enters in cycle
-``c`` is executed in cycle ``c + 9``, the cycle before that byte leaves: a read
-takes the register's value, and a write takes effect, at the end of that
-cycle.
-A packet may start in the cycle after the last byte of the previous one. In
-every cycle without an outgoing byte, ``mgmt_out_valid``, ``mgmt_out_last``
-and ``mgmt_out_data`` are 0.
+``mgmt_in_*`` in cycle ``c + i`` is on ``mgmt_out_*`` in cycle ``c + i + 10``.
+A packet whose byte 0 enters in cycle ``c`` is executed in cycle ``c + 9``,
+the cycle before that byte leaves: a read takes the register's value, and a
+write takes effect, at the end of that cycle. A packet may start in the cycle
+after the last byte of the previous one. In every cycle without an outgoing
+byte, ``mgmt_out_valid``, ``mgmt_out_last`` and ``mgmt_out_data`` are 0.
 
 Any other sequence is discarded, neither executed nor forwarded. A sequence
 ends with a byte that has ``mgmt_in_last`` high or with a cycle in which

@@ -2421,8 +2421,6 @@ module ashburton_mimo_tb;
     wait_status(STATUS_CAPTURE_BUSY, 32'h0, "arm stopped by a short core reset", status);
   endtask
 
-  // The sign-off takes at most twelve runs of the bench, so both reset tests
-  // share one run there.
   task automatic test_reset_crossing();
     int tries;
     power_up();

@@ -11,9 +11,9 @@ name = ["soft_*"]
 modes = ["func"]
 output_ns = [0.0, 0.485]
 
-# cells added, resized and moved, at most 4% of the routed base's instances, 66,965 in run release_2_0c;
+# cells added, resized and moved, at most 4% of the routed base's instances, 67,203 in run release_2_1;
 # set again from the base of each new layout
 [[goal]]
 figure = "eco_disturbance"
 value = "cells_added + cells_resized + cells_moved"
-max = 2678
+max = 2688

@@ -13,26 +13,27 @@ place, connect, feed and time the block.
 Outline
 -------
 
-The die of release 2.0 is 119.88 um east to west by 239.76 um north to south,
-exactly twice as tall as wide, and the core sits 1.08 um inside it
-on every side. Both revisions have the same outline. Signal pins lie on the
-die edge, and supply pins on the M8 straps over the whole block. Signal
-routing inside the block uses M2 to M7.
+The die is 119.88 um east to west by 239.76 um north to south, exactly
+twice as tall as wide, and the core sits 1.08 um inside it on every side.
+Both revisions have the same outline. Signal pins lie on the die edge, and
+supply pins on the M8 straps over the whole block. Signal routing inside the
+block uses M2 to M7.
 
-Release 2.0 is a derivative of release 1.1 (139.86 um by 279.72 um), not a
-drop-in replacement. Its outline, pin positions and row pitch are new,
-while the ports, their order, layers and pitches, and their edges stay as
-they were. The outline was fixed at the RTL freeze of release 2.0 by the rule
-of the specification (Sizing), 12.15 um narrower than the 132.03 um that was
-planned. The pin positions below were read from the floorplan of run
-``dev_2_0`` and are the same in the views of runs ``release_2_0``,
-``release_2_0b`` and ``release_2_0c``, the last of which made release 2.0:
-its abstract is 119.88 by 239.76 um, and its pin listing gives every
-first and last pin of the table at the position shown. The row pitch
-and channel come from the same outline and the platform's technology LEF.
-The power, drop, clock latencies and revisions below are release 2.0's, from
-the sign-off runs of run ``release_2_0b``, which run ``release_2_0c``
-repeated.
+Release 2.1 is a drop-in replacement of release 2.0: the same outline, pin
+positions, row pitch, supply pins, ports, port order and budgets. Release 2.0
+is a derivative of release 1.1 (139.86 um by 279.72 um), not a drop-in
+replacement. Its outline, pin positions and row pitch are new, while the
+ports, their order, layers and pitches, and their edges stay as they were.
+The outline was fixed at the RTL freeze of release 2.0 by the rule of the
+specification (Sizing), 12.15 um narrower than the 132.03 um that was
+planned, and the RTL of release 2.1 keeps it. The pin positions below were
+read from the floorplan of run ``dev_2_0`` and are the same in the views of
+runs ``release_2_0c``, which made release 2.0, and ``release_2_1``, which
+made release 2.1: the abstract is 119.88 by 239.76 um, and the pin listing
+gives every first and last pin of the table at the position shown. The row
+pitch and channel come from the same outline and the platform's technology
+LEF. The power, drop, clock latencies and revisions below are release 2.1's,
+from the sign-off runs of run ``release_2_1``.
 
 Signal pins
 -----------
@@ -173,13 +174,14 @@ above each ``VSS`` strap, 22 straps of each net. The die's grid must
 join every strap of both nets.
 
 The sustained workload (``test=workload``, 2.25 GBd on both polarizations)
-takes 67.86 mW at the typical corner in release 2.0 (sign-off of the base in
-run ``release_2_0b``), of which 26.94 mW are the SRAM macros at their
+takes 67.93 mW at the typical corner in release 2.1 (sign-off of the base in
+run ``release_2_1``), of which 26.94 mW are the SRAM macros at their
 specified power, about 97 mA on each rail at 0.7 V. With ideal supplies at
-every M8 pin the largest static drop inside the block is 1.76% (12.3 mV) on
+every M8 pin the largest static drop inside the block is 1.75% (12.3 mV) on
 ``VSS`` and 1.40% (9.8 mV) on ``VDD``, both at the west-edge history memory
-(same run). Release 1.1 took 75.2 mW with a largest drop of 1.70% on its
-larger core (run ``release_1_1``). The whole 2.5% of the specification is
+(same run). Release 2.0 took 67.86 mW with a largest drop of 1.76% (run
+``release_2_0c``), and release 1.1 75.2 mW with 1.70% on its larger core
+(run ``release_1_1``). The whole 2.5% of the specification is
 taken as the block's own, so the drop of the die's grid comes on top and
 must be budgeted by the die.
 
@@ -187,10 +189,11 @@ Clocks and resets
 -----------------
 
 ``core_clk`` and ``mgmt_clk`` enter on the west edge and each has its own tree
-inside the block. In release 2.0 the mean insertion delay from the pin to the
-registers of ``core_clk`` is 289 ps at SS and 173 ps at FF, and that of
-``mgmt_clk`` 156 ps and 91 ps (sign-off of the base in run ``release_2_0b``;
-304, 183, 167 and 99 ps in release 1.1, run ``release_1_1``). Each SRAM clock pin has a leaf buffer of its own
+inside the block. In release 2.1 the mean insertion delay from the pin to the
+registers of ``core_clk`` is 292 ps at SS and 174 ps at FF, and that of
+``mgmt_clk`` 162 ps and 94 ps (sign-off of the base in run ``release_2_1``;
+289, 173, 156 and 91 ps in release 2.0, run ``release_2_0b``, and 304, 183,
+167 and 99 ps in release 1.1, run ``release_1_1``). Each SRAM clock pin has a leaf buffer of its own
 beside its macro, behind the memory's clock gate since release 1.1. The timing models carry these
 latencies, so the top level balances its clock to the pins with the models'
 arcs and does not add them again. The port budgets of the interface count from
@@ -219,7 +222,7 @@ sample input budget         320 ps                              420 ps
 soft-decision budget        440 ps                              485 ps
 added cells                 none                                buffers only: 315 buffers by the
                                                                 repair of the routed revision
-                                                                in run ``release_2_0b``, none by
+                                                                in run ``release_2_1``, none by
                                                                 the script, and no cell resized
 every other cell, clock     as placed and routed                unchanged (the frozen comparison
 cell, SRAM and pin                                              and the listings below show it)
@@ -228,10 +231,11 @@ cell, SRAM and pin                                              and the listings
 The top level should take the base while the revised floorplan awaits
 approval, since its budgets are the tighter ones and the bus pins line up
 with the current floorplan. Both revisions are signed off in release 1.0
-(run ``release_1_0b``), in release 1.1 (run ``release_1_1``) and in release
-2.0 (run ``release_2_0b``). The ECO revision drops in at the same place once
-the revised floorplan is approved, because the outline, the supply pins,
-every other signal pin and therefore the channels are the same.
+(run ``release_1_0b``), in release 1.1 (run ``release_1_1``), in release 2.0
+(run ``release_2_0c``) and in release 2.1 (run ``release_2_1``). The ECO
+revision drops in at the same place once the revised floorplan is approved,
+because the outline, the supply pins, every other signal pin and therefore
+the channels are the same.
 
 Hand-off views
 --------------

@@ -287,10 +287,12 @@ The survivor is mutant 13, the fan-out valid register without its reset,
 which no test within the specification can tell apart (above). Mutants 4
 (``post_take`` stuck at 1 in the post-capture memories' enable) and 26 (a
 history memory's ``ren_in`` held at 1) are caught only by the extra bench's
-workload run with the memory clock checker bound into the SRAM models. The
-sign-off's equivalence and RTL comparison, the gate-level runs and the scan
-shift through every chain need the new layout and have not been run on this
-RTL.
+workload run with the memory clock checker bound into the SRAM models. On the
+layout of run ``release_2_1`` (``release_2_1.rst``) the sign-off's
+equivalence and RTL comparison proved the final netlist of both revisions
+equal to the synthesized netlist and to this RTL, the gate-level runs passed
+all twelve bench tests on the synthesized and the final netlist, and the
+scan shift passed through all 32 chains and 7,574 registers of the base.
 
 The flow's synthesis of this RTL (run ``repair_2_0``, ``make synth`` and
 ``make area-synthesis`` on 2 threads) gives 60,664 cells with the eight

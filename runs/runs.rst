@@ -51,6 +51,8 @@ ECO trial, kept wires    ECO repair, halted                                     
 ``release_2_0c`` base    GDS, sign-off run       +32.2        0           +3.7      0          0     66,965 cells, 45.9%          ``release_2_0c.rst``
 ``release_2_0c`` ECO     GDS, sign-off run       +23.8        0           +12.4     0          0     2,253 cells changed          ``release_2_0c.rst``
 ``repair_2_0``           synthesis                                                                   8,985.5 um2 cells, 60,656    ``function_checks.rst``
+``release_2_1`` base     GDS, sign-off run       +31.9        0           +5.0      0          0     67,203 cells, 45.95%         ``release_2_1.rst``
+``release_2_1`` ECO      GDS, sign-off run       +22.7        0           +13.3     0          0     2,284 cells changed          ``release_2_1.rst``
 =======================  ======================  ===========  ==========  ========  =========  ====  ===========================  ==============================
 
 The testbench, coverage and mutant runs are recorded in

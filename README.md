@@ -27,7 +27,7 @@ budgets.
 
 | Release | Commit | Run | What it is |
 |---|---|---|---|
-| 2.1 | the record of run `release_2_1` | `release_2_1` | the repairs of release 2.0, a drop-in replacement of it |
+| 2.1 | da55580 | `release_2_1` | the repairs of release 2.0, a drop-in replacement of it |
 | 2.0 | 7cead12 | `release_2_0c` | area recovery, a derivative of release 1.1 on a smaller outline |
 | 1.1 | f1f63cb | `release_1_1` | power recovery, a drop-in replacement of release 1.0 |
 | 1.0 | 41e0363 | `release_1_0b` | the first release |
@@ -36,10 +36,10 @@ Each release is built from its commit by `make signoff` from an empty
 `build/`, and its run record in `runs/` gives how that went and what it
 gave.
 
-Release 2.1 is the commit that records run `release_2_1`. It keeps release
-2.0's ports, port order, pin positions, outline, row pitch, supply pins,
-budgets, throughput and ECO rules, and mends four faults of release 2.0's
-RTL (RTL freeze, below). Two changes are seen by software (interface,
+Release 2.1 is commit da55580, which records run `release_2_1`. It keeps
+release 2.0's ports, port order, pin positions, outline, row pitch, supply
+pins, budgets, throughput and ECO rules, and mends four faults of release
+2.0's RTL (RTL freeze, below). Two changes are seen by software (interface,
 Registers and Resets): `SWITCH_COUNT` resets to 0x00002000 in place of
 0x00000100, and an arm, a tap command or a memory request written while the
 management side sees a core reset is refused at the packet. Run
@@ -50,14 +50,14 @@ on 10 threads for the flow: `signoff run --record` gave `SIGNOFF PASS` for
 the other on 12 cores, every own check passed, and `make views` built the
 views of both revisions with the clock cells and pins compared. `make
 release` then gave `SIGNOFF PASS` for both with `--release` on the same
-build. That commit adds to commit d975e08 only documents: the run's record
-and pictures, the run table, the figures of the integration notes and the
-function checks, this README and the `runs/signoff.csv` that the recording
-runs wrote, so it builds the same results and its record is the one that
-`make release` compared against. The ECO revision comes from the same ECO
-script, repair stage and check (`eco/`) as in release 2.0, applied to the
-new base, so no ECO script or metal patch of release 2.0 is left out of the
-build.
+build. Commit da55580 adds to commit d975e08 only documents: the run's
+record and pictures, the run table, the figures of the integration notes and
+the function checks, this README and the `runs/signoff.csv` that the
+recording runs wrote, so it builds the same results and its record is the
+one that `make release` compared against. The ECO revision comes from the
+same ECO script, repair stage and check (`eco/`) as in release 2.0, applied
+to the new base, so no ECO script or metal patch of release 2.0 is left out
+of the build.
 
 Release 2.0 is an area recovery that the top level takes as a derivative of
 release 1.1, not as a drop-in replacement: the same function, ports, port
